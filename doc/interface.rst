@@ -163,12 +163,11 @@ synchronizer needs to pass it into every other domain, with margin.
 No port accepts a transfer while the logic behind it is in reset: the lanes are
 ignored during ``rst_rx_n``, ``usb_valid`` stays low during ``rst_core_n``, and
 ``reg_ack`` stays low during ``rst_reg_n``. After a reset ends, every port
-accepts a transfer in its first cycle, as follows. A lane burst whose sync word
-arrives in the first ``clk_rx`` cycle after ``rst_rx_n`` is released is
-received once the synchronized release reaches the receiver, which takes at
-most three ``clk_rx`` cycles, so a burst must not start before then. A register
-request raised in the first ``clk_reg`` cycle after ``rst_reg_n`` is released
-is answered normally.
+accepts a transfer as soon as its synchronized release arrives. The release
+takes three cycles of the port's clock through the reset synchronizer, so a
+lane burst may start, a register request may be raised, and ``usb_valid`` may
+rise from the fourth cycle after the reset pin rises. A burst or request that
+starts in that first cycle is taken normally.
 
 Lanes
 -----
@@ -333,7 +332,8 @@ lines, and it ends at the first of:
 - its maximum size,
 - the end of the last line before a frame end or a frame start of the stream,
 - the end of a line whose length is not a multiple of four bytes,
-- the end of the last complete line that the stream has queued.
+- the end of the last complete line that the stream has queued when the
+  payload's last data word is granted.
 
 Lines are not marked inside a payload. EOF is set in the header of the last
 payload of a frame when the frame end has already been received when that
@@ -342,7 +342,10 @@ header alone with EOF set and the FID of the frame that ended. A frame start
 followed by a frame end with no line between them (an empty frame) produces
 one payload of the header alone, with the toggled FID and EOF set. A frame
 end that follows another frame end without a frame start between them is
-ignored.
+ignored. While the header-only payload of an empty frame waits to be sent
+(``usb_ready`` low), further empty frames of that stream merge into it: FID
+toggles once for each frame start, and one payload is sent with the FID that
+is current when its header is granted.
 
 Throughput
 ~~~~~~~~~~
@@ -421,7 +424,7 @@ their address. Unused bits read 0. Stream registers are at
    * - 0x04
      - ``SCRATCH``
      - RW
-     - 32 bits, (0)
+     - 32 bits (0)
    * - 0x20 + 4R
      - ``RX_PACKETS``
      - RC
@@ -456,8 +459,9 @@ their address. Unused bits read 0. Stream registers are at
    * - 0x43 + 8S
      - ``STREAM_MAXPAYLOAD``
      - RW
-     - bits 11:2 maximum payload size in words of four bytes, header
-       included; bits 1:0 read 0 (1024). Values below 16 act as 16.
+     - maximum payload size in bytes, header included, a multiple of four:
+       bits 11:2 hold the size divided by four and bits 1:0 read 0
+       (0x400, 1,024 bytes). Values below 16 act as 16.
    * - 0x44 + 8S
      - ``STREAM_LINES``
      - RC
@@ -509,8 +513,8 @@ Collisions and ordering
        traffic
      - ``STREAM_CFG`` receiver, VC and DT apply to packets whose header
        reaches the core after ``reg_ack`` rises. Quota applies to the next
-       chunk request, quantum to the next visit of the scheduler, maximum
-       payload size to the next payload.
+       chunk request, quantum to the next visit of the scheduler, endpoint
+       and maximum payload size to the next payload header granted.
    * - A stream is disabled with lines queued or a payload open
      - From the write on, the stream takes no new line and the line being
        written is dropped. An open payload runs to its ``usb_last``. Then
@@ -523,8 +527,10 @@ Collisions and ordering
    * - A counter increments in the cycle in which it is cleared
      - The clear wins and the event is lost.
    * - The CDC FIFO of a receiver is full when a word arrives
-     - Not possible in legal traffic, since the core drains every FIFO at
-       one word per cycle at least every other cycle. If it happens, the
+     - Not possible in legal traffic. A receiver writes at most 0.625
+       words per core cycle, and its writer takes a word in every cycle
+       in which it wins its bank. Round robin lets a blocked writer wait at
+       most three cycles, so the 16 entries never fill. If it happens, the
        packet's remaining words are discarded, the line is dropped, and
        ``RX_UNMATCHED`` bits 31:16 increment.
    * - A receiver sees a new sync word while its writer still holds an open
