@@ -1,0 +1,50 @@
+# Synthesis, technology set-up and equivalence
+
+SYNTH := gatesyn
+EQUIV := eqcheck
+TIMER := sta
+TCLSH := tclsh
+EQUIV_THREADS ?= 2
+EQUIV_WALL_S ?= 3600
+EQUIV_HINTS ?= $(SYNTH_DIR)/hints
+SLOW_LIB := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIB := $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+STAMP_INPUTS_script = tools/synth.tcl
+STAMP_INPUTS_equiv = tools/eqcheck/job.yaml.in tools/eqcheck/remove_port.tcl $(EQUIV_NETLIST)
+
+# Technology set-up
+$(TECH_OUTPUTS) &: $(TECH_DIR)/.stamps/tech.sha256
+	$(TCLSH) flow/tech/dont_use.tcl $(TECH_DIR)
+	$(TCLSH) flow/tech/clock_cells.tcl $(TECH_DIR)
+	$(TCLSH) flow/tech/layer_rc.tcl $(TECH_DIR)
+	$(TCLSH) flow/tech/sram_views.tcl $(TECH_DIR)
+
+# Synthesis
+$(SYNTH_NETLIST): $(SYNTH_DIR)/.stamps/rtl.sha256 $(SYNTH_DIR)/.stamps/sdc.sha256 $(SYNTH_DIR)/.stamps/script.sha256 $(TECH_OUTPUTS)
+	@if [ -z "$(RTL_SOURCES)" ]; then echo "synth: no RTL sources in rtl/"; exit 1; fi
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) TECH_DIR=$(TECH_DIR) SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_SOURCES="$(RTL_SOURCES)" \
+	    $(SYNTH) --run-record $(SYNTH_DIR)/run_record.txt tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log > $(SYNTH_DIR)/summary.txt || true
+
+# Cell count
+$(CELL_COUNT): $(SYNTH_NETLIST) flow/synth/cell_count.tcl
+	TOP=$(TOP) NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_FUNC) LIBS="$(SLOW_LIB) $(SRAM_LIB)" \
+	    $(TIMER) -no_init -no_splash -exit flow/synth/cell_count.tcl 2>&1 | tee $@.log
+	mv $(SYNTH_DIR)/cell_count.new $@
+
+# Equivalence
+# The checker refuses inputs in its working folder and paths through a link, so it runs in the real folder with
+# its inputs one level below.
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/.stamps/rtl.sha256 $(EQUIV_DIR)/.stamps/equiv.sha256 $(TECH_OUTPUTS)
+	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/passed
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES)
+	$(TCLSH) tools/eqcheck/remove_port.tcl $(EQUIV_NETLIST) $(TOP) scan_out $(EQUIV_DIR)/in/net.v
+	if [ -d $(EQUIV_HINTS) ]; then cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints; else mkdir $(EQUIV_DIR)/in/hints; fi
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@SLOW_LIB@|$$(realpath $(SLOW_LIB))|" -e "s|@SRAM_LIB@|$$(realpath $(SRAM_LIB))|" \
+	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' tools/eqcheck/job.yaml.in > $(EQUIV_DIR)/in/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config in/job.yaml 2>&1 | tee equiv.log
+	touch $@
