@@ -1,0 +1,83 @@
+# Skien-CSIAGG build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := csi_agg
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+# Sources
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# Outputs
+TECH_DIR ?= $(BUILD)/tech
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+CELL_COUNT := $(SYNTH_DIR)/cell_count.txt
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR ?= $(BUILD)/syn/equiv
+
+# Kit files that the technology set-up reads
+KIT_REF := $(PDK_ROOT)/sky130A/libs.ref
+KIT_INPUTS := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(wildcard $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__m*.tlef) \
+    $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+    $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
+    $(KIT_REF)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $(KIT_REF)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+    $(FLOW_HOME)/platforms/sky130hd/config.mk
+TECH_SCRIPTS := $(sort $(wildcard flow/tech/*.tcl))
+TECH_OUTPUTS := $(TECH_DIR)/dont_use.txt $(TECH_DIR)/clock_buffers.txt $(TECH_DIR)/clock_inverters.txt \
+    $(TECH_DIR)/rc_max.tcl $(TECH_DIR)/rc_nom.tcl $(TECH_DIR)/rc_min.tcl $(TECH_DIR)/layer_rc.tsv \
+    $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+.PHONY: all tech synth cells equiv pool-trial clean-synth
+all: synth
+
+# Tool rules and tool names
+include $(sort $(wildcard tools/*.mk))
+
+tech: $(TECH_OUTPUTS)
+synth: $(SYNTH_NETLIST)
+cells: $(CELL_COUNT)
+	@cat $(CELL_COUNT)
+equiv: $(EQUIV_DIR)/passed
+
+# Pool size trial
+# POOL_CHUNKS is a package parameter, so a trial edits a copy of the RTL and never rtl/ itself.
+POOL_TRIAL_DIR = $(BUILD)/syn/pool$(POOL_CHUNKS)
+pool-trial:
+	@if [ -z "$(POOL_CHUNKS)" ]; then echo "pool-trial: give POOL_CHUNKS"; exit 1; fi
+	mkdir -p $(POOL_TRIAL_DIR)/rtl
+	cp $(RTL_SOURCES) $(POOL_TRIAL_DIR)/rtl/
+	sed -i -E 's/(parameter int POOL_CHUNKS = )[0-9]+;/\1$(POOL_CHUNKS);/' $(POOL_TRIAL_DIR)/rtl/csi_agg_pkg.sv
+	grep -q 'POOL_CHUNKS = $(POOL_CHUNKS);' $(POOL_TRIAL_DIR)/rtl/csi_agg_pkg.sv
+	$(MAKE) synth cells RTL_SOURCES="$(addprefix $(POOL_TRIAL_DIR)/rtl/,$(notdir $(RTL_SOURCES)))" \
+	    SYNTH_DIR=$(POOL_TRIAL_DIR)/synth
+
+clean-synth:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
+
+# Content stamps
+# A stamp holds the hash of its inputs and is rewritten only when that hash changes, so a stage reruns on a change
+# of content and not of date.
+STAMP_INPUTS_tech = $(TECH_SCRIPTS) $(KIT_INPUTS)
+STAMP_INPUTS_rtl = $(RTL_SOURCES)
+STAMP_WORDS_rtl = $(TOP)
+STAMP_INPUTS_sdc = $(SDC_FILES)
+
+%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAMP_INPUTS_$(notdir $*)) /dev/null; echo '$(STAMP_WORDS_$(notdir $*))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+
+.PHONY: FORCE
+FORCE:
