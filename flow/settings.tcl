@@ -1,0 +1,77 @@
+# Layout settings for csi_agg
+
+# Design and kit
+set DESIGN_NAME csi_agg
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/sky130hd
+set KIT_LIBS $::env(PDK_ROOT)/sky130A/libs.ref
+set TECH_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd.tlef
+set SC_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd_merged.lef
+set SLOW_LIB_FILES [list $KIT_LIBS/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib]
+set MACRO_MASTER sky130_sram_2kbyte_1rw1r_32x512_8
+set PLACE_SITE unithd
+set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
+set ENDCAP_CELL_NAME sky130_fd_sc_hd__decap_3
+
+# Floorplan
+set CORE_UTILIZATION 45
+set CORE_ASPECT_RATIO 1.4
+# Width and height of the core in um once the outline is frozen at RTL freeze, else empty
+set CORE_SIZE {}
+set CORE_MARGIN 10.0
+set MACRO_COLUMN_CHANNEL 250.0
+set MACRO_STRIP_RATIO {640 600}
+set MACRO_ROW_GAPS {60 110 60 110 60}
+set MACRO_ORIENTATIONS {MX R0 MX R0}
+set MACRO_TOP_EDGE_GRID 6.9
+set MACRO_TOP_EDGE_OFFSET 0.8
+set MACRO_PLACE_HALO {10 10}
+set MIN_ROW_WIDTH 14.0
+set TAP_DISTANCE 14
+set READ_CHANNEL_MAX_DENSITY 30
+set READ_REGISTER_DEPTH 20.0
+set IO_PLACER_H met3
+set IO_PLACER_V met2
+set IO_PIN_CORNER_AVOIDANCE 40
+
+# Power grid
+set VDD_NET VDD
+set VSS_NET VSS
+set PDN_RAIL_WIDTH 0.48
+set PDN_MET4_WIDTH 1.6
+set PDN_MET4_PITCH 120.0
+set PDN_MET5_WIDTH 3.2
+set PDN_MET5_PITCH 180.0
+set PDN_MACRO_HALO 2.0
+
+# Scan
+set SCAN_CHAIN_COUNT 16
+set SCAN_CHAIN_MAX_LENGTH 1000
+set SCAN_CLOCK_PORTS {clk_core clk_rx clk_reg}
+# A synchronizer's stages are flattened to one vector, so the first stage of the five-bit
+# pointer synchronizers is stage[0] to stage[4]
+set SCAN_SYNC_FIRST_STAGES {
+  *sync*.stage\[0\]* *u_reset_*.stage\[0\]*
+  *u_read_sync.stage\[[1-4]\]* *u_write_sync.stage\[[1-4]\]*
+}
+set SCAN_ENABLE_PORT scan_en
+set SCAN_ENABLE_FANOUT 24
+set SCAN_ENABLE_BUFFER sky130_fd_sc_hd__buf_4
+
+# Routing layers
+set MIN_ROUTING_LAYER met1
+set MAX_ROUTING_LAYER met4
+set MIN_CLK_ROUTING_LAYER met3
+
+# Global placement
+set PLACE_DENSITY 0.60
+set GPL_TIMING_DRIVEN 1
+set GPL_ROUTABILITY_DRIVEN 1
+
+# Detailed placement
+set CONB_PADDING_SITES 1
+
+# Placement targets
+# The stage stops at the trial target until the trial ends, then at the stage margin.
+set PLACE_WNS_TRIAL -0.6
+set PLACE_WNS_MARGIN 1.0
+set PLACE_WNS_STOP $PLACE_WNS_TRIAL
