@@ -81,3 +81,9 @@ STAMP_INPUTS_sdc = $(SDC_FILES)
 
 .PHONY: FORCE
 FORCE:
+
+# Protocol models
+# The chunk protocol's Murphi models run outside CI; they need the Debian package rumur.
+.PHONY: model
+model:
+	model/murphi/run.sh --mutants
