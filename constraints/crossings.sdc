@@ -20,7 +20,7 @@ set_max_delay $reg_period -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # Receive and core
-# The receive FIFO pointers are Gray coded and pass two-flop synchronizers. Their bit skew is bounded to the shorter period.
+# The receive FIFO pointers are Gray coded and pass three-flop synchronizers. Their bit skew is bounded to the shorter period.
 set_max_delay [expr {min($rx_period, $core_period)}] -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_core]
 # Synchronized crossing from clk_rx to clk_core, bounded above, so it has no hold relation.
 set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]

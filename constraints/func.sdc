@@ -41,14 +41,21 @@ set_input_delay {*}$reg -min 0.0 $reg_inputs
 set_output_delay {*}$reg -max 18.0 $reg_outputs
 set_output_delay {*}$reg -min 0.0 $reg_outputs
 
-# Scan ports on every clock
-# A chain's clock is chosen when it is stitched, so each scan port carries 40% of every period.
-foreach clock {clk_core clk_rx clk_reg} {
+# Scan ports on their chains' clocks
+# The chains are planned by domain: scan ports 0 to 4 carry clk_rx chains, 5 to 14 clk_core and 15 clk_reg.
+# Each port is timed on its own chain's clock only, so no path crosses a domain through a scan port.
+foreach {clock first last} {clk_rx 0 4 clk_core 5 14 clk_reg 15 15} {
     set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-    set_input_delay {*}[at_mean_arrival $clock] -max $budget -add_delay [get_ports {scan_in[*]}]
-    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay [get_ports {scan_in[*]}]
-    set_output_delay {*}[at_mean_arrival $clock] -max $budget -add_delay [get_ports {scan_out[*]}]
-    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay [get_ports {scan_out[*]}]
+    set scan_inputs {}
+    set scan_outputs {}
+    for {set index $first} {$index <= $last} {incr index} {
+        lappend scan_inputs [get_ports "scan_in\[$index\]"]
+        lappend scan_outputs [get_ports "scan_out\[$index\]"]
+    }
+    set_input_delay {*}[at_mean_arrival $clock] -max $budget $scan_inputs
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_inputs
+    set_output_delay {*}[at_mean_arrival $clock] -max $budget $scan_outputs
+    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_outputs
 }
 
 source constraints/crossings.sdc

@@ -32,13 +32,26 @@ foreach {clock inputs outputs} [list \
     }
 }
 
-# Scan ports on every clock
-# A chain's clock is chosen when it is stitched, and scan enable reaches every domain.
+# Scan enable on every clock
+# Scan enable reaches the scan flops and clock gates of every domain.
 foreach clock [list $core $rx $reg] {
-    set_input_delay {*}$clock -max $budget -add_delay [get_ports {scan_en scan_in[*]}]
-    set_input_delay {*}$clock -min 0.0 -add_delay [get_ports {scan_en scan_in[*]}]
-    set_output_delay {*}$clock -max $budget -add_delay [get_ports {scan_out[*]}]
-    set_output_delay {*}$clock -min 0.0 -add_delay [get_ports {scan_out[*]}]
+    set_input_delay {*}$clock -max $budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$clock -min 0.0 -add_delay [get_ports scan_en]
+}
+
+# Scan ports on their chains' clocks
+# Scan ports 0 to 4 carry clk_rx chains, 5 to 14 clk_core and 15 clk_reg.
+foreach {clock first last} {clk_rx 0 4 clk_core 5 14 clk_reg 15 15} {
+    set scan_inputs {}
+    set scan_outputs {}
+    for {set index $first} {$index <= $last} {incr index} {
+        lappend scan_inputs [get_ports "scan_in\[$index\]"]
+        lappend scan_outputs [get_ports "scan_out\[$index\]"]
+    }
+    set_input_delay {*}[at_mean_arrival $clock] -max $budget $scan_inputs
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_inputs
+    set_output_delay {*}[at_mean_arrival $clock] -max $budget $scan_outputs
+    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_outputs
 }
 
 source constraints/crossings.sdc

@@ -96,36 +96,29 @@ if {$unknown > 0} {
   error "$unknown scan flops have no traceable clock port"
 }
 
-# Share the chains between the domains
-# Every domain gets the chains that its length limit needs, and each spare chain goes to
-# the domain whose chains are longest, since the longest chain sets the shift time.
+# Take the chain plan of each domain
+# The plan fixes which scan ports each domain owns, since the constraints time every port on its chain's clock.
 array set chain_count {}
-set used 0
+foreach {port count} $SCAN_CHAIN_PLAN {
+  set chain_count($port) $count
+}
+if {[tcl::mathop::+ {*}[dict values $SCAN_CHAIN_PLAN]] != $SCAN_CHAIN_COUNT} {
+  error "the chain plan does not use all $SCAN_CHAIN_COUNT scan ports"
+}
 foreach port [array names domain_flops] {
-  set chain_count($port) [expr {int(ceil([llength $domain_flops($port)] / double($SCAN_CHAIN_MAX_LENGTH)))}]
-  incr used $chain_count($port)
-}
-if {$used > $SCAN_CHAIN_COUNT} {
-  error "$used chains needed for $SCAN_CHAIN_MAX_LENGTH flops each, but only $SCAN_CHAIN_COUNT scan ports exist"
-}
-while {$used < $SCAN_CHAIN_COUNT} {
-  set longest ""
-  set longest_length 0
-  foreach port [array names domain_flops] {
-    set length [expr {[llength $domain_flops($port)] / double($chain_count($port))}]
-    if {$length > $longest_length} {
-      set longest $port
-      set longest_length $length
-    }
+  if {![info exists chain_count($port)]} {
+    error "scan flops on $port, which has no chains in the plan"
   }
-  incr chain_count($longest)
-  incr used
+  set needed [expr {int(ceil([llength $domain_flops($port)] / double($SCAN_CHAIN_MAX_LENGTH)))}]
+  if {$needed > $chain_count($port)} {
+    error "$port needs $needed chains of at most $SCAN_CHAIN_MAX_LENGTH flops, but the plan gives $chain_count($port)"
+  }
 }
 
 # Cut each domain into vertical stripes, one chain each
 set band [dbu 50.0]
 set chains {}
-foreach port [lsort [array names domain_flops]] {
+foreach {port planned} $SCAN_CHAIN_PLAN {
   set keyed {}
   foreach inst $domain_flops($port) {
     lappend keyed [list [lindex [inst_center $inst] 0] $inst]
@@ -180,18 +173,19 @@ foreach port [lsort [array names domain_flops]] {
   }
 }
 
-# Number the chains from west to east, as their scan ports lie
+# Number the chains in the order of the plan, west to east within a domain
 set keyed {}
 foreach chain $chains {
   set sum 0
   foreach inst [lindex $chain 1] {
     incr sum [lindex [inst_center $inst] 0]
   }
-  lappend keyed [list [expr {$sum / [llength [lindex $chain 1]]}] $chain]
+  set domain_rank [lsearch -exact [dict keys $SCAN_CHAIN_PLAN] [lindex $chain 0]]
+  lappend keyed [list $domain_rank [expr {$sum / [llength [lindex $chain 1]]}] $chain]
 }
 set chains {}
-foreach item [lsort -integer -index 0 $keyed] {
-  lappend chains [lindex $item 1]
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  lappend chains [lindex $item 2]
 }
 
 # Wire each chain from its scan input to its scan output

@@ -45,6 +45,8 @@ set PDN_MACRO_HALO 2.0
 
 # Scan
 set SCAN_CHAIN_COUNT 16
+# Chains 0 to 4 on clk_rx, 5 to 14 on clk_core and 15 on clk_reg, in scan port order
+set SCAN_CHAIN_PLAN {clk_rx 5 clk_core 10 clk_reg 1}
 set SCAN_CHAIN_MAX_LENGTH 1000
 set SCAN_CLOCK_PORTS {clk_core clk_rx clk_reg}
 # A synchronizer's stages are flattened to one vector, so the first stage of the five-bit

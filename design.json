@@ -1,0 +1,110 @@
+{
+  "top": "csi_agg",
+  "files": [
+    "rtl/csi_agg_pkg.sv",
+    "rtl/bank_mux.sv",
+    "rtl/cdc_fifo.sv",
+    "rtl/clock_gate.sv",
+    "rtl/crc16_32.sv",
+    "rtl/csi_agg.sv",
+    "rtl/csi_rx.sv",
+    "rtl/hdr_ecc.sv",
+    "rtl/packetizer.sv",
+    "rtl/pool_bank.sv",
+    "rtl/pool_mgr.sv",
+    "rtl/pool_reader.sv",
+    "rtl/reg_file.sv",
+    "rtl/reg_if.sv",
+    "rtl/reset_sync.sv",
+    "rtl/rx_lane_align.sv",
+    "rtl/rx_packet.sv",
+    "rtl/sat_counter.sv",
+    "rtl/sched_dwrr.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/stream_writer.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/write_xbar.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "csi_agg_tb",
+    "files": [
+      "model/csi_agg_ref_pkg.sv",
+      "tb/csi_agg_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stagger",
+      "+test=errors",
+      "+test=samevc",
+      "+test=banks",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=resets",
+      "+test=corereset",
+      "+test=disable",
+      "+test=frames",
+      "+test=models"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/csi_agg_ref_pkg.sv",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_link_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
