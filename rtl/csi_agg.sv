@@ -202,6 +202,9 @@ module csi_agg
     .entry_data(entry_data[0])
   );
 
+  // Writers see a stream as off until its disable has completed
+  logic [STREAMS-1:0] writer_enable;
+
   stream_writer #(.RECEIVER(2'd0)) u_writer0 (
     .clk(clk_core),
     .rst_n(core_rst_n),
@@ -211,7 +214,7 @@ module csi_agg
     .entry_kind(entry_kind[0]),
     .entry_flag(entry_flag[0]),
     .entry_data(entry_data[0]),
-    .cfg_enable(cfg_enable),
+    .cfg_enable(writer_enable),
     .cfg_rx(cfg_rx),
     .cfg_vc(cfg_vc),
     .cfg_dt(cfg_dt),
@@ -274,7 +277,7 @@ module csi_agg
     .entry_kind(entry_kind[1]),
     .entry_flag(entry_flag[1]),
     .entry_data(entry_data[1]),
-    .cfg_enable(cfg_enable),
+    .cfg_enable(writer_enable),
     .cfg_rx(cfg_rx),
     .cfg_vc(cfg_vc),
     .cfg_dt(cfg_dt),
@@ -337,7 +340,7 @@ module csi_agg
     .entry_kind(entry_kind[2]),
     .entry_flag(entry_flag[2]),
     .entry_data(entry_data[2]),
-    .cfg_enable(cfg_enable),
+    .cfg_enable(writer_enable),
     .cfg_rx(cfg_rx),
     .cfg_vc(cfg_vc),
     .cfg_dt(cfg_dt),
@@ -400,7 +403,7 @@ module csi_agg
     .entry_kind(entry_kind[3]),
     .entry_flag(entry_flag[3]),
     .entry_data(entry_data[3]),
-    .cfg_enable(cfg_enable),
+    .cfg_enable(writer_enable),
     .cfg_rx(cfg_rx),
     .cfg_vc(cfg_vc),
     .cfg_dt(cfg_dt),
@@ -563,6 +566,8 @@ module csi_agg
   logic release_valid;
   logic [CHUNK_BITS-1:0] release_chunk;
   logic [STREAM_BITS-1:0] release_stream;
+
+  assign writer_enable = cfg_enable & ~draining;
 
   pool_mgr u_pool_mgr (
     .clk(clk_core),

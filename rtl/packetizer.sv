@@ -45,14 +45,19 @@ module packetizer
 );
 
   // Count time and USB frames
+  // Usb_sof arrives late, so the incremented count waits in a register and the port only enables the load.
+  logic [10:0] sof_following;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stc <= '0;
       sof_count <= '0;
+      sof_following <= 11'd1;
     end else begin
       stc <= stc + 1'b1;
       if (usb_sof) begin
-        sof_count <= sof_count + 1'b1;
+        sof_count <= sof_following;
+        sof_following <= sof_following + 1'b1;
       end
     end
   end
@@ -149,18 +154,27 @@ module packetizer
 
   link_word_t skid [SKID_DEPTH];
   logic [SKID_BITS-1:0] skid_count;
+  logic [SKID_BITS-1:0] skid_read;
+  logic [SKID_BITS-1:0] skid_write;
+  logic skid_any;
   link_word_t incoming;
+  link_word_t offered;
   logic take;
   logic load;
   logic from_skid;
   logic push;
 
   assign incoming = '{data: merged_data, keep: e3_info.keep, ep: e3_info.ep, last: e3_info.last};
+  assign skid_any = skid_count != '0;
   assign take = usb_valid && usb_ready;
-  assign load = !usb_valid || take;
-  assign from_skid = load && skid_count != '0;
-  assign push = e3_info.valid && !(load && skid_count == '0);
+  assign load = !usb_valid || usb_ready;
+  assign from_skid = load && skid_any;
+  assign push = e3_info.valid && (skid_any || !load);
+  assign offered = skid_any ? skid[skid_read] : incoming;
 
+  // Load the link register
+  // Usb_ready arrives late, so it only enables this register and steps the skid pointers. The word that would
+  // be loaded is chosen from registers alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       usb_valid <= 1'b0;
@@ -168,39 +182,44 @@ module packetizer
       usb_keep <= '0;
       usb_ep <= '0;
       usb_last <= 1'b0;
-    end else if (from_skid) begin
-      usb_valid <= 1'b1;
-      {usb_data, usb_keep, usb_ep, usb_last} <= skid[0];
-    end else if (load && e3_info.valid) begin
-      usb_valid <= 1'b1;
-      {usb_data, usb_keep, usb_ep, usb_last} <= incoming;
     end else if (load) begin
-      usb_valid <= 1'b0;
-      usb_data <= '0;
-      usb_keep <= '0;
-      usb_ep <= '0;
-      usb_last <= 1'b0;
+      usb_valid <= skid_any || e3_info.valid;
+      if (skid_any || e3_info.valid) begin
+        {usb_data, usb_keep, usb_ep, usb_last} <= offered;
+      end else begin
+        {usb_data, usb_keep, usb_ep, usb_last} <= '0;
+      end
     end
   end
 
-  // Shift the skid buffer toward its head
+  // Write every arriving word into the ring
+  // The slot under the write pointer is always free, because the credits bound the words in flight, so the
+  // write needs no usb_ready. The pointer only moves when the word was not loaded straight into the link.
+  always_ff @(posedge clk) begin
+    if (e3_info.valid) begin
+      skid[skid_write] <= incoming;
+    end
+  end
+
+  ring_has_room: assert property (@(posedge clk) e3_info.valid |-> skid_count < SKID_BITS'(SKID_DEPTH));
+
+  // Step the ring pointers
+  function automatic logic [SKID_BITS-1:0] skid_step(input logic [SKID_BITS-1:0] slot);
+    return slot == SKID_BITS'(SKID_DEPTH - 1) ? '0 : slot + 1'b1;
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_count <= '0;
+      skid_read <= '0;
+      skid_write <= '0;
     end else begin
       skid_count <= skid_count + SKID_BITS'(push) - SKID_BITS'(from_skid);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SKID_DEPTH; i++) begin
-      logic [SKID_BITS-1:0] slot;
-      slot = from_skid ? SKID_BITS'(i + 1) : SKID_BITS'(i);
-      if (from_skid && i < SKID_DEPTH - 1) begin
-        skid[i] <= skid[i + 1];
+      if (push) begin
+        skid_write <= skid_step(skid_write);
       end
-      if (push && slot == skid_count) begin
-        skid[i] <= incoming;
+      if (from_skid) begin
+        skid_read <= skid_step(skid_read);
       end
     end
   end

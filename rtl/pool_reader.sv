@@ -82,6 +82,7 @@ module pool_reader
   logic [1:0] header_index;
   logic header_only;
   logic [12:0] bytes_left;
+  logic [3:0] payload_ep;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -156,6 +157,14 @@ module pool_reader
           err[s] <= 1'b0;
         end
       end
+    end
+  end
+
+  // Hold the endpoint for the whole payload
+  // A register write lands between two words, and the endpoint of a payload must not change under it.
+  always_ff @(posedge clk) begin
+    if (grant_start) begin
+      payload_ep <= cfg_ep[grant_stream];
     end
   end
 
@@ -335,7 +344,7 @@ module pool_reader
       read_row <= {head_entry.head, head_index[WORD_BITS-1:BANK_BITS]};
       e0_bank <= head_index[BANK_BITS-1:0];
       e0_header_index <= grant_start ? 2'd0 : header_index;
-      e0_ep <= cfg_ep[read_stream];
+      e0_ep <= grant_start ? cfg_ep[grant_stream] : payload_ep;
       case (word_bytes)
         3'd1: e0_keep <= 4'b0001;
         3'd2: e0_keep <= 4'b0011;

@@ -135,13 +135,14 @@ module stream_writer
   logic kill_line;
   logic close_line;
   logic write_free;
+  logic write_full;
   logic need_chunk;
   logic data_ready;
 
   assign stream_enabled = cfg_enable[stream];
   assign kill_line = line_open && !op_pending && !alloc_pending && (abort || !stream_enabled || is_header);
   assign close_line = line_open && !op_pending && !alloc_pending && is_end && !abort;
-  assign write_free = !write_valid || write_accept;
+  assign write_free = !write_full;
   assign need_chunk = line_open && length != '0;
   assign data_ready = have_current && (!chunk_full || have_ahead) && write_free;
 
@@ -327,23 +328,48 @@ module stream_writer
   assign line_spare_chunk = ahead;
   assign line_length = length;
 
-  // Hold the word until its bank takes it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else if (word_taken) begin
-      write_valid <= 1'b1;
-    end else if (write_accept) begin
-      write_valid <= 1'b0;
-    end
-  end
+  // Queue two words for the banks
+  // The writer fills the queue from its own registers only, so the bank arbitration reaches neither the entry
+  // pop nor the word registers. The accept only steps the read slot, and two slots keep one word a cycle.
+  logic [1:0][BANK_BITS-1:0] slot_bank;
+  logic [1:0][ROW_BITS-1:0] slot_row;
+  logic [1:0][31:0] slot_data;
+  logic slot_write;
+  logic slot_read;
 
   always_ff @(posedge clk) begin
     if (word_taken) begin
-      write_bank <= word_index[BANK_BITS-1:0];
-      write_row <= {chunk_full ? ahead : current, word_index[WORD_BITS-1:BANK_BITS]};
-      write_data <= entry_data;
+      slot_bank[slot_write] <= word_index[BANK_BITS-1:0];
+      slot_row[slot_write] <= {chunk_full ? ahead : current, word_index[WORD_BITS-1:BANK_BITS]};
+      slot_data[slot_write] <= entry_data;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_write <= 1'b0;
+      slot_read <= 1'b0;
+      write_valid <= 1'b0;
+      write_full <= 1'b0;
+    end else begin
+      if (word_taken) begin
+        slot_write <= !slot_write;
+      end
+      if (write_accept) begin
+        slot_read <= !slot_read;
+      end
+      if (word_taken && !write_accept) begin
+        write_valid <= 1'b1;
+        write_full <= write_valid;
+      end else if (write_accept && !word_taken) begin
+        write_valid <= write_full;
+        write_full <= 1'b0;
+      end
+    end
+  end
+
+  assign write_bank = slot_bank[slot_read];
+  assign write_row = slot_row[slot_read];
+  assign write_data = slot_data[slot_read];
 
 endmodule
