@@ -87,3 +87,22 @@ FORCE:
 .PHONY: model
 model:
 	model/murphi/run.sh --mutants
+
+# Sign-off and continuous integration
+# CI runs the function checks, the flow through global placement with its floorplan check and equivalence, and
+# the early sign-off on the placed DEF. Each sign-off run has its own folder, since a run empties it.
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/csi_agg.toml
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
+
+ci-layout: place check-floorplan
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_stitch.v EQUIV_DIR=$(BUILD)/ci/equiv_placed
+
+ci-early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_stitch.def --out $(BUILD)/signoff/ci_early
