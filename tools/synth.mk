@@ -4,13 +4,14 @@ SYNTH := gatesyn
 EQUIV := eqcheck
 TIMER := sta
 TCLSH := tclsh
-EQUIV_THREADS ?= 2
-EQUIV_WALL_S ?= 3600
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 600
 EQUIV_HINTS ?= $(SYNTH_DIR)/hints
 SLOW_LIB := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIB := $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 STAMP_INPUTS_script = tools/synth.tcl
-STAMP_INPUTS_equiv = tools/eqcheck/job.yaml.in tools/eqcheck/remove_port.tcl $(EQUIV_NETLIST)
+STAMP_INPUTS_equiv = tools/eqcheck/job.yaml.in tools/eqcheck/remove_port.tcl $(EQUIV_NETLIST) \
+    $(wildcard $(EQUIV_HINTS)/*)
 
 # Technology set-up
 $(TECH_OUTPUTS) &: $(TECH_DIR)/.stamps/tech.sha256
@@ -37,14 +38,36 @@ $(CELL_COUNT): $(SYNTH_NETLIST) flow/synth/cell_count.tcl
 # Equivalence
 # The checker refuses inputs in its working folder and paths through a link, so it runs in the real folder with
 # its inputs one level below.
+# The job holds scan_en and scan_mode at 0, because scan_mode routes the reset pins around the synchronizers. It
+# takes an x of the reference as any value, because the packetizer reads its five-entry skid buffer with a 3-bit
+# pointer. The checker allows that only with free registers, which also lets the unread register bits that
+# synthesis removes (the queue's tail fields among them) go without a partner.
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/.stamps/rtl.sha256 $(EQUIV_DIR)/.stamps/equiv.sha256 $(TECH_OUTPUTS)
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/passed
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES)
 	$(TCLSH) tools/eqcheck/remove_port.tcl $(EQUIV_NETLIST) $(TOP) scan_out $(EQUIV_DIR)/in/net.v
-	if [ -d $(EQUIV_HINTS) ]; then cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints; else mkdir $(EQUIV_DIR)/in/hints; fi
+	@if [ ! -f $(EQUIV_HINTS)/hints.lec ]; then echo "equiv: no hints in $(EQUIV_HINTS), run make synth"; exit 1; fi
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@SLOW_LIB@|$$(realpath $(SLOW_LIB))|" -e "s|@SRAM_LIB@|$$(realpath $(SRAM_LIB))|" \
 	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' tools/eqcheck/job.yaml.in > $(EQUIV_DIR)/in/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config in/job.yaml 2>&1 | tee equiv.log
+	grep -q 'Verdict: EQUIVALENT (exit 0)' $(EQUIV_DIR)/equiv.log
 	touch $@
+
+# Broken netlist
+# The passing job is run again on a copy of its netlist with one gate changed, and must end as not equivalent.
+EQUIV_BROKEN_DIR := $(EQUIV_DIR)/broken
+$(EQUIV_DIR)/broken.failed: $(EQUIV_DIR)/passed tools/eqcheck/break_gate.tcl
+	rm -rf $(EQUIV_BROKEN_DIR) $@
+	mkdir -p $(EQUIV_BROKEN_DIR)
+	cp -r $(EQUIV_DIR)/in $(EQUIV_BROKEN_DIR)/in
+	$(TCLSH) tools/eqcheck/break_gate.tcl $(EQUIV_DIR)/in/net.v $(EQUIV_BROKEN_DIR)/in/net.v
+	status=0; (cd "$$(realpath $(EQUIV_BROKEN_DIR))" && $(EQUIV) --config in/job.yaml 2>&1 | tee equiv.log) || status=$$?; \
+	    echo "equiv-broken: the checker ended with exit $$status on the broken copy"; test $$status -eq 1
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_BROKEN_DIR)/equiv.log
+	touch $@
+
+.PHONY: equiv-broken
+equiv-broken: $(EQUIV_DIR)/broken.failed
