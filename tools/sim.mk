@@ -1,0 +1,83 @@
+# Simulation with Poppy and Verilator
+
+POPPY := poppy
+VERILATOR := verilator
+SIM_DIR ?= $(BUILD)/tb
+TB_TOP := csi_agg_tb
+TB_SOURCES := model/csi_agg_ref_pkg.sv tb/csi_agg_tb.sv
+TB_HEADERS := $(wildcard tb/*.svh)
+TB_RUNS ?= workload stagger errors samevc banks backpressure registers resets corereset disable frames models
+SIM_PERIOD := +period_ns=12.5
+SIM_SEED ?= 1
+SIM_THREADS ?= 2
+SIM_TIMEOUT ?= 300
+
+# Packages first, since both simulators read the files in order
+SIM_RTL ?= $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
+
+# The kit's SRAM model prints every access. A quiet copy is made for the runs and never committed.
+SRAM_KIT_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SRAM_SIM_MODEL := $(SIM_DIR)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SIM_MODELS ?= $(SRAM_SIM_MODEL) $(wildcard tests/models/*.sv)
+
+VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-ZERODLY -Wno-MULTIDRIVEN --timescale 1ns/1ps \
+    --top-module $(TB_TOP) -Itb
+VERILATOR_BIN := $(SIM_DIR)/verilator/V$(TB_TOP)
+
+.PHONY: sim sim-poppy sim-verilator xcheck
+
+sim: sim-poppy sim-verilator
+
+$(SRAM_SIM_MODEL): $(SRAM_KIT_MODEL)
+	@mkdir -p $(@D)
+	sed -e 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+# Poppy, four-state, one compile per run
+sim-poppy: $(SRAM_SIM_MODEL)
+	@mkdir -p $(SIM_DIR)/poppy
+	@pass=0; fail=0; \
+	for run in $(TB_RUNS); do \
+	    log=$(SIM_DIR)/poppy/$$run.log; \
+	    echo "sim: poppy run $$run"; \
+	    if timeout $(SIM_TIMEOUT) $(POPPY) sim --top $(TB_TOP) --timescale 1ns/1ps -Itb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	        $(SIM_MODELS) $(SIM_RTL) $(TB_SOURCES) +test=$$run +seed=$(SIM_SEED) $(SIM_PERIOD) > $$log 2>&1 \
+	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        pass=$$((pass + 1)); echo "sim: $$run passed"; \
+	    else \
+	        fail=$$((fail + 1)); echo "sim: $$run FAILED, see $$log"; grep -m 5 'BENCH FAIL\|%Error\|%Fatal\|FATAL' $$log || true; \
+	    fi; \
+	    grep '^FIGURE' $$log || true; \
+	done; \
+	echo "poppy: $$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
+
+# Verilator, as the sign-off bench check builds it
+$(VERILATOR_BIN): $(SIM_RTL) $(TB_SOURCES) $(TB_HEADERS) $(SRAM_SIM_MODEL)
+	@mkdir -p $(SIM_DIR)/verilator
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(SIM_DIR)/verilator $(SIM_MODELS) $(SIM_RTL) $(TB_SOURCES) \
+	    > $(SIM_DIR)/verilator/build.log 2>&1 || { tail -n 30 $(SIM_DIR)/verilator/build.log; exit 1; }
+
+sim-verilator: $(VERILATOR_BIN)
+	@pass=0; fail=0; \
+	for run in $(TB_RUNS); do \
+	    log=$(SIM_DIR)/verilator/$$run.log; \
+	    echo "sim: verilator run $$run"; \
+	    start=$$(date +%s.%N); \
+	    if timeout $(SIM_TIMEOUT) $(VERILATOR_BIN) +test=$$run +seed=$(SIM_SEED) $(SIM_PERIOD) > $$log 2>&1 \
+	        && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        pass=$$((pass + 1)); echo "sim: $$run passed in $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	    else \
+	        fail=$$((fail + 1)); echo "sim: $$run FAILED, see $$log"; grep -m 5 'BENCH FAIL\|%Error\|%Fatal\|FATAL' $$log || true; \
+	    fi; \
+	    grep '^FIGURE' $$log || true; \
+	done; \
+	echo "verilator: $$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
+
+# Four-state check of the control outputs after reset
+XCHECK_SIM := $(POPPY) sim --top $(TB_TOP) --timescale 1ns/1ps -Itb --seed $(SIM_SEED) --threads $(SIM_THREADS)
+
+xcheck: $(SRAM_SIM_MODEL)
+	XCHECK_SIM="$(XCHECK_SIM)" SIM_MODELS="$(SIM_MODELS)" SIM_RTL="$(SIM_RTL)" SIM_DIR=$(SIM_DIR)/xcheck \
+	    tests/xcheck
