@@ -1,0 +1,1073 @@
+// CSI aggregator bench runs
+
+  localparam realtime LINE_PERIOD = 44444.4;
+  localparam int LINE_BYTES = 2560;
+  localparam bit [5:0] DT_YUV422 = 6'h1E;
+  localparam bit [5:0] DT_EMBEDDED = 6'h12;
+
+  int frame_number;
+
+  // Queue a frame of lines on one camera
+  task automatic queue_frame(int receiver, int vc, int dt, int tag, int first_serial, int lines, int length,
+                             realtime first_start, realtime period, bit with_markers = 1);
+    if (with_markers)
+      send(make_short(receiver, vc, 0, frame_number), first_start - 1500);
+    for (int line = 0; line < lines; line++)
+      send(make_line(receiver, vc, dt, tag, first_serial + line, length), first_start + line * period);
+    if (with_markers)
+      send(make_short(receiver, vc, 1, frame_number), first_start + (lines - 1) * period + 14000);
+  endtask
+
+  task automatic wait_until(realtime when);
+    if ($realtime < when)
+      #(when - $realtime);
+  endtask
+
+  function automatic void report_link(longint words, longint cycles);
+    int permille = cycles > 0 ? int'((1000 * words) / cycles) : 0;
+    $display("FIGURE link_permille %0d", permille);
+    $display("[tb] busy periods: %0d words in %0d cycles", words, cycles);
+    if (cycles == 0)
+      model.fail("no busy period was measured");
+    else if (permille < 995)
+      model.fail($sformatf("link_permille %0d is below 995", permille));
+  endfunction
+
+  // Four 720p30 cameras, line bursts in phase
+  task automatic test_workload();
+    realtime start;
+    longint load_words;
+    longint load_cycles;
+    int lines = 10;
+    start_up();
+    sof_period = 10000;
+    for (int cam = 0; cam < 4; cam++)
+      configure_stream(cam, camera(cam, 0, DT_YUV422, cam + 1, pool_chunks / 4, LINE_BYTES + 12));
+    frame_number = 1;
+    start = $realtime + 4000;
+    for (int cam = 0; cam < 4; cam++)
+      queue_frame(cam, 0, DT_YUV422, cam, 0, lines, LINE_BYTES, start, LINE_PERIOD);
+    $display("[tb] %0d lines of %0d bytes per camera, in phase", lines, LINE_BYTES);
+
+    // Load over whole line periods in steady state
+    wait_until(start + LINE_PERIOD);
+    load_words = words_sent;
+    load_cycles = core_cycle;
+    wait_until(start + 9 * LINE_PERIOD);
+    load_words = words_sent - load_words;
+    load_cycles = core_cycle - load_cycles;
+    $display("FIGURE link_load_permille %0d", int'((1000 * load_words) / load_cycles));
+    settle("workload");
+    report_link(busy_words, busy_cycles);
+    $display("FIGURE fill_cycles %0d", max_fill);
+    $display("FIGURE header_lag_cycles %0d", model.max_grant);
+    if (max_fill == 0)
+      model.fail("fill latency was never measured");
+  endtask
+
+  bit [31:0] scratch_patterns[$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h0123_4567};
+
+  // Registers: reset values, access types and back-to-back requests
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] dump[256];
+    bit [31:0] stc_first;
+    longint stc_cycle;
+    sof_period = 1 << 30;
+    start_up();
+
+    // Check every reset value
+    $display("[tb] reset values");
+    for (int addr = 0; addr < 256; addr++) begin
+      reg_read(8'(addr), dump[addr]);
+      if (addr != ADDR_STC && dump[addr] !== reset_value(addr))
+        model.fail($sformatf("register 0x%02h resets to 0x%08h, expected 0x%08h", addr, dump[addr],
+                             reset_value(addr)));
+    end
+
+    // Count the source time counter
+    reg_read(ADDR_STC, stc_first);
+    stc_cycle = core_cycle;
+    wait_core(500);
+    reg_read(ADDR_STC, value);
+    if (value - stc_first < 500 || value - stc_first > 500 + (core_cycle - stc_cycle - 500) + 40)
+      model.fail($sformatf("STC advanced %0d in %0d core cycles", value - stc_first, core_cycle - stc_cycle));
+
+    // Writes to unused and read-only addresses change nothing
+    $display("[tb] unused and read-only addresses");
+    for (int addr = 0; addr < 256; addr++)
+      if (!writable(addr))
+        reg_write(8'(addr), 32'hFFFF_FFFF);
+    for (int addr = 0; addr < 256; addr++)
+      if (addr != ADDR_STC) begin
+        reg_read(8'(addr), value);
+        if (value !== reset_value(addr))
+          model.fail($sformatf("register 0x%02h reads 0x%08h after writes to read-only addresses", addr, value));
+      end
+
+    // Read and write every field, with a different value per stream
+    $display("[tb] read-write fields");
+    foreach (scratch_patterns[i]) begin
+      reg_write(ADDR_SCRATCH, scratch_patterns[i]);
+      expect_reg(ADDR_SCRATCH, scratch_patterns[i], "SCRATCH");
+    end
+    for (int s = 0; s < STREAMS; s++)
+      for (int k = ST_CFG; k <= ST_MAXPAYLOAD; k++)
+        reg_write(stream_addr(s, k), stream_pattern(s, k));
+    for (int s = 0; s < STREAMS; s++)
+      for (int k = ST_CFG; k <= ST_MAXPAYLOAD; k++)
+        expect_reg(stream_addr(s, k), stream_pattern(s, k) & field_mask(k), "stream register");
+    for (int s = 0; s < STREAMS; s++)
+      for (int k = ST_CFG; k <= ST_MAXPAYLOAD; k++) begin
+        reg_write(stream_addr(s, k), 32'hFFFF_FFFF);
+        expect_reg(stream_addr(s, k), field_mask(k), "stream register all ones");
+        reg_write(stream_addr(s, k), reset_value(stream_addr(s, k)));
+      end
+    expect_reg(ADDR_SCRATCH, scratch_patterns[scratch_patterns.size() - 1], "SCRATCH kept");
+
+    // Counters count, saturate nowhere near here and clear on write
+    $display("[tb] counters");
+    counter_traffic();
+    check_counters("counter traffic", 0);
+    for (int r = 0; r < RECEIVERS; r++)
+      for (int k = 0; k < 4; k++) begin
+        reg_write(rx_addr(r, k), 32'h1);
+        expect_reg(rx_addr(r, k), 0, "cleared receiver counter");
+      end
+    for (int s = 0; s < STREAMS; s++)
+      for (int k = ST_LINES; k <= ST_PAYLOADS; k++) begin
+        reg_write(stream_addr(s, k), 32'h0);
+        expect_reg(stream_addr(s, k), 0, "cleared stream counter");
+      end
+    for (int r = 0; r < RECEIVERS; r++)
+      model.clear_rx_counts(r);
+    foreach (model.streams[s])
+      model.streams[s].clear_counts();
+    check_counters("after clear", 0);
+
+    // SOF count wraps at 2048
+    $display("[tb] SOF count");
+    sof_period = 2;
+    wait_until($realtime + 2049 * 3 * core_period);
+    sof_period = 1 << 30;
+    wait_core(8);
+    reg_read(ADDR_SOF, value);
+    if (value != (model.sof_cycles.size() & 11'h7FF))
+      model.fail($sformatf("SOF reads %0d after %0d pulses", value, model.sof_cycles.size()));
+    if (model.sof_cycles.size() < 2048)
+      model.fail($sformatf("only %0d SOF pulses were sent", model.sof_cycles.size()));
+
+    // A SOF pulse lands in the next header
+    sof_period = 600;
+    configure_stream(0, camera(0, 0, DT_YUV422, 9, pool_chunks / 2, 256));
+    for (int line = 0; line < 6; line++)
+      send(make_line(0, 0, DT_YUV422, 1, 100 + line, 200), $realtime + 1000 + line * 5000);
+    settle("registers");
+  endtask
+
+  function automatic bit writable(int addr);
+    if (addr == ADDR_SCRATCH)
+      return 1;
+    if (addr >= 'h40 && addr < 'h80)
+      return (addr - 'h40) % 8 <= ST_MAXPAYLOAD;
+    return 0;
+  endfunction
+
+  function automatic bit [31:0] field_mask(int offset);
+    case (offset)
+      ST_CFG: return 32'h0000_7FFF;
+      ST_QUOTA: return 32'h0000_00FF;
+      ST_QUANTUM: return 32'h0000_FFFF;
+      ST_MAXPAYLOAD: return 32'h0000_0FFC;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] stream_pattern(int stream, int offset);
+    bit [31:0] value = 32'h9E37_79B9 * (stream * 8 + offset + 1);
+    // Keep streams disabled so no traffic starts
+    if (offset == ST_CFG)
+      value[0] = 0;
+    return value;
+  endfunction
+
+  function automatic bit [31:0] reset_value(int addr);
+    if (addr == ADDR_ID)
+      return ID_VALUE;
+    if (addr == ADDR_POOL)
+      return {8'h0, 8'(pool_chunks - 1), 8'h0, 8'(pool_chunks)};
+    if (addr >= 'h40 && addr < 'h80)
+      case ((addr - 'h40) % 8)
+        ST_QUANTUM: return 1024;
+        ST_MAXPAYLOAD: return 1024;
+        default: return 0;
+      endcase
+    return 0;
+  endfunction
+
+  // Packets that move every receiver and stream counter
+  task automatic counter_traffic();
+    for (int r = 0; r < RECEIVERS; r++)
+      configure_stream(r, camera(r, r, DT_YUV422, r + 1, pool_chunks / 4, 1024));
+    for (int r = 0; r < RECEIVERS; r++) begin
+      csi_packet packet;
+      send(make_short(r, r, 0, 7));
+      for (int i = 0; i <= r; i++)
+        send(make_line(r, r, DT_YUV422, r, i, 64 + 4 * i));
+      packet = make_line(r, r, DT_YUV422, r, 50, 48);
+      packet.header_flip = 32'h1 << (3 + r);
+      packet.build();
+      send(packet);
+      packet = make_line(r, r, DT_YUV422, r, 60, 48);
+      packet.header_flip = 32'h3 << (8 + r);
+      packet.build();
+      send(packet);
+      packet = make_line(r, r, DT_YUV422, r, 70, 48);
+      packet.crc_bad = 1;
+      packet.build();
+      send(packet);
+      send(make_line(r, (r + 1) % 4, DT_YUV422, r, 80, 32));
+      send(make_line(r, r, DT_YUV422, r, 0, 0));
+      send(make_short(r, r, 1, 7));
+    end
+    drain("counter traffic");
+  endtask
+
+  // Status bounds while traffic runs
+  task automatic check_status_bounds(int stream, string where);
+    bit [31:0] value;
+    reg_read(stream_addr(stream, ST_STATUS), value);
+    if (value[7:0] > model.config_table[stream].quota)
+      model.fail($sformatf("%s: stream %0d holds %0d chunks, quota %0d", where, stream, value[7:0],
+                           model.config_table[stream].quota));
+    if (value[10:8] > 4)
+      model.fail($sformatf("%s: stream %0d queues %0d lines", where, stream, value[10:8]));
+  endtask
+
+  task automatic watch_pool(int stream, int count, string where);
+    int free;
+    int held;
+    for (int i = 0; i < count; i++) begin
+      check_status_bounds(stream, where);
+      read_pool(free, held);
+    end
+  endtask
+
+  // Staggered cameras, then a fast camera beside a slow one
+  task automatic test_stagger();
+    realtime start;
+    start_up();
+    for (int cam = 0; cam < 4; cam++)
+      configure_stream(cam, camera(cam, cam, DT_YUV422, cam + 1, pool_chunks / 4, LINE_BYTES + 12));
+    frame_number = 3;
+    start = $realtime + 3000;
+    for (int cam = 0; cam < 4; cam++)
+      queue_frame(cam, cam, DT_YUV422, cam, 0, 4, LINE_BYTES, start + cam * LINE_PERIOD / 4, LINE_PERIOD);
+    $display("[tb] four cameras a quarter line apart");
+    settle("staggered phases");
+    report_stagger();
+
+    // Quotas keep a fast camera from starving a slow one
+    $display("[tb] fast camera beside a slow one");
+    for (int cam = 0; cam < 4; cam++)
+      disable_stream(cam);
+    wait_core(50);
+    foreach (model.streams[s])
+      if (model.streams[s].disabling)
+        model.stream_flushed(s);
+    configure_stream(4, camera(0, 1, DT_YUV422, 5, pool_chunks / 2, 512));
+    configure_stream(5, camera(1, 2, DT_YUV422, 6, pool_chunks / 4, 512));
+    drop_mask = 8'b0001_0000;
+    ready_percent = 45;
+    start = $realtime + 1000;
+    for (int line = 0; line < 24; line++) begin
+      csi_packet packet = make_line(0, 1, DT_YUV422, 4, line, 500);
+      send(packet, start);
+    end
+    for (int line = 0; line < 12; line++)
+      send(make_line(1, 2, DT_YUV422, 5, line, 500), start + line * 10000);
+    watch_pool(4, 20, "fast camera");
+    wait_until(start + 125000);
+    ready_percent = 100;
+    drain("fast and slow cameras");
+    drop_mask = 0;
+    if (model.streams[4].drops_sure == 0)
+      model.fail("the fast camera never reached its quota");
+    check_counters("fast and slow cameras");
+    pool_leak_check("fast and slow cameras");
+    check_quantum_shares();
+  endtask
+
+  // Two streams that always have a line share the link by their quanta
+  task automatic check_quantum_shares();
+    stream_config_t value;
+    realtime start;
+    longint low_words;
+    longint high_words;
+    int ratio;
+    $display("[tb] link shares by quantum");
+    value = camera(2, 0, DT_YUV422, 7, pool_chunks / 2, 256);
+    configure_stream(6, value);
+    value = camera(3, 0, DT_YUV422, 8, pool_chunks / 2, 256);
+    value.quantum = 3072;
+    configure_stream(7, value);
+    drop_mask = 8'b1100_0000;
+    ready_percent = 60;
+    start = $realtime + 1000;
+    for (int line = 0; line < 48; line++) begin
+      send(make_line(2, 0, DT_YUV422, 6, line, 1020), start);
+      send(make_line(3, 0, DT_YUV422, 7, line, 1020), start);
+    end
+    wait_until(start + 20000);
+    low_words = endpoint_words[7];
+    high_words = endpoint_words[8];
+    wait_until(start + 100000);
+    low_words = endpoint_words[7] - low_words;
+    high_words = endpoint_words[8] - high_words;
+    ratio = low_words > 0 ? int'((100 * high_words) / low_words) : 0;
+    $display("[tb] quanta 1024 and 3072 gave %0d and %0d words, ratio %0d.%02d", low_words, high_words,
+             ratio / 100, ratio % 100);
+    if (ratio < 250 || ratio > 350)
+      model.fail($sformatf("link shares %0d and %0d words for quanta 1024 and 3072", low_words, high_words));
+    ready_percent = 100;
+    drain("link shares");
+    drop_mask = 0;
+    check_counters("link shares");
+    pool_leak_check("link shares");
+  endtask
+
+  longint stagger_words;
+  longint stagger_cycles;
+
+  function automatic void report_stagger();
+    int permille = busy_cycles > 0 ? int'((1000 * busy_words) / busy_cycles) : 0;
+    $display("[tb] staggered busy periods: %0d words in %0d cycles, %0d per mille", busy_words, busy_cycles, permille);
+    if (permille < 995)
+      model.fail($sformatf("staggered link_permille %0d is below 995", permille));
+    $display("FIGURE fill_cycles %0d", max_fill);
+  endfunction
+
+  // Header errors, CRC errors, unmatched and short packets
+  task automatic test_errors();
+    int serial = 0;
+    start_up();
+    for (int r = 0; r < RECEIVERS; r++)
+      configure_stream(r, camera(r, 1, 6'h2A, r + 1, pool_chunks / 4, 512));
+
+    // Stream 5 matches what stream 1 matches, and the lower number must win
+    configure_stream(5, camera(1, 1, 6'h2A, 12, pool_chunks / 4, 512));
+    frame_number = 9;
+
+    // Space the packets so that the link never limits the lines
+    pace_gap = 100;
+    for (int r = 0; r < RECEIVERS; r++)
+      send(make_short(r, 1, 0, frame_number));
+
+    // Every header bit alone, the two unchecked ECC bits too
+    $display("[tb] single header errors at every bit");
+    for (int position = 0; position < 32; position++) begin
+      int r = position % RECEIVERS;
+      csi_packet packet = make_line(r, 1, 6'h2A, r, serial++, 40 + position);
+      packet.header_flip = 32'h1 << position;
+      packet.trailing = position % 3;
+      packet.build();
+      send(packet);
+    end
+
+    // Double errors are never corrected
+    $display("[tb] double header errors");
+    for (int i = 0; i < 12; i++) begin
+      int r = i % RECEIVERS;
+      int first = prng_range(0, 29);
+      int second = (first + prng_range(1, 29)) % 30;
+      csi_packet packet = make_line(r, 1, 6'h2A, r, 900 + i, 32);
+      packet.header_flip = (32'h1 << first) | (32'h1 << second);
+      packet.build();
+      send(packet);
+    end
+
+    // CRC errors, unmatched packets, empty lines and bad sync bytes
+    $display("[tb] CRC errors, unmatched and short packets");
+    for (int r = 0; r < RECEIVERS; r++) begin
+      csi_packet packet = make_line(r, 1, 6'h2A, r, 950 + r, 64 + r);
+      packet.crc_bad = 1;
+      packet.build();
+      send(packet);
+      send(make_line(r, 1, 6'h2A, r, serial++, 20));
+      send(make_line(r, 2, 6'h2A, r, 960 + r, 24));
+      send(make_line(r, 1, 6'h2B, r, 970 + r, 24));
+      send(make_short(r, 1, 2 + r, 100 + r));
+      send(make_short(r, 1, 15 - r, 200 + r));
+      send(make_line(r, 1, 6'h2A, r, serial++, 0));
+      packet = make_line(r, 1, 6'h2A, r, 980 + r, 48);
+      packet.sync_bad = 1;
+      send(packet);
+      send(make_line(r, 1, 6'h2A, r, serial++, 3 + r));
+      send(make_short(r, 1, 1, frame_number));
+    end
+    settle("header and payload errors");
+    pace_gap = 0;
+  endtask
+
+  // Four cameras on one VC and DT with embedded data, lanes skewed
+  task automatic test_same_vc();
+    realtime start;
+    start_up();
+    for (int cam = 0; cam < 4; cam++) begin
+      configure_stream(cam, camera(cam, 0, DT_YUV422, cam + 1, pool_chunks / 4, 1024));
+      configure_stream(4 + cam, camera(cam, 0, DT_EMBEDDED, cam + 9, pool_chunks / 8, 256));
+    end
+    start = $realtime + 2000;
+    for (int frame = 0; frame < 2; frame++) begin
+      frame_number = 20 + frame;
+      for (int cam = 0; cam < 4; cam++) begin
+        csi_packet packet;
+        realtime frame_start = start + frame * 40000;
+        packet = make_short(cam, 0, 0, frame_number);
+        packet.skew = cam % 2 ? 4 : -4;
+        send(packet, frame_start);
+        packet = make_line(cam, 0, DT_EMBEDDED, 8 + cam, frame, 96);
+        packet.skew = cam % 2 ? -4 : 4;
+        send(packet, frame_start);
+        for (int line = 0; line < 3; line++) begin
+          packet = make_line(cam, 0, DT_YUV422, cam, 3 * frame + line, 640);
+          packet.skew = prng_range(-4, 4);
+          packet.gap = 4;
+          send(packet, frame_start);
+        end
+        packet = make_short(cam, 0, 1, frame_number);
+        packet.skew = 4 - 8 * (frame % 2);
+        send(packet, frame_start);
+      end
+    end
+    settle("same VC and DT");
+  endtask
+
+  // Writers in lockstep on the banks, payload sizes and ragged lines
+  int ragged_lengths[$] = '{37, 250, 1001, 2047, 1, 2, 3, 4, 5, 6, 7, 130, 515, 64};
+  int payload_sizes[4] = '{100, 4092, 1024, 64};
+
+  task automatic test_banks();
+    realtime start;
+    start_up();
+    for (int cam = 0; cam < 4; cam++)
+      configure_stream(cam, camera(cam, 0, DT_YUV422, cam + 1, pool_chunks / 4, 1024));
+    start = $realtime + 2000;
+    frame_number = 30;
+    $display("[tb] lockstep writers");
+    for (int line = 0; line < 6; line++)
+      for (int cam = 0; cam < 4; cam++)
+        send(make_line(cam, 0, DT_YUV422, cam, line, 1024), start + line * 14000);
+    wait_until(start + 6 * 14000);
+    drain("lockstep lines");
+    $display("[tb] ragged lines and payload sizes");
+    for (int cam = 0; cam < 4; cam++) begin
+      reg_write(stream_addr(cam, ST_MAXPAYLOAD), payload_sizes[cam]);
+      model.config_table[cam].max_payload = payload_sizes[cam];
+    end
+    start = $realtime + 1000;
+    for (int cam = 0; cam < 4; cam++) begin
+      send(make_short(cam, 0, 0, frame_number), start);
+      foreach (ragged_lengths[i])
+        send(make_line(cam, 0, DT_YUV422, cam, 100 + i, ragged_lengths[(i + cam) % ragged_lengths.size()]),
+             start + i * 11000);
+      send(make_short(cam, 0, 1, frame_number), start);
+    end
+    settle("ragged lines");
+    for (int cam = 0; cam < 4; cam++) begin
+      bit [31:0] value;
+      reg_write(stream_addr(cam, ST_MAXPAYLOAD), payload_sizes[3 - cam]);
+      model.config_table[cam].max_payload = payload_sizes[3 - cam];
+    end
+    start = $realtime + 1000;
+    for (int cam = 0; cam < 4; cam++)
+      for (int line = 0; line < 4; line++)
+        send(make_line(cam, 0, DT_YUV422, cam, 200 + line, 1200 + 4 * line), start + line * 25000);
+    drain("payload sizes swapped");
+
+    // A maximum below 16 bytes acts as 16, one data word a payload
+    reg_write(stream_addr(0, ST_MAXPAYLOAD), 8);
+    model.config_table[0].max_payload = 8;
+    send(make_line(0, 0, DT_YUV422, 0, 300, 20));
+    send(make_line(0, 0, DT_YUV422, 0, 301, 7));
+    settle("smallest payload");
+  endtask
+
+  // Random and withheld usb_ready
+  task automatic test_backpressure();
+    realtime start;
+    start_up();
+    for (int cam = 0; cam < 4; cam++)
+      configure_stream(cam, camera(cam, 0, DT_YUV422, cam + 1, pool_chunks / 4, 1024));
+    $display("[tb] random usb_ready");
+    ready_percent = 60;
+    start = $realtime + 1000;
+    for (int cam = 0; cam < 4; cam++)
+      queue_frame(cam, 0, DT_YUV422, cam, 0, 4, 1500, start + cam * 500, 40000);
+    wait_until(start + 4 * 40000);
+    ready_percent = 100;
+    settle("random usb_ready");
+
+    $display("[tb] usb_ready held low beyond the queues");
+    drop_mask = 8'h0F;
+    ready_hold_low = 1;
+    start = $realtime + 1000;
+    for (int frame = 0; frame < 4; frame++) begin
+      frame_number = 40 + frame;
+      for (int cam = 0; cam < 4; cam++)
+        queue_frame(cam, 0, DT_YUV422, cam, 10 + 3 * frame, 3, 700, start + frame * 30000 + 1500, 7000);
+    end
+    for (int i = 0; i < 8; i++) begin
+      wait_until(start + i * 15000);
+      check_status_bounds(i % 4, "usb_ready low");
+    end
+    wait_until(start + 4 * 30000);
+    ready_hold_low = 0;
+    ready_percent = 80;
+    drain("usb_ready released");
+    ready_percent = 100;
+    drop_mask = 0;
+    check_counters("usb_ready released");
+    pool_leak_check("usb_ready released");
+    check_idle_status("usb_ready released");
+  endtask
+
+  // Frame rules
+  task automatic test_frames();
+    realtime start;
+    start_up();
+    configure_stream(0, camera(0, 2, DT_YUV422, 3, pool_chunks / 2, 1024));
+    configure_stream(1, camera(0, 2, DT_EMBEDDED, 4, pool_chunks / 4, 256));
+
+    $display("[tb] empty frames");
+    for (int frame = 0; frame < 3; frame++) begin
+      send(make_short(0, 2, 0, frame));
+      send(make_short(0, 2, 1, frame));
+    end
+    drain("empty frames");
+
+    $display("[tb] frame end after the last payload");
+    send(make_short(0, 2, 0, 5));
+    send(make_line(0, 2, DT_YUV422, 0, 1, 400));
+    send(make_line(0, 2, DT_EMBEDDED, 1, 1, 64));
+    send(make_line(0, 2, DT_YUV422, 0, 2, 400));
+    drain("lines before the frame end");
+    send(make_short(0, 2, 1, 5));
+    send(make_short(0, 2, 1, 5));
+    drain("late frame end");
+
+    $display("[tb] frame start behind queued lines");
+    ready_hold_low = 1;
+    send(make_short(0, 2, 0, 6));
+    send(make_line(0, 2, DT_YUV422, 0, 3, 800));
+    send(make_line(0, 2, DT_YUV422, 0, 4, 800));
+    send(make_short(0, 2, 1, 6));
+    send(make_short(0, 2, 0, 7));
+    send(make_line(0, 2, DT_YUV422, 0, 5, 800));
+    send(make_line(0, 2, DT_EMBEDDED, 1, 5, 32));
+    send(make_short(0, 2, 1, 7));
+    send(make_short(0, 2, 0, 8));
+    send(make_short(0, 2, 1, 8));
+    wait_until($realtime + 30000);
+    ready_hold_low = 0;
+    drain("frame start behind lines");
+
+    $display("[tb] frame end right behind the last line");
+    for (int frame = 0; frame < 3; frame++) begin
+      send(make_short(0, 2, 0, 10 + frame));
+      for (int line = 0; line < 3; line++)
+        send(make_line(0, 2, DT_YUV422, 0, 20 + 3 * frame + line, 256 + 4 * line));
+      send(make_short(0, 2, 1, 10 + frame));
+    end
+    settle("frames");
+  endtask
+
+  // Packets on the lanes of a receiver around a reset may or may not arrive
+  function automatic void mark_receiver_uncertain(int receiver, longint from_cycle);
+    for (int i = 0; i < model.rx_log[receiver].size(); i++)
+      if (!model.rx_log[receiver][i].finished || model.rx_log[receiver][i].end_cycle + RX_LATENCY >= from_cycle)
+        model.packet_uncertain(model.rx_log[receiver][i]);
+    for (int i = 0; i < tx_queue[receiver].size(); i++)
+      tx_queue[receiver][i].uncertain = 1;
+  endfunction
+
+  task automatic rx_reset_pulse(realtime length = RESET_MIN);
+    longint cycle = core_cycle;
+    for (int r = 0; r < RECEIVERS; r++)
+      mark_receiver_uncertain(r, cycle);
+    rst_rx_n = 0;
+    #(length);
+    rst_rx_n = 1;
+    mark_rx_release();
+  endtask
+
+  // Wait for the n-th word of a payload of one endpoint
+  task automatic wait_payload_word(int endpoint, int word);
+    int waited = 0;
+    forever begin
+      @(posedge clk_core);
+      waited++;
+      if (usb_valid && usb_ready && usb_ep == endpoint && payload_words.size() == word)
+        break;
+      if (waited > 100000) begin
+        model.fail($sformatf("no payload word %0d of ep %0d appeared", word, endpoint));
+        break;
+      end
+    end
+  endtask
+
+  // Each reset alone in mid-traffic, then all three at the minimum length
+  task automatic test_resets();
+    bit [31:0] value;
+    bit [31:0] kept;
+    bit done;
+    realtime start;
+    start_up();
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 2, 1024));
+    configure_stream(1, camera(1, 0, DT_YUV422, 2, pool_chunks / 2, 1024));
+
+    // Receive reset in the middle of a long line
+    $display("[tb] receive reset mid-line");
+    send(make_line(0, 0, DT_YUV422, 0, 0, LINE_BYTES));
+    send(make_line(1, 0, DT_YUV422, 1, 0, 2000));
+    wait_ns(6000);
+    rx_reset_pulse();
+    send(make_line(0, 0, DT_YUV422, 0, 1, 1500));
+    send(make_line(1, 0, DT_YUV422, 1, 1, 300));
+    settle("receive reset mid-line");
+
+    // Register reset in the middle of a write, then a read in the first cycle
+    $display("[tb] register reset mid-request");
+    for (int phase = 0; phase < 8; phase++) begin
+      reg_write(ADDR_SCRATCH, 32'h1111_0000 + phase);
+      fork
+        reg_access(1, ADDR_SCRATCH, 32'h2222_0000 + phase, value, done);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (phase)
+            @(posedge clk_reg);
+          #3;
+          rst_reg_n = 0;
+          #(RESET_MIN);
+          @(negedge clk_reg);
+          rst_reg_n = 1;
+        end
+      join
+      reg_read(ADDR_SCRATCH, kept);
+      if (kept != 32'h1111_0000 + phase && kept != 32'h2222_0000 + phase)
+        model.fail($sformatf("SCRATCH reads 0x%08h after a register reset at phase %0d", kept, phase));
+    end
+
+    // Core reset with a register read in flight
+    $display("[tb] core reset with a request in flight");
+    reg_write(ADDR_SCRATCH, 32'h5555_AAAA);
+    fork
+      reg_access(0, ADDR_SCRATCH, 0, value, done);
+      begin
+        @(posedge clk_reg);
+        rst_core_n = 0;
+        #(RESET_MIN);
+        rst_core_n = 1;
+      end
+    join
+    if (!done)
+      model.fail("a read in flight during a core reset did not complete");
+    else if (value != 0 && value != 32'h5555_AAAA)
+      model.fail($sformatf("a read held over a core reset returned 0x%08h", value));
+    expect_reg(ADDR_SCRATCH, 0, "SCRATCH after core reset");
+    pool_leak_check("core reset with a request in flight");
+
+    // All three resets at the minimum length in every cycle of a register transfer
+    $display("[tb] all resets together across a register transfer");
+    for (int phase = 0; phase < 12; phase++) begin
+      configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 2, 1024));
+      reg_write(ADDR_SCRATCH, 32'h7700_0000 + phase);
+      send(make_line(0, 0, DT_YUV422, 0, 10 + phase, 600));
+      wait_ns(2000 + 150 * phase);
+      fork
+        reg_access(1, ADDR_SCRATCH, 32'h9900_0000 + phase, value, done);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (phase)
+            @(posedge clk_reg);
+          #(7 + 3 * phase);
+          mark_receiver_uncertain(0, core_cycle);
+          reset_all();
+        end
+      join
+      if (done && phase > 8)
+        model.note($sformatf("write completed before the resets at phase %0d", phase));
+      reg_read(ADDR_SCRATCH, value);
+      if (value != 0)
+        model.fail($sformatf("SCRATCH reads 0x%08h after all resets at phase %0d", value, phase));
+      pool_leak_check($sformatf("all resets at phase %0d", phase));
+      check_idle_status("all resets");
+    end
+
+    // Traffic resumes in the first allowed cycle after a receive reset
+    $display("[tb] burst at the earliest cycle after a receive reset");
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 2, 1024));
+    configure_stream(1, camera(1, 0, DT_YUV422, 2, pool_chunks / 2, 1024));
+    rx_reset_pulse();
+    send(make_line(0, 0, DT_YUV422, 0, 40, 200));
+    send(make_line(1, 0, DT_YUV422, 1, 40, 200));
+    settle("resets");
+  endtask
+
+  // Core reset at every word position of a payload
+  task automatic test_core_reset();
+    start_up();
+    for (int word = 0; word < 16; word++) begin
+      configure_stream(0, camera(0, 0, DT_YUV422, 7, pool_chunks / 2, 64));
+      configure_stream(1, camera(1, 0, DT_YUV422, 8, pool_chunks / 2, 64));
+      send(make_line(0, 0, DT_YUV422, 0, word, 104));
+      send(make_line(1, 0, DT_YUV422, 1, word, 220));
+      ready_percent = word % 2 ? 70 : 100;
+      wait_payload_word(7, word);
+      #1;
+      mark_receiver_uncertain(0, core_cycle);
+      mark_receiver_uncertain(1, core_cycle);
+      rst_core_n = 0;
+      #(RESET_MIN);
+      rst_core_n = 1;
+      ready_percent = 100;
+      wait_core(8);
+      drain($sformatf("core reset at word %0d", word));
+      pool_leak_check($sformatf("core reset at word %0d", word));
+
+      // A line after the reset arrives whole and alone
+      configure_stream(0, camera(0, 0, DT_YUV422, 7, pool_chunks / 2, 64));
+      send(make_line(0, 0, DT_YUV422, 0, 100 + word, 52));
+      drain($sformatf("line after core reset at word %0d", word));
+      check_counters($sformatf("core reset at word %0d", word));
+    end
+    pool_leak_check("core resets");
+  endtask
+
+  // Disable a stream with lines queued and a payload open
+  task automatic test_disable();
+    bit [31:0] value;
+    int polls;
+    start_up();
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 2, 512));
+    configure_stream(1, camera(1, 0, DT_YUV422, 2, pool_chunks / 4, 1024));
+    ready_percent = 50;
+    send(make_short(0, 0, 0, 1));
+    send(make_short(1, 0, 0, 1));
+    for (int line = 0; line < 4; line++) begin
+      send(make_line(0, 0, DT_YUV422, 0, line, 2048));
+      send(make_line(1, 0, DT_YUV422, 1, line, 1000));
+    end
+    send(make_short(0, 0, 1, 1));
+    wait_payload_word(1, 40);
+    $display("[tb] disabling stream 0 inside a payload");
+    disable_stream(0);
+    for (int line = 4; line < 8; line++)
+      send(make_line(1, 0, DT_YUV422, 1, line, 1000));
+    send(make_short(1, 0, 1, 1));
+
+    // Wait for the open payload to end and the queue to empty
+    while (open_payload_ep == 1)
+      @(posedge clk_core);
+    polls = 0;
+    do begin
+      reg_read(stream_addr(0, ST_STATUS), value);
+      polls++;
+    end while ((value[7:0] != 0 || value[10:8] != 0 || value[12]) && polls < 200);
+    if (polls >= 200)
+      model.fail($sformatf("disabled stream still reports status 0x%08h", value));
+    model.stream_flushed(0);
+    ready_percent = 100;
+    drain("stream disable");
+    check_counters("stream disable");
+    pool_leak_check("stream disable");
+    check_idle_status("stream disable");
+
+    // Enabled again, the stream starts empty and keeps its FID
+    $display("[tb] stream enabled again");
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 2, 512));
+    send(make_short(0, 0, 0, 2));
+    send(make_line(0, 0, DT_YUV422, 0, 20, 300));
+    send(make_short(0, 0, 1, 2));
+    settle("stream enabled again");
+  endtask
+
+  // Time for a packet of the given payload size to leave the lanes
+  function automatic realtime packet_time(int payload_bytes);
+    return (1 + (payload_bytes + 6 + 1) / 4) * RX_PERIOD;
+  endfunction
+
+  task automatic expect_drops(int stream, int expected, string where);
+    bit [31:0] value;
+    reg_read(stream_addr(stream, ST_DROPS), value);
+    if (value != expected)
+      model.fail($sformatf("%s: STREAM_DROPS of stream %0d is %0d, expected %0d", where, stream, value, expected));
+  endtask
+
+  task automatic wait_stream_empty(int stream, string where);
+    bit [31:0] value;
+    int polls = 0;
+    do begin
+      reg_read(stream_addr(stream, ST_STATUS), value);
+      polls++;
+    end while ((value[7:0] != 0 || value[10:8] != 0) && polls < 100);
+    if (polls >= 100)
+      model.fail($sformatf("%s: stream %0d status stays 0x%08h", where, stream, value));
+  endtask
+
+  // Scenarios from the protocol models
+  task automatic test_models();
+    int chunk_bytes;
+    realtime start;
+    realtime finish;
+    start_up();
+    chunk_bytes = 16384 / pool_chunks;
+
+    // T1: disable lands in the last cycles of a line whose last word meets a bank collision
+    $display("[tb] T1 disable across the commit of a line");
+    for (int step = 0; step < 24; step++) begin
+      configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 2, 1024));
+      configure_stream(1, camera(1, 0, DT_YUV422, 2, pool_chunks / 2, 1024));
+      ready_hold_low = 1;
+      start = $realtime + 1000;
+      finish = start + packet_time(512);
+      send(make_line(1, 0, DT_YUV422, 1, step, 520), start);
+      send(make_line(0, 0, DT_YUV422, 0, step, 512), start);
+      wait_until(finish - 200 + 8.3 * step);
+      disable_stream(0);
+      wait_ns(1000);
+      ready_hold_low = 0;
+      while (open_payload_ep == 1)
+        @(posedge clk_core);
+      wait_stream_empty(0, "T1");
+      model.stream_flushed(0);
+      drain("T1");
+      expect_drops(0, 1, $sformatf("T1 step %0d", step));
+      reg_write(stream_addr(0, ST_DROPS), 0);
+      reg_write(stream_addr(0, ST_LINES), 0);
+      model.streams[0].clear_counts();
+    end
+    check_counters("T1");
+    pool_leak_check("T1");
+
+    // T2: a fifth line on a full queue, its last word beside a write of receiver 1
+    $display("[tb] T2 commit into a full queue");
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 2, 1024));
+    ready_hold_low = 1;
+    drop_mask = 8'b0000_0001;
+    for (int line = 0; line < 4; line++)
+      send(make_line(0, 0, DT_YUV422, 0, 40 + line, 64));
+    wait_ns(8000);
+    start = $realtime + 500;
+    send(make_line(0, 0, DT_YUV422, 0, 44, 256), start);
+    send(make_line(1, 0, DT_YUV422, 1, 44, 256), start);
+    wait_ns(8000);
+    expect_drops(0, 1, "T2");
+    ready_hold_low = 0;
+    drain("T2");
+    drop_mask = 0;
+    check_counters("T2");
+    pool_leak_check("T2");
+
+    // T3: quota refusal during a line, the next line right behind it
+    $display("[tb] T3 quota refusal and a line at once");
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, 2, 1024));
+    ready_hold_low = 1;
+    drop_mask = 8'b0000_0001;
+    send(make_line(0, 0, DT_YUV422, 0, 50, 3 * chunk_bytes - 8));
+    send(make_line(0, 0, DT_YUV422, 0, 51, chunk_bytes / 2));
+    wait_ns(packet_time(4 * chunk_bytes) + 2000);
+    expect_drops(0, 1, "T3");
+    ready_hold_low = 0;
+    drain("T3");
+    drop_mask = 0;
+    if (model.streams[0].drops_sure != 1)
+      model.fail($sformatf("T3: %0d lines missing, expected the first alone", model.streams[0].drops_sure));
+    check_counters("T3");
+    pool_leak_check("T3");
+
+    // T4: disable inside a payload with a ready pulse, then enable again at once
+    $display("[tb] T4 disable inside a payload");
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 2, 256));
+    for (int line = 0; line < 3; line++)
+      send(make_line(0, 0, DT_YUV422, 0, 60 + line, 600));
+    wait_payload_word(1, 20);
+    disable_stream(0);
+    ready_hold_low = 1;
+    @(posedge clk_core);
+    ready_hold_low = 0;
+    while (open_payload_ep == 1)
+      @(posedge clk_core);
+    model.stream_flushed(0);
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 2, 256));
+    wait_stream_empty(0, "T4");
+    send(make_line(0, 0, DT_YUV422, 0, 70, 300));
+    drain("T4");
+    check_counters("T4");
+    pool_leak_check("T4");
+
+    // T5: chunk requests around the release of the last free chunk
+    $display("[tb] T5 chunk request at the last release");
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks, 1024));
+    configure_stream(1, camera(1, 0, DT_YUV422, 2, pool_chunks, 1024));
+    drop_mask = 8'b0000_0011;
+    for (int step = 0; step < 8; step++) begin
+      ready_hold_low = 1;
+      for (int line = 0; line < 4; line++)
+        send(make_line(1, 0, DT_YUV422, 1, 80 + 4 * step + line, (pool_chunks / 4 - 1) * chunk_bytes - 16));
+      wait_ns(4 * packet_time((pool_chunks / 4 - 1) * chunk_bytes) + 2000);
+      watch_pool(1, 1, "T5 full");
+      ready_hold_low = 0;
+      wait_ns(2000 + 12.5 * step);
+      send(make_line(0, 0, DT_YUV422, 0, 120 + step, 2 * chunk_bytes));
+      watch_pool(0, 2, "T5");
+      drain($sformatf("T5 step %0d", step));
+    end
+    drop_mask = 0;
+    check_counters("T5");
+    pool_leak_check("T5");
+
+    // T6: receive reset at the first, second and third chunk of a line
+    $display("[tb] T6 receive reset inside a line");
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 2, 1024));
+    for (int chunk = 0; chunk < 3; chunk++) begin
+      start = $realtime + 1000;
+      send(make_line(0, 0, DT_YUV422, 0, 130 + chunk, 3 * chunk_bytes - 4), start);
+      wait_until(start + packet_time(chunk_bytes * chunk + chunk_bytes / 2));
+      rx_reset_pulse();
+      send(make_line(0, 0, DT_YUV422, 0, 140 + chunk, chunk_bytes + 12));
+      drain($sformatf("T6 chunk %0d", chunk));
+      pool_leak_check($sformatf("T6 chunk %0d", chunk));
+    end
+    check_counters("T6");
+
+    pool_limits();
+    settle("models");
+  endtask
+
+  // Quota, free list and queue limits
+  task automatic pool_limits();
+    bit [31:0] status;
+    int free;
+    int held;
+
+    // Lines of one chunk each fill the quota while usb_ready is low
+    $display("[tb] quota of four chunks");
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, 4, 1024));
+    ready_hold_low = 1;
+    drop_mask = 8'b0000_0001;
+    for (int line = 0; line < 6; line++)
+      send(make_line(0, 0, DT_YUV422, 0, 150 + line, 16384 / pool_chunks - 8));
+    wait_ns(6 * packet_time(16384 / pool_chunks) + 2000);
+    reg_read(stream_addr(0, ST_STATUS), status);
+    read_pool(free, held);
+    $display("[tb] stream 0 holds %0d chunks in %0d lines", status[7:0], status[10:8]);
+    // A line being written holds its chunk and one fetched ahead, so the fourth line would need five
+    if (status[7:0] != 3 || status[10:8] != 3)
+      model.fail($sformatf("stream 0 holds %0d chunks in %0d lines under a quota of 4, expected 3 in 3",
+                           status[7:0], status[10:8]));
+    if (held != status[7:0])
+      model.fail($sformatf("POOL counts %0d held chunks, the only busy stream holds %0d", held, status[7:0]));
+    ready_hold_low = 0;
+    drain("quota of four chunks");
+    drop_mask = 0;
+    check_counters("quota of four chunks");
+    pool_leak_check("quota of four chunks");
+
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, 3, 1024));
+    configure_stream(1, camera(1, 0, DT_YUV422, 2, pool_chunks, 1024));
+    drop_mask = 8'b0000_0001;
+
+    // A line longer than its quota drops whole and returns every chunk
+    $display("[tb] line over its quota");
+    send(make_line(0, 0, DT_YUV422, 0, 0, 16384 / pool_chunks * 4));
+    send(make_line(0, 0, DT_YUV422, 0, 1, 16));
+    drain("line over quota");
+    drop_mask = 0;
+    if (model.streams[0].drops_sure != 1)
+      model.fail($sformatf("line over its quota: %0d drops seen, expected 1", model.streams[0].drops_sure));
+    check_counters("line over quota");
+    pool_leak_check("line over quota");
+
+    // The free list runs dry while a second writer asks
+    $display("[tb] free list exhausted");
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks, 1024));
+    drop_mask = 8'b0000_0011;
+    ready_hold_low = 1;
+    for (int line = 0; line < 3; line++) begin
+      send(make_line(0, 0, DT_YUV422, 0, 10 + line, 16384 / 3));
+      send(make_line(1, 0, DT_YUV422, 1, 10 + line, 16384 / 3));
+    end
+    wait_ns(60000);
+    ready_hold_low = 0;
+    drain("free list exhausted");
+    drop_mask = 0;
+    check_counters("free list exhausted");
+    pool_leak_check("free list exhausted");
+
+    // A queue of four lines takes no fifth
+    $display("[tb] fifth line on a full queue");
+    ready_hold_low = 1;
+    drop_mask = 8'b0000_0001;
+    for (int line = 0; line < 6; line++)
+      send(make_line(0, 0, DT_YUV422, 0, 30 + line, 64));
+    wait_ns(15000);
+    check_status_bounds(0, "full queue");
+    ready_hold_low = 0;
+    drain("full queue");
+    drop_mask = 0;
+    if (model.streams[0].drops_sure != 2)
+      model.fail($sformatf("full queue: %0d drops, expected 2", model.streams[0].drops_sure));
+    check_counters("full queue");
+    pool_leak_check("full queue");
+  endtask
+
+  int xcheck_cycles;
+
+  // Control outputs are known in every cycle after reset
+  task automatic test_xcheck();
+    bit [31:0] value;
+    start_up();
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 2, 256));
+    send(make_short(0, 0, 0, 1));
+    send(make_line(0, 0, DT_YUV422, 0, 0, 300));
+    send(make_short(0, 0, 1, 1));
+    ready_percent = 60;
+    drain("xcheck");
+    reg_read(ADDR_POOL, value);
+    $display("[tb] %0d control cycles checked", xcheck_cycles);
+  endtask
+
+  always @(posedge clk_core)
+    if (armed && rst_core_n && !core_in_reset) begin
+      xcheck_cycles++;
+      if ($isunknown({usb_valid, usb_last, usb_keep, usb_ep}))
+        model.fail($sformatf("control output unknown at cycle %0d: valid %b last %b keep %b ep %b",
+                             core_cycle, usb_valid, usb_last, usb_keep, usb_ep));
+    end
+
+  always @(posedge clk_reg)
+    if (armed && rst_reg_n && $isunknown(reg_ack))
+      model.fail($sformatf("reg_ack unknown at %0t", $realtime));
+
+  task automatic run_selected();
+    case (test_name)
+      "workload": test_workload();
+      "stagger": test_stagger();
+      "errors": test_errors();
+      "samevc": test_same_vc();
+      "banks": test_banks();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "resets": test_resets();
+      "corereset": test_core_reset();
+      "disable": test_disable();
+      "frames": test_frames();
+      "models": test_models();
+      "xcheck": test_xcheck();
+      default: begin
+        $display("BENCH FAIL unknown run %s", test_name);
+        model.errors++;
+      end
+    endcase
+  endtask
