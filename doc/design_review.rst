@@ -1,15 +1,18 @@
 Skien-CSIAGG design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through it
-and recomputing its budgets. Rows R1 to R13 come from the first review of the
-plan, and rows S1 to S5 from a second review of the plan with the interface.
-Every row below held, and the plan and the interface were changed as the
-table says. The last column names the run that covers each case.
+Each row below is a case that failed in the plan when concrete traffic was
+worked through it or its budgets were recomputed. Rows R1 to R13 concern the
+plan alone, and rows S1 to S5 the plan together with the interface. The fix
+column gives the design as built, and the last column names the testbench
+runs (``+test=NAME``), the checks that run in every run, and the flow checks
+that cover the row. The bench checks the link handshake, payload contents,
+header fields, payload size and the pool after every run, so these checks are
+named only where a row rests on them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 35 32 20
+   :widths: 5 8 30 30 27
 
    * - ID
      - Severity
@@ -22,11 +25,13 @@ table says. The last column names the run that covers each case.
        a second, while an isochronous endpoint takes one header per service
        interval. The header overhead also changed the link load with
        ``POOL_CHUNKS`` (737, 754 and 788 per mille at 32, 64 and 128).
-     - A payload runs up to the stream's maximum payload size, spans chunks
-       and lines, and ends at that size, before a frame boundary, or when no
-       complete line is queued.
-     - test=payload_sizes with ``POOL_CHUNKS`` 32, 64 and 128, test=workload
-       (``link_load_permille``)
+     - A payload runs up to the stream's maximum payload size and spans
+       chunks and lines. It ends at that size, before a frame boundary,
+       after a line whose length is not a multiple of four, or after the
+       last line that was queued one cycle after its header was granted.
+     - ``banks`` (ragged lines, maximum sizes from 16 to 4,092 bytes),
+       ``workload`` (``link_load_permille`` 723). Both pass at
+       ``POOL_CHUNKS`` 32, 64 and 128, run from a copy of the package.
    * - R2
      - high
      - With lookup on VC and DT only, four identical sensors on VC 0 and
@@ -35,25 +40,31 @@ table says. The last column names the run that covers each case.
      - Streams match on receiver, VC and DT, one receiver per stream. Frame
        markers match on receiver and VC and apply to every enabled stream
        there.
-     - test=same_vc_dt (four cameras on VC 0, DT 0x1E, with embedded data on
-       DT 0x12)
+     - ``samevc`` (four cameras on VC 0 and one DT, with embedded data),
+       ``errors`` (two streams that match one packet, the lower wins)
    * - R3
      - medium
      - ``link_permille`` counted the fill cycles at every restart of the
        link. Cameras a quarter period apart gave 991 with no real bubble.
-     - Count over busy periods, from first word to last. An assertion bounds
-       the fill latency at six cycles.
-     - test=workload, test=workload_staggered, fill-latency assertion
+     - Count over busy periods, from first word to last. The fill latency
+       is bounded separately.
+     - ``workload`` (``link_permille`` 999), ``stagger`` (busy periods of
+       cameras a quarter line apart, at least 995). The fill check in every
+       run allows 22 cycles from the line's end on the lanes (16 of receive
+       latency and 6), and ``workload`` reports 21.
    * - R4
      - high
      - The read table left out the macro's own input register. Grant to
        ``usb_data`` took seven edges, over the limit of six, and credits
        sized for six gave about 857 per mille.
      - The read pipeline is counted by register edges E0 to E4, the address
-       comes from per-stream precomputed addresses at the grant edge, and
-       the credits cover the whole loop.
-     - Latency assertion in every test, test=workload, placed timing of the
-       address broadcast
+       comes from per-stream read positions at the grant edge, and six
+       credits cover the whole loop.
+     - ``workload`` (``link_permille`` 999). The header lag check in every
+       run bounds the lag at 10 cycles from the header's source time (6 and
+       4 of reset slip), so the six-cycle limit itself is not covered yet.
+       Placed timing of the address broadcast is covered by the stage margin
+       check after detailed placement.
    * - R5
      - high
      - A reset of one domain cleared the other domain's side of a crossing
@@ -62,8 +73,10 @@ table says. The last column names the run that covers each case.
        ``reg_ack`` changing mid-cycle).
      - A foreign reset enters through a synchronizer on the local clock and
        acts as a synchronous clear and an orderly abort.
-     - test=reset_each (each reset alone in mid-traffic at random phases,
-       with the pool leak check), test=xcheck
+     - ``resets`` (receive reset mid-line, register reset at eight phases
+       of a write, core reset with a read in flight, all three resets at
+       twelve phases), ``corereset``, with the pool leak check after each.
+       The phases are swept at one seed, not drawn at random.
    * - R6
      - high
      - A core reset in the middle of a payload cut it without ``usb_last``.
@@ -71,8 +84,9 @@ table says. The last column names the run that covers each case.
        header inside picture data.
      - ``rst_core_n`` is also the controller's link reset, and the link
        output changes only at clock edges.
-     - test=core_reset_payload (core reset at every word of a payload,
-       header words included)
+     - ``corereset`` (core reset at each of the first 16 words of a
+       payload, header words included). Every run checks that ``usb_valid``
+       is low from the first core edge in reset.
    * - R7
      - high
      - An rx reset during a 10-chunk line left the writer's line open. Seven
@@ -81,8 +95,9 @@ table says. The last column names the run that covers each case.
      - Any FIFO clear aborts the writer, which drops the open line and its
        fetched-ahead chunk by the normal drop path. A line start while a line
        is open drops it too.
-     - Message model, test=rx_reset_midline (pool leak and line length
-       checks)
+     - ``resets`` (receive reset mid-line), ``models`` T6 (receive reset at
+       the first, second and third chunk of a line), the pool leak check,
+       and the message model (*Chunk protocol models*)
    * - R8
      - high
      - With one ``usb_ready`` for all endpoints, a host that stopped reading
@@ -91,30 +106,37 @@ table says. The last column names the run that covers each case.
      - The controller holds ready low only while its shared buffer is full.
        A stream is stopped by disabling it, which frees its queued lines
        under the read-collision rule.
-     - test=disable_under_traffic
+     - ``disable``, ``models`` T4. The controller's rule is an integration
+       requirement, and no run covers it.
    * - R9
      - medium
      - Frame markers took descriptor entries outside any quota. With ready
        low for a second they filled the table, then stalled a writer or were
        lost.
-     - Markers are flags on line descriptors, or on the stream while its
-       queue is empty. An empty frame becomes one FID toggle and one EOF
-       payload.
-     - test=ready_low_long (frame ID and EOF checks)
+     - Frame starts and frame ends are flags on queued lines. A late frame
+       end or an empty frame takes one of the stream's four queue entries,
+       so the table cannot overflow. An empty frame or late frame end that
+       meets a full queue is lost, which the interface does not allow.
+     - ``frames`` passes. ``backpressure`` fails: with ``usb_ready`` held
+       low beyond the queues, two frame ends of each stream are never
+       closed by an EOF payload. The row is open.
    * - R10
      - medium
      - One clock leaf for a macro's ``clk1`` and its 32 read registers spans
        about 511 um and 170 fF and gives 185 ps of slew at the typical
        corner, over the 150 ps clock-pin limit.
-     - One local parent buffer per macro, with leaves small enough for the
-       limit.
-     - Sign-off clocks check, own insertion and skew script
+     - One local parent buffer per macro, with leaves of at most eight
+       registers.
+     - Not covered yet. The sign-off clocks check and ``make check-clock``
+       cover it once the tree is built, and neither has a recorded pass.
    * - R11
      - medium
      - With ``scan_en`` held by case analysis in both modes, the scan enable
        tree across the die was never timed.
      - In ``shift`` only ``scan_mode`` is held, and ``scan_en`` is free.
-     - Sign-off timing in mode ``shift``, own scan shift simulation
+     - The ``shift`` constraints time ``scan_en`` on every clock. Sign-off
+       timing in mode ``shift`` and a scan shift simulation are not covered
+       yet.
    * - R12
      - low
      - The cell limit of 72,000 with sign-off's allowance lets 108,000 cells
@@ -122,14 +144,16 @@ table says. The last column names the run that covers each case.
      - None. The limit is twice the estimate by design, because synthesis
        settings alone move the count by half. The planned size stays 36,000
        and every synthesis is compared with it.
-     - Cell count table in the run records
+     - ``make cells`` and the trial synthesis record (46,711 instances at
+       32 chunks, 44,849 at the floorplan)
    * - R13
      - low
      - Insertion delay and skew are not among the sign-off limits.
      - None. Sign-off counts only registers in those figures, not the macro
-       clock pins that the target covers. The project's own script measures
-       both and fails ``make signoff``.
-     - Own insertion and skew script in ``make signoff``
+       clock pins that the target covers. The project measures both over
+       every flop and macro clock pin.
+     - Not covered yet. ``make check-clock`` fails when a limit is missed,
+       but it has no recorded pass on a built tree.
    * - S1
      - high
      - Disabling a stream in the middle of a payload dropped the rest of it,
@@ -137,37 +161,43 @@ table says. The last column names the run that covers each case.
      - On disable the stream takes no new line. An open payload runs to its
        ``usb_last``, and then the remaining lines are dropped and their
        chunks returned.
-     - test=disable_mid_payload
+     - ``disable`` (disable at word 40 of a payload with lines queued),
+       ``models`` T1 and T4
    * - S2
      - high
      - After a reset of one domain, the other domain could see the pointer
        or toggle jump back before the reset level arrived, and take it as a
        transfer of stale data.
-     - Pointers and toggles pass one more synchronizer stage than the reset
-       level, and the level blocks pops and requests. Held address and data
-       are flops without reset.
-     - test=reset_each at the minimum length in each cycle of a transfer,
-       test=reset_random_start
+     - Pointers and toggles pass three synchronizer stages, one more than
+       the reset level, and the level blocks pops, writes and completion.
+       Held address and data are flops without reset.
+     - ``resets`` (all three resets at the minimum length across twelve
+       phases of a register transfer, register reset at eight phases).
+       A receive or core reset at every cycle of a FIFO transfer is not
+       covered yet.
    * - S3
      - medium
      - It was unclear whether the maximum payload size includes the 12-byte
        header, so a payload could exceed the USB transfer size by 12 bytes.
      - It includes the header.
-     - test=payload_sizes (payload length against ``STREAM_MAXPAYLOAD``)
+     - The payload size check in every run, ``banks`` (maximum sizes from
+       16 to 4,092 bytes)
    * - S4
      - medium
      - It was unclear whether payloads of different endpoints may
        interleave on the link.
      - A payload's words are contiguous, and the scheduler changes stream
        only between payloads.
-     - Scoreboard check in every test, test=workload
+     - The endpoint check in every run, which fails when ``usb_ep`` changes
+       inside a payload, and ``workload``
    * - S5
      - medium
      - A frame start that waited behind queued lines took its PTS when it
        was dequeued, so the new frame carried a late time. Applied at
        arrival instead, it gave the old frame's last payloads the new FID
        and PTS.
-     - PTS is sampled when the frame start arrives and stored with the
-       queued flag. FID and PTS are loaded together when the flag is
-       dequeued.
-     - test=pts_queued
+     - PTS is sampled one cycle after the writer takes the frame start and
+       is stored with the queued flag. FID and PTS are loaded together when
+       the first payload of the new frame is granted.
+     - ``frames`` (frame starts behind queued lines with ``usb_ready`` low),
+       with the FID and PTS checks of every run

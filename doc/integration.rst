@@ -1,11 +1,14 @@
 Skien-CSIAGG integration notes
 ==============================
 
-``csi_agg`` is one hard block on sky130hd, about 2,900 x 2,070 um of core,
-with eight SRAM macros inside. It sits between the D-PHY front end, the USB
-device controller and the register bus. The behaviour at its ports is defined
-in *Skien-CSIAGG interface*, and its construction in *Skien-CSIAGG
-specification*. These notes give what you need to place it in the chip.
+``csi_agg`` is one hard block on sky130hd with eight SRAM macros inside. Its
+core is 3,006.56 x 2,146.08 um and its die 3,026.80 x 2,167.84 um, sized from
+the 44,849-cell netlist. The outline can still change until it is frozen at
+RTL freeze. The block sits between the D-PHY front end, the USB device
+controller and the register bus. The behaviour at its ports is defined in
+*Skien-CSIAGG interface*, and its construction in *Skien-CSIAGG
+specification*. These notes give what you need to place it in the chip. The
+tools that build it are described in *Tools*, in the ``tools/`` folder.
 
 Ports and edges
 ---------------
@@ -22,8 +25,9 @@ Ports and edges
      - west
      - ``clk_rx``
      - ``lane_data[127:0]``, ``lane_valid[7:0]`` in the front end's lane
-       order, lane 0 at the north end. ``clk_rx`` and ``rst_rx_n`` between
-       receivers 1 and 2.
+       order, lane 0 at the north end, each lane in its own band of one
+       eighth of the edge. ``clk_rx`` and ``rst_rx_n`` at mid height,
+       between receivers 1 and 2.
    * - USB link
      - east
      - ``clk_core``
@@ -36,9 +40,10 @@ Ports and edges
        ``reg_ack``, ``reg_rdata[31:0]``, ``clk_reg``, ``rst_reg_n``
    * - Core clock and test
      - south
-     - ``clk_core``, each in ``shift``
-     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_mode``,
-       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk_core``, each chain's clock
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_mode`` below the
+       center of the block, ``scan_in[15:0]`` and ``scan_out[15:0]`` in
+       pairs along the edge
 
 Pins are on met3 on the west and east edges and on met2 on the north and
 south edges. The port budgets, drive and load are given in the
@@ -54,7 +59,7 @@ The link budgets count from the mean clock arrival at the registers on both
 sides, so the chip must deliver ``clk_core`` to the block's pin and to the
 controller's clock root with equal latency. Inside the block the insertion
 delay from the pin is at most 3.5 ns at the slow corner, and the controller
-is built to the same figure.
+must be built to the same figure.
 
 In ``shift`` mode, drive all three clock ports with the 20 MHz test clock.
 
@@ -62,17 +67,22 @@ Resets
 ------
 
 The three resets may be asserted and released in any order, and each may be
-asserted alone. Each must stay low for the minimum length given in the
-interface, Resets. The synchronizers are inside the block, so you can drive
-the reset pins straight from the chip's reset controller.
+asserted alone. Each must stay low for at least 400 ns. The synchronizers are
+inside the block, so you can drive the reset pins straight from the chip's
+reset controller.
 
 ``rst_core_n`` is also the link reset of the USB controller. Drive both from
 the same net, so that a payload cut by a core reset is discarded at both ends.
 After a core reset every stream is disabled and every quota is 0, so software
-must program the streams again before any line is stored.
+must program the streams again before any line is stored. A register write
+that is in flight when the core reset arrives is held and sent again after
+it, so it takes effect on the freshly reset registers even if it had already
+run before the reset.
 
-After ``rst_rx_n`` is released, the front end must not start a lane burst for
-three ``clk_rx`` cycles.
+Keep ``lane_valid`` low while ``rst_rx_n`` is low and for three ``clk_rx``
+cycles after it rises. A burst that is still running when the receive reset
+releases can be taken as a new packet. A lane that is stuck high stops its
+receiver until both lanes of that receiver are low together.
 
 USB controller
 --------------
@@ -97,7 +107,7 @@ Scan
 The block has 16 scan chains, ``scan_in[N]`` to ``scan_out[N]``, each with at
 most 1,000 flops and each in one clock domain. ``scan_out`` is tied low until
 the chains are stitched in the layout. Connect the chains to the chip's test
-controller as independent chains.
+controller as independent chains, each shifted by its own domain's clock.
 
 .. list-table::
    :header-rows: 1
@@ -106,37 +116,38 @@ controller as independent chains.
    * - Chains
      - Domain
      - Shift clock port
-   * - 0
-     - register port
-     - ``clk_reg``
-   * - 1 to 4
+   * - 0 to 4
      - receive
      - ``clk_rx``
-   * - 5 to 15
+   * - 5 to 14
      - core
      - ``clk_core``
+   * - 15
+     - register port
+     - ``clk_reg``
 
-This is the planned split. The flop counts of the first synthesis may move
-chains between domains, and the hand-off netlist fixes it. Hold ``scan_mode`` high for the whole test, so that the
-reset synchronizers pass the reset pins straight through and the macros stay
-deselected. ``scan_en`` selects shift and opens every clock gate. Hold both
-low in functional operation. The scan enable has its own buffer tree inside
-the block and is timed at 20 MHz.
+Each scan port is timed on its own chain's clock with 40% of that clock's
+period outside the block, in functional and in shift mode. Hold
+``scan_mode`` high for the whole test, so that the reset synchronizers pass
+the reset pins straight through and the macros stay deselected. ``scan_en``
+selects shift and opens every clock gate. Hold both low in functional
+operation. The scan enable has its own buffer tree inside the block and is
+timed at 20 MHz.
 
 Power
 -----
 
-The supply nets are ``vccd1`` and ``vssd1``, one domain at 1.8 V. The
-block's pins for them are its met5 straps, 3.2 um wide, which run east to
-west across the whole block at 180 um per net. Connect the chip's grid to
-those straps. The block routes signals on met1 to met4 and uses met4 for its
-own straps, so the chip must route nothing over the block below met5. On
-met5 the chip may use everything except the block's straps and their
-spacing.
+The supply nets are ``VDD`` and ``VSS``, one domain at 1.8 V. The block's
+pins for them are its met5 straps, 3.2 um wide, which run east to west across
+the whole block at 180 um per net. Connect the chip's grid to those straps.
+The block routes signals on met1 to met4 and uses met4 for its own straps, so
+the chip must route nothing over the block below met5. On met5 the chip may
+use everything except the block's straps and their spacing.
 
-The block's static drop is held within 3% of the supply with 5 mW in each
-macro, measured from its met5 straps. The chip's own drop up to those straps
-comes on top, so the chip's budget must leave the block its 3%.
+The block's static drop is held within 3% of the supply (48 mV at 1.60 V),
+with 5 mW in each macro, measured from its met5 straps. The chip's own drop up
+to those straps comes on top, so the chip's budget must leave the block its
+3%.
 
 Hand-off views
 --------------
@@ -148,26 +159,36 @@ Hand-off views
    * - View
      - Contents
    * - GDS
-     - The final layout with the macros merged
+     - The final layout with the macros merged (``make gds``)
+   * - Netlist
+     - The routed Verilog netlist without fill, tap and end cap cells
+       (``make finish``)
+   * - SDC
+     - The constraints of modes ``func`` and ``shift``
+   * - SPEF
+     - Extracted parasitics for the max and min RC corners
    * - LEF
      - Abstract with pins, supply straps and obstructions on met1 to met4
    * - Liberty
-     - One timing view per corner (``ss_100C_1v60``, ``tt_025C_1v80``,
-       ``ff_n40C_1v95``), each written in a session of its own
-   * - Netlist
-     - The routed Verilog netlist, with and without supply pins
-   * - SPEF
-     - Extracted parasitics for the max, nominal and min RC corners
-   * - SDC
-     - The constraints of modes ``func`` and ``shift``
+     - One timing view per corner, each written in a session of its own
 
-``make handoff`` builds every view from a clean checkout and writes them to
-``build/handoff/``. The macros have only a typical timing view. No macro arc
-reaches a port, so the block's Liberty views do not depend on it, but the
-internal slack at the slow and fast corners rests on that model and is an
-estimate.
+Timing is closed at two corners, slow (``ss_100C_1v60`` with max RC) for
+setup and fast (``ff_n40C_1v95`` with min RC) for hold. The macros have only a
+typical timing view. No macro arc reaches a port, so the block's port timing
+does not depend on it, but the internal slack at both corners rests on that
+model and is an estimate.
 
 Not yet signed off
 ------------------
 
-This section lists what is still open at hand-off.
+These points are still open:
+
+- No target writes the LEF and Liberty views yet.
+- The clock tree has no recorded pass of the insertion and skew check, and
+  the routed netlist has not been compared with the RTL.
+- A frame end or empty frame that arrives while the stream's queue is full
+  is lost. The interface does not allow this, and the ``backpressure`` run
+  of the testbench fails on it.
+- The RTL package still sets ``POOL_CHUNKS`` to 64, while the design uses
+  32. The outline was sized from a netlist with 11,263 registers, which
+  matches 64 chunks rather than 32, so it may shrink at freeze.

@@ -148,7 +148,8 @@ synchronizer needs to pass it into every other domain, with margin.
        which is reset by the same signal. The receive side of each CDC FIFO
        is cleared, and every receiver drops the packet in progress and waits
        for the next sync word. A register request that is in flight is held
-       and completes once the core leaves reset.
+       and completes once the core leaves reset. A write that had already
+       taken effect before the reset is then applied a second time.
    * - ``rst_rx_n``
      - Clears the receivers and the write side of each CDC FIFO. Lane input is
        ignored until the reset ends. In the core domain each stream writer
@@ -314,8 +315,9 @@ that increments once for every cycle in which ``usb_sof`` is high, wrapping
 from 2047 to 0, and is sampled in the same cycle.
 
 Each stream keeps a frame ID bit (FID), 0 after reset. A frame start toggles
-it. The presentation time is the source time counter's value in the cycle in
-which the frame start packet reached the core domain. It is stored with the
+it. The presentation time is the source time counter's value in the cycle after
+the stream writer takes the frame start from its receiver's CDC FIFO, which is
+within the FIFO's latency of the packet's end on the lanes. It is stored with the
 frame start flag, and the stream's FID and PTS change together when the
 first payload of the new frame is sent. The ERR bit is set in a payload's
 header when a line of the stream was dropped after the previous header of
@@ -332,8 +334,9 @@ lines, and it ends at the first of:
 - its maximum size,
 - the end of the last line before a frame end or a frame start of the stream,
 - the end of a line whose length is not a multiple of four bytes,
-- the end of the last complete line that the stream has queued when the
-  payload's last data word is granted.
+- the end of the last complete line that the stream has queued in the cycle
+  after the payload's first header word is granted. Lines that become visible
+  later go into the next payload.
 
 Lines are not marked inside a payload. EOF is set in the header of the last
 payload of a frame when the frame end has already been received when that
@@ -437,7 +440,8 @@ their address. Unused bits read 0. Stream registers are at
    * - 0x22 + 4R
      - ``RX_CRC``
      - RC
-     - long packets with a CRC error
+     - long packets with a CRC error, including those cut by a CDC FIFO
+       overflow
    * - 0x23 + 4R
      - ``RX_UNMATCHED``
      - RC

@@ -4,8 +4,9 @@ Skien-CSIAGG specification
 ``csi_agg`` collects the video of four two-lane CSI-2 cameras and sends it to
 the USB device controller as UVC payloads. It is one flat block on sky130hd
 with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and a core clock of
-80 MHz, planned at about 36,000 instances. This document describes how the
-block is built. What can be seen at its ports and registers is defined in
+80 MHz. It was planned at about 36,000 instances, and the netlist that the
+floorplan was sized from has 44,849. This document describes how the block is
+built. What can be seen at its ports and registers is defined in
 *Skien-CSIAGG interface*, which you should read first.
 
 Data flow
@@ -65,8 +66,8 @@ Units
    * - ``pool_mgr``
      - 1
      - core
-     - Free list, chunk chains, line descriptors, quotas, frame flags,
-       disable drain
+     - Free list, chunk chains, stream queues, quotas, frame markers,
+       chunk returns, disable drain
    * - ``sched_dwrr``
      - 1
      - core
@@ -74,8 +75,8 @@ Units
    * - ``pool_reader``
      - 1
      - core
-     - Precomputed read address of every stream, chain following, chunk
-       release
+     - Read position of every stream, payload planning, chain following,
+       chunk release
    * - ``bank_mux``
      - 1
      - core
@@ -88,14 +89,14 @@ Units
    * - ``reg_if``
      - 1
      - reg, core
-     - Register port front end and four-phase crossing into the core
+     - Register port front end and toggle handshake into the core
    * - ``reg_file``
      - 1
      - core
      - Configuration, counters and status read mux
 
-Every macro, clock gate and synchronizer sits behind a wrapper, so that the
-rest of the RTL instantiates no kit cell.
+Every macro, kit clock gate and synchronizer is placed behind a wrapper, so
+the rest of the RTL instantiates no kit cell.
 
 .. list-table::
    :header-rows: 1
@@ -107,20 +108,28 @@ rest of the RTL instantiates no kit cell.
      - The macro, with port 0 used only for writes and port 1 only for reads.
        ``scan_mode`` deselects both ports.
    * - ``clock_gate``
-     - ``sky130_fd_sc_hd__sdlclkp_1``. Its test enable is ``scan_en``, so
+     - ``sky130_fd_sc_hd__sdlclkp_1`` with ``scan_en`` on its test enable, so
        every gate is open while the chains shift.
    * - ``sync_2ff``
-     - A synchronizer of ``WIDTH`` bits with ``STAGES`` flops (2 by default).
+     - A synchronizer of ``WIDTH`` bits with ``STAGES`` flops (2 by default,
+       3 for FIFO pointers and handshake toggles).
    * - ``reset_sync``
      - Asserts at once and releases through two flops on the local clock.
        With ``scan_mode`` high the reset pin passes straight through.
+
+The RTL instantiates ``clock_gate`` on every CDC FIFO entry, the FIFO head
+register, the hold, reply and capture registers of ``reg_if``, each
+configuration register, ``SCRATCH``, each counter and the register read data.
+The core units use plain enable flops, and synthesis infers their clock gates.
+Synthesis ties the test enable of an inferred gate to 0, and scan insertion
+connects it to ``scan_en``.
 
 Receiver
 ~~~~~~~~
 
 ``csi_rx`` captures both lanes every ``clk_rx`` cycle. Each lane waits for its
 sync byte on its own, and the receiver starts the packet once both lanes have
-found theirs, which absorbs the lane skew of up to four cycles. The header
+found theirs, which absorbs a lane skew of up to four cycles. The header
 passes the ECC check, which corrects one bit or rejects the packet. A long
 packet's payload bytes are packed into 32-bit words, first byte in bits 7:0,
 while the CRC-16 runs over them.
@@ -157,103 +166,159 @@ The receiver writes these entries into the FIFO:
      - Uncorrectable header. The packet is discarded.
      - 0
 
-A long packet always gives HEADER, then DATA once for every four bytes of WC
-rounded up, then END. If the FIFO is full, the receiver discards the rest of
-the packet's words and writes END with bit 1 set as soon as there is room, so
-an END is never lost.
+A long packet normally gives HEADER, then DATA once for every four bytes of WC
+rounded up, then END. A burst that ends before its CRC gives END with bit 0
+clear. A burst that ends before its header is complete gives no entry. A lane
+skew above four cycles or a bad sync byte drops the packet without an entry or
+a count.
+
+If an entry meets a full FIFO, the receiver discards the rest of the packet
+and writes END with bit 1 set and bit 0 clear as soon as there is room, so an
+END is never lost. A packet that starts while that END waits is dropped
+without a count of its own.
 
 The FIFO holds 16 entries of 36 bits (kind, flag and data) and crosses with
-Gray-coded pointers. Its storage flops have no reset and are written through a
-clock gate. The core side reads storage only behind the synchronized write
-pointer, so every entry it reads has been stable for at least two core
-cycles.
+Gray-coded pointers through three-stage synchronizers. A head register on the
+core side holds the entry being decoded, so up to 17 entries are held. The
+storage flops have no reset, and the core side reads them only behind the
+synchronized write pointer, so every entry it reads has been stable for at
+least two core cycles.
 
 The FIFO must never fill in legal traffic, because the lanes have no flow
 control. A receiver writes at most one entry per ``clk_rx`` cycle, which is
 0.625 entries per core cycle. The write pointer reaches the core after at most
-four core cycles, and the read pointer reaches the receiver after at most four
-``clk_rx`` cycles. In a steady flow this delay holds about six of the 16
-entries, so the remaining ten cover 16 core cycles in which the writer pops
-nothing. The crossbar's round robin lets a writer lose at most three cycles in
-a row, so the FIFO has a wide margin. The testbench records each FIFO's
-highest fill and fails on an overflow in legal traffic.
+four core cycles (50 ns), and the read pointer returns after at most four
+``clk_rx`` cycles (80 ns). In a steady flow these 130 ns hold about seven of
+the 16 entries, so the other nine cover about 14 core cycles in which the
+writer pops nothing. The crossbar's round robin lets a writer lose at most
+three cycles in a row, and a chunk request waits at most four, so the margin
+is wide. Any overflow is counted in ``RX_UNMATCHED`` bits 31:16, and the
+testbench fails a run in which that count is not zero.
+
+Two weaknesses are known. A lane stuck high stops its receiver, which re-arms
+only when both lanes are low together. A burst still running when the receive
+reset releases is taken as a packet start if its current word holds 0xB8 on
+both lanes, and that packet then fails ECC or CRC.
 
 Stream writer
 ~~~~~~~~~~~~~
 
 Each stream writer pops at most one entry per cycle. On a HEADER it looks up
 the stream on receiver, VC and DT, and requests the line's first chunk. It
-then writes each DATA word to the next word of the line, requests a new chunk
-whenever one fills, and on END commits the line if the CRC is good, or drops
-it. SHORT entries for frame start and frame end go to the pool manager as
-frame flags for every enabled stream of that receiver and VC.
+then writes each DATA word to the next word of the line through a two-word
+queue in front of the crossbar. On END it commits the line if the CRC is good
+and no overflow was flagged, or drops it. SHORT entries for frame start and
+frame end go to the pool manager as frame markers for every enabled stream of
+that receiver and VC.
 
-The writer knows the line's length from WC, so it fetches the next chunk
-ahead only while the line continues beyond the current one. A line of N
-chunks therefore needs a quota of N. A line is committed only after its last
-word has been written into the macro, so that no read can overtake a write of
-the same line.
+While a line is open the writer always holds one chunk fetched ahead, whatever
+the line's length. It moves into that chunk only when a word needs it, and the
+spare chunk is returned at every line end. A line of N chunks therefore needs
+a quota of N + 1 while it is being written and N once it is queued.
 
-A line that cannot get a chunk is dropped whole by the normal drop path. The
-same path drops the open line when ``rx_rst_core`` rises, when a HEADER
-arrives while a line is open, and when the stream is disabled.
+A line is committed or dropped only after its last word has reached its bank,
+so no read can overtake a write of the same line. A line that cannot get a
+chunk is dropped whole: the writer discards the rest of the packet, waits for
+its last write, and then hands the line back. The same path drops the open
+line when ``rx_rst_core`` rises, when a HEADER arrives while a line is open,
+and when the stream is disabled.
+
+The pool manager answers a commit or drop at once and returns the chunks
+afterwards, one per cycle. The writer may start its next line, and be granted
+chunks for it, while the previous line is still being returned. Only its next
+commit or drop waits until the return is complete.
 
 Write crossbar
 ~~~~~~~~~~~~~~
 
 Word W of a line goes to bank W mod 8, so each writer sweeps the banks in
 turn. The crossbar grants one write per bank and cycle, by round robin among
-the writers that address the bank. A writer that loses keeps its word and
-tries again in the next cycle. The bank command (row, data and write enable)
-is registered in the crossbar and drives the macro's port 0 without further
-logic.
+the writers that address the bank, starting after the last winner. A writer
+that loses keeps its word and tries again in the next cycle. The bank command
+(row, data and write enable) is registered in the crossbar and drives the
+macro's port 0 without further logic.
 
 Pool manager
 ~~~~~~~~~~~~
 
-The pool manager keeps the free list, the chain of chunks of every open and
-queued line, each stream's queue of up to four line descriptors, the chunk
-count of each stream and the frame flags. All of it is in flops. It grants
-one chunk and takes back one chunk per cycle. The grant and the quota check
-form a loop that cannot be pipelined, so the unit is placed as one group in
-the center channel.
+The pool manager keeps the free list as a bit map, the next-chunk table, each
+stream's queue of four entries, the chunk count of each stream and the frame
+markers, all in flops.
 
-A frame start or frame end never takes a queue entry. It is stored as a flag
-on the last queued line descriptor of the stream, or on the stream itself
-while its queue is empty. The frame start also stores the source time
-counter's value from the cycle in which it reached the core. The FID toggle
-and this presentation time are loaded together when the first payload of the
-new frame is granted, so lines of the old frame that were still queued keep
-the old FID and PTS.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Operation
+     - Rule
+   * - Chunk request
+     - One request is granted or refused per cycle, picked by round robin
+       among the writers. The free list hands out the lowest free chunk.
+   * - Quota check
+     - Uses the stream's count and the free count from the start of the
+       cycle. A chunk freed in a cycle can be granted from the next cycle.
+   * - Release port
+     - Frees at most one chunk per cycle. A last read leaving E2 has
+       priority. Returns from drops, spares and disables share the other
+       cycles by round robin between streams, with one return slot each.
+   * - Commit or drop
+     - One per cycle, from a stream with no return in progress. It is
+       answered at once and applied one cycle later from registers. A commit
+       to a full queue or to a disabled stream becomes a drop.
+   * - Disable
+     - Requests of the stream are refused and its commits dropped while it
+       drains. The open payload runs to its end, then the queued lines and
+       the unsent rest of a partly sent line are returned one chunk per
+       cycle once no read of the stream is in E0 to E2.
+   * - Enable
+     - An enable written while a disable is still draining takes effect when
+       the queue is empty. A disable written in that time cancels it.
+
+A queue entry is either a line or a header-only payload. A frame start is
+stored as a flag with its presentation time on the last queued line, or on the
+stream while its queue is empty. A frame end is stored as a flag on the last
+queued line. A frame end that arrives after the last line has left, and an
+empty frame, take a queue entry of their own, and an empty frame that meets a
+full queue is lost. A second frame start with no line between replaces the
+first, so FID toggles once. A frame end is ignored only when another frame
+end came before it with no frame start between. The first frame end after
+reset is honoured.
+
+The presentation time is the source time counter's value one cycle after the
+writer takes the frame start entry. FID and PTS are loaded together when the
+first payload of the new frame is granted, so lines of the old frame that
+were still queued keep the old FID and PTS.
 
 Scheduler
 ~~~~~~~~~
 
 ``sched_dwrr`` grants one word per cycle to the stream whose payload is in
-progress, header words included. It chooses the next stream while the current
-payload is still being granted, so a change of stream costs no cycle. It
-grants only while it holds a link credit. The deficit update and the grant
-are one single-cycle loop, so its state stays in one placement group in the
-east strip.
+progress, header words included. It plans the next stream one cycle ahead
+while the current payload is still being granted, so a change of stream costs
+no cycle. It grants only while it holds a link credit. Each deficit is an
+18-bit signed value. The quanta are registered, so a quantum write reaches
+the next visit one cycle after it reaches ``reg_file``.
 
-The scheduler decides where a payload ends when it grants the last word of a
-line. The payload continues into the next line only if that line is complete
-at that cycle and no other rule of the interface ends the payload.
+The extent of a payload is fixed one cycle after its first header word is
+granted, from the lines that are then queued, and EOF is decided in the same
+cycle. A line that completes later waits for the next payload of its stream.
 
 Pool reader and bank mux
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``pool_reader`` keeps the next read address of every stream ready, so that the
-grant edge can load the address register of the granted stream without a
-lookup. It follows each line's chain and releases a chunk to the pool manager
-only after the chunk's last read has passed edge E2. ``bank_mux`` is a single
-registered eight-to-one mux at mid height of the center channel.
+``pool_reader`` keeps every stream's read position (line, chunk and word), so
+that the grant edge can load the address register of the granted stream
+without a lookup. A payload can end between any two chunks, and the next
+payload of that stream continues from its position. The reader follows each
+line's chain and releases a chunk to the pool manager one edge after the
+chunk's last read has passed E2. ``bank_mux`` is a single registered
+eight-to-one mux.
 
 Packetizer
 ~~~~~~~~~~
 
 The packetizer builds the three header words from the stream's FID, EOF, ERR
-and PTS and from the source time and SOF counters sampled in the cycle in
+and PTS, and from the source time and SOF counters sampled in the cycle in
 which the header's first word was granted. The samples travel with the grant,
 so the header carries the grant cycle's values although it is merged four
 cycles later.
@@ -284,9 +349,10 @@ cycles later.
      - SOF 10:8
 
 The header words and the data words from the bank mux merge into the link
-output register. The skid buffer behind it holds the words in flight when
-``usb_ready`` falls. ``usb_ep`` is taken from the stream's configuration when
-the header is granted and held for the whole payload.
+output register. ``usb_ready`` only enables that register and steps the skid
+buffer pointers. The five-word skid buffer behind it holds the words in flight
+when ``usb_ready`` falls. ``usb_ep`` is taken from the stream's configuration
+when the header is granted and held for the whole payload.
 
 Register interface and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,45 +372,56 @@ acknowledge toggle take seven core cycles (87.5 ns), which is three
 and raising ``reg_ack`` one more. That leaves margin to the 16 cycles that the
 interface allows.
 
-``reg_file`` keeps every configuration field, the 16-bit saturating counters
-and the status read mux. A counter that is written is cleared in that cycle,
-and the event of that cycle is lost. Maximum payload sizes below four words
-are raised to four words in ``reg_file``, so the rest of the design never
-sees a smaller value.
+``reg_file`` keeps every configuration field, the 16-bit counters and the
+status read mux. Counters saturate at 0xFFFF. A write clears a counter in that
+cycle, and the event of that cycle is lost. A write to ``RX_ECC`` or
+``RX_UNMATCHED`` clears both of its counters. ``STREAM_MAXPAYLOAD`` stores
+bits 11:2 as written, and a value below four words is raised to four words
+where it is used, so the rest of the design never sees a smaller maximum.
+
+The status fields count as follows. Lines queued counts lines only, not
+header-only payloads. Payload open runs from the grant of the first header
+word to the grant of the last word. The held field of ``POOL`` is the sum of
+the per-stream counts.
 
 Pool
 ----
 
-The pool is 16 KiB, eight banks of 512 words of 32 bits. It is divided into
-``POOL_CHUNKS`` chunks, 64 as planned. The chunk size follows as 16 KiB over
-``POOL_CHUNKS``. Word W of chunk C lies in bank W mod 8 at row
-C x (512 / ``POOL_CHUNKS``) + W / 8 (integer division). Every line starts at
-word 0 of a new chunk.
+The pool is 16 KiB, eight banks of 512 words of 32 bits, divided into
+``POOL_CHUNKS`` chunks of 16 KiB / ``POOL_CHUNKS`` each. Word W of chunk C lies
+in bank W mod 8 at row C x (512 / ``POOL_CHUNKS``) + W / 8 (integer division).
+Every line starts at word 0 of a new chunk.
+
+``POOL_CHUNKS`` is 32. It was chosen by trial synthesis, as the value whose
+instance count comes nearest the planned 36,000:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - ``POOL_CHUNKS``
      - Chunk size
      - Rows per bank
      - Chunks for a 2,560-byte line
+     - Instances
    * - 32
      - 512 bytes
      - 16
      - 5
+     - 46,711
    * - 64
      - 256 bytes
      - 8
      - 10
+     - 47,997
    * - 128
      - 128 bytes
      - 4
      - 20
+     - 50,702
 
-You may set ``POOL_CHUNKS`` to 32 or 128 after the first synthesis to come
-nearest the planned size. The link load does not change with it, because a
-payload spans chunks.
+A 720p YUV422 line of 2,560 bytes fills five chunks exactly. The link load
+does not depend on the chunk size, because a payload spans chunks.
 
 Quotas
 ~~~~~~
@@ -352,15 +429,14 @@ Quotas
 A stream holds the chunks of its queued lines, of the line being written and
 the one chunk that its writer has fetched ahead. A chunk request is granted
 only if that count is below the stream's quota and the free list is not
-empty, both taken from before any return in the same cycle. A request that is
-refused drops the line.
+empty, both taken from the start of the cycle. A request that is refused
+drops the line.
 
-A 720p YUV422 line of 2,560 bytes needs 10 chunks of 256 bytes. If you keep
-the sum of the quotas at or below ``POOL_CHUNKS``, no stream can be starved by
-another. Four cameras whose lines arrive together need 10 chunks each, because
-every line has been read before the next line of its stream begins. A quota
-of 16 each leaves room for one line and part of the next while the link is
-held up.
+If you keep the sum of the quotas at or below ``POOL_CHUNKS``, no stream can
+be starved by another. A 720p line of five chunks needs a quota of six while
+it is written. The workload run gives each of four cameras a quota of 8, which
+adds up to the pool and holds one queued line while the first two chunks of
+the next line are written.
 
 Read-collision rule
 ~~~~~~~~~~~~~~~~~~~
@@ -369,8 +445,9 @@ A chunk goes back to the free list only after its last read has passed E2,
 the read register beside the macro. A writer can then never write a row whose
 read is still in flight, and the two ports of a macro never address the same
 row in one cycle. Every path that frees chunks keeps this rule, drops and
-disable included. A line is read only after it has been committed, so a read
-never meets a write of the same chunk either.
+disable included. A line is read only after it has been committed, and it is
+committed only after its last write, so a read never meets a write of the
+same chunk either.
 
 Read pipeline
 -------------
@@ -385,8 +462,8 @@ The read path is counted by register edges.
      - Register
    * - E0
      - Grant and deficit update. The address register is loaded with the
-       granted stream's precomputed row and a one-hot bank select, which
-       drives ``csb1`` of each macro.
+       granted stream's row and a one-hot bank select, which drives ``csb1``
+       of each macro.
    * - E1
      - The macro's own input register, driven from E0's flops through wires,
        buffers and the wrapper's test deselect only.
@@ -398,9 +475,8 @@ The read path is counted by register edges.
    * - E4
      - The link output register (``usb_data``), where header words merge.
 
-A word granted in cycle n is on ``usb_data`` in cycle n + 5. The interface
-allows six cycles, so one register can still be added on the address
-broadcast if placed timing needs it. Header words take a slot in the same
+A word granted in cycle n is on ``usb_data`` in cycle n + 5, inside the six
+cycles that the interface allows. Header words take a slot in the same
 pipeline and are inserted at E4. A line that becomes visible on an idle link
 in cycle v is granted in cycle v, so its first header word is on the link in
 cycle v + 5.
@@ -412,10 +488,10 @@ The scheduler takes one credit for each grant at E0. A credit comes back in
 the cycle after its word is transferred on the link. With ``usb_ready`` high,
 a word granted in cycle n is transferred at the end of cycle n + 5, and its
 credit can serve a grant in cycle n + 6. One credit thus serves one grant in
-six cycles, and one word per cycle needs six credits. With the spare address
-register the loop is seven cycles long and needs seven credits. The output
-register and the skid buffer behind it together hold as many words as there
-are credits, so ``usb_ready`` can fall in any cycle without loss.
+six cycles, and one word per cycle needs six credits. The output register and
+the five-word skid buffer together hold six words, one for each credit, so
+``usb_ready`` can fall in any cycle without loss. A register added on the
+address broadcast would need a seventh credit and a sixth skid entry.
 
 Throughput
 ----------
@@ -446,16 +522,14 @@ Throughput
 These figures assume a maximum payload size of at least 643 words, so that
 each line is one payload. With four cameras in phase, the four lines end
 within a few cycles of each other, about 1,030 cycles after their bursts
-start. The link then has 2,572 words to send, which takes 2,572 cycles, well
-inside the line period. The pool holds at most four lines (40 chunks) in that
-time.
+start. The link then has 2,572 words to send, which takes 2,572 cycles, less
+than the line period. The pool holds at most four lines and their spares
+(24 chunks) in that time.
 
 The busy-period limit in the interface (995 per mille) allows at most 12 idle
 cycles in such a busy period of 2,572 words, three per change of stream. The
-design plans none, because the scheduler chooses the next stream while the
-current payload is granted and the credits cover the whole loop. The workload
-run prints both figures as ``FIGURE link_permille N`` and
-``FIGURE link_load_permille N``, and the expected load is 723.
+design plans none, because the scheduler plans the next stream while the
+current payload is granted and the credits cover the whole loop.
 
 Clocks, resets and crossings
 ----------------------------
@@ -499,15 +573,16 @@ Every signal that carries crossing state (FIFO Gray pointers, request and
 acknowledge toggles) passes three synchronizer stages, one more than the reset
 level. When a domain resets, its pointers and toggles return to zero at once,
 and the other domain sees the reset level no later than it sees that change.
-While the level is high the local side takes no new entry or request, so a
-pointer or toggle that jumps back to zero is never taken as a transfer. Data
-that crosses behind a handshake (FIFO storage, held address and write data,
-held read data) sits in flops without reset, so a reset cannot change it
-while the other side may still sample it.
+In that cycle the level blocks pops, writes and completion, so a pointer or
+toggle that jumps back to zero is never taken as a transfer. Data that crosses
+behind a handshake (FIFO storage, held address and write data, held read data)
+is held in flops without reset, so a reset cannot change it while the other
+side may still sample it.
 
-No synchronizer sits behind a clock gate. The constraints bound every path
-between two domains to the shorter of the two periods, without clock latency,
-and leave it without a hold check.
+No synchronizer is placed behind a clock gate. The constraints bound every
+path between two domains to the shorter of the two periods (12.5 ns for every
+pair), without clock latency and without a hold check. Each reset port is
+bounded to one period of its own domain, also without a hold check.
 
 Reset length
 ~~~~~~~~~~~~
@@ -547,7 +622,7 @@ The longest is 160 ns, for a core reset seen by the register port. The
 minimum of 400 ns in the interface covers it 2.5 times. It also covers the
 shift mode, where every clock runs at 20 MHz and four periods take 200 ns.
 The returned chunks of a dropped line need not be back before the reset ends,
-because a new line of the same writer waits for its chunk like any other.
+because a new line of the same writer waits for its chunks like any other.
 
 What each reset does at the ports is given in the interface, Resets. Inside
 the block, a reset alone has these effects:
@@ -561,17 +636,21 @@ the block, a reset alone has these effects:
    * - ``rst_core_n``
      - Clears the whole core domain at once, the FIFOs' read sides and the
        core half of the register crossing included. ``core_rst_rx`` clears
-       the FIFOs' write sides and makes each receiver wait for the next sync
-       word. ``core_rst_reg`` holds a register request in ``reg_if`` until it
-       falls, and the request is then sent again.
+       each FIFO's write pointer, aborts the packet in progress and makes the
+       receiver wait until both lanes are low before the next sync.
+       ``core_rst_reg`` makes ``reg_if`` take its request toggle back to
+       zero, and the held request is sent again once ``core_rst_reg`` falls.
+       A write that had already run before the reset therefore runs again
+       after it.
    * - ``rst_rx_n``
      - Clears the receivers and the FIFOs' write sides at once.
-       ``rx_rst_core`` clears the read sides, and each stream writer drops
+       ``rx_rst_core`` clears each FIFO's read pointer and head register and
+       masks its entry valid in the same cycle. Each stream writer then drops
        its open line with its fetched-ahead chunk by the normal drop path.
    * - ``rst_reg_n``
      - Clears ``reg_if``'s register side at once. ``reg_rst_core`` clears
-       the core side of the handshake. A request that had already reached
-       the core is completed there.
+       the toggles of the core side. A write that had already reached
+       ``reg_file`` completes there.
 
 The pool stays consistent after every reset alone. The free chunks and the
 chunks held by all streams add up to ``POOL_CHUNKS`` once the drop is done,
@@ -580,17 +659,43 @@ which the testbench checks after each reset.
 Modes and scan
 --------------
 
-The block has two modes, ``func`` and ``shift``. In ``shift`` every clock
-port carries a 20 MHz test clock and ``scan_mode`` is high, so the reset
-synchronizers are bypassed and the macros are deselected. ``scan_en`` is left
-free in that mode, so its buffer tree and the 20 MHz capture paths are timed
-too.
+The block has two modes, ``func`` and ``shift``. In ``func``, ``scan_mode``
+and ``scan_en`` are held at 0. In ``shift`` every clock port carries a 20 MHz
+test clock and ``scan_mode`` is held at 1, so the reset synchronizers are
+bypassed and the macros are deselected. ``scan_en`` is left free in that mode,
+so its buffer tree and the 20 MHz capture paths are timed too.
 
-There are 16 chains, each with at most 1,000 flops, and every chain stays in
-one clock domain. No lockup latch is needed. The flop count of each domain at
-the first synthesis sets its share of the chains. The planned split is one
-chain for ``clk_reg``, four for ``clk_rx`` (one per receiver) and eleven for
-``clk_core``. No chain ends on the first stage of a synchronizer.
+There are 16 chains of at most 1,000 flops, and every chain stays in one clock
+domain, so no lockup latch is needed. The chains are assigned by domain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Scan ports
+     - Clock
+     - Flops at 64 chunks
+     - Chains needed
+   * - 0 to 4
+     - ``clk_rx``
+     - 3,696
+     - 4
+   * - 5 to 14
+     - ``clk_core``
+     - 7,526
+     - 8
+   * - 15
+     - ``clk_reg``
+     - 83
+     - 1
+
+The plan gives ``clk_rx`` and ``clk_core`` one and two chains more than they
+need, to leave room for growth. The stitching places falling-edge flops
+first in a chain, although the RTL has none, and no chain ends on the first
+stage of a synchronizer. The ``scan_en`` tree
+drives at most 24 loads per buffer. Each scan port is timed on its own chain's
+clock at 40% of that clock's period in both modes, so no path crosses a domain
+through a scan port.
 
 Floorplan
 ---------
@@ -598,36 +703,36 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-Utilization counts standard cells, taps and macros over the core area. Each
-macro is 683.1 x 416.54 um, 0.2845 mm2, so the eight take 2.276 mm2. With
-about 0.43 mm2 of cells (36,000 instances), 45% gives a core of
+The outline follows from the netlist. Taps fill a share f of every row that a
+macro does not cover. With a tap cell of 0.46 um every 14 um on alternate
+sides, f = 0.46 / 28 = 0.0164. At a utilization U of 45%, the core area A
+obeys U x A = cells + scan growth + macros + f x (A - macros), so
 
-  (0.43 + 2.276) mm2 / 0.45 = 6.01 mm2,
+  A = (cells + scan growth + (1 - f) x macros) / (U - f).
 
-and at 1.4:1 a height of the square root of 6.01 / 1.4 mm2, 2,072 um, and a
-width of 2,901 um. In rows and sites of sky130hd that is 761 rows of 2.72 um
-and 6,304 sites of 0.46 um, 2,069.92 x 2,899.84 um. You recompute it from the
-cell area of the first synthesis, scan flops included. It is fixed at RTL
-freeze.
-
-The macro stack sets a lower limit. Four macros and the five strips and
-channels below need 4 x 416.54 + 400 = 2,066 um of height, which at 1.4:1 is
-a core of 5.98 mm2. If synthesis gives less than about 0.41 mm2 of cells, you
-keep that height and accept a utilization below 45%, or narrow the channels.
-Every 0.05 mm2 of cells above the estimate adds about 19 um of height and
-27 um of width.
+Scan growth is the area that scan flops add over the plain flops. Each macro
+is 683.1 x 416.54 um, so the eight take 2.276 mm2. The 44,849-cell netlist has
+0.490 mm2 of cells and 0.071 mm2 of scan growth, which gives 6.456 mm2. At an
+aspect ratio of 1.4, rounded to 6,536 sites of 0.46 um and 789 rows of
+2.72 um, the core is 3,006.56 x 2,146.08 um (6.452 mm2). A margin of 10.12 um
+(22 sites) at the sides and 10.88 um (4 rows) at top and bottom makes a die of
+3,026.80 x 2,167.84 um. The outline is computed again at every floorplan until
+``CORE_SIZE`` freezes it at RTL freeze.
 
 Macros
 ~~~~~~
 
 The macros stand in two columns of four. In R0, port 0 (write) has its data
 pins on the macro's south edge, and port 1 (read) has ``dout1`` and ``clk1``
-on its north edge. The read address and ``csb1`` sit at the east end of the
-macro, which faces the center channel in the west column and the east strip in
-the east column. From south to north each column is MX, R0, MX, R0. The write ports
-of the first and second macros then face each other across a write channel,
-as do those of the third and fourth. The read ports face the south strip, the
-middle read channel and the north strip.
+on its north edge. From south to north each column is MX, R0, MX, R0. The
+write ports of the first and second macros then face each other across a
+write channel, as do those of the third and fourth. The read ports face the
+south strip, the middle read channel and the north strip.
+
+The spare width, 3,006.56 - 2 x 683.1 - 250 = 1,390.36 um, is shared 640 to
+600 between the west and east strips. The spare height, 2,146.08 - 4 x 416.54
+= 479.92 um, is shared 60, 110, 60, 110 and 60 between the five strips and
+channels from south to north.
 
 .. list-table::
    :header-rows: 1
@@ -635,66 +740,44 @@ middle read channel and the north strip.
 
    * - Space
      - Size
-     - Reason
+     - Contents
    * - West strip
-     - about 660 um
-     - Receivers, FIFOs, writers and crossbar arbitration
+     - 717.6 um
+     - Receivers in lane order with receiver 0 at the north, CDC FIFOs,
+       stream writers, crossbar arbitration with its bank command registers
    * - Center channel
      - 250 um
      - Bank mux, pool manager, clock trunk, read data from both columns
    * - East strip
-     - about 624 um
-     - Scheduler, pool reader, packetizer, register file
+     - 672.8 um
+     - Scheduler, pool reader, packetizer, link output, register file
    * - Write channels
-     - 110 um
+     - 132.0 um
      - Bank commands of the four facing macros
-   * - Read channel and strips
-     - 60 um
-     - Read registers and the read data to the center
+   * - Read strips and channel
+     - 72.0 um
+     - Read registers beside each macro's ``dout1`` pins
 
-Across the width, 2,900 - 2 x 683.1 - 250 = 1,284 um is left for the two
-strips. The west strip gets a little more, because it holds the four
-receivers with their FIFOs and the crossbar.
+Each macro is then moved by less than 6.9 um, so that its top edge lies
+0.8 um above a multiple of 6.9 um. Every macro keeps a halo of 10 um free of
+cells. Only the read registers are fenced, each macro's 32 in a region 20 um
+deep beside its ``dout1`` pins, which keeps the half-period read path and the
+macro's clock leaf short. The other units are left to the placer.
 
 A write channel carries the bank commands of the four macros that face it,
-about 45 signals each, so up to 180 wires run along it at its west end. At
-the met3 pitch of 0.68 um, 110 um gives 161 horizontal tracks, and met1
-between the cells takes the rest. The write channels are the most congested
-part of the block, so logic is kept out of them by soft blockages and only
-buffers and repair cells are placed there.
+about 45 signals each, so up to 180 wires run along it at its west end. Less
+the two halos, 112 um remain, which give 164 horizontal met3 tracks at
+0.68 um, and met1 between the cells takes the rest. The write channels are
+the most congested part of the block, so they get soft blockages and hold only
+buffers and repair cells. The read strips and the middle channel are limited
+to 30% placement density. A read channel carries the read data of four macros
+to the center, 128 wires, on met3 and met1 together.
 
-A read channel carries the read data of four macros to the center, 128 wires,
-which fit in 60 um on met3 and met1 together. Its placement density is
-limited, so the read registers stay beside their ``dout1`` pins.
+Pins
+~~~~
 
-Each macro's upper edge lies 0.8 um above a multiple of 6.9 um, which the
-floorplan reaches by moving each macro by less than 6.9 um. Macros keep a
-halo of 10 um free of cells.
-
-Regions and pins
-~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Region
-     - Contents
-   * - West strip
-     - Lane capture and receivers in lane order, receiver 0 at the north,
-       the CDC FIFOs, stream writers, and crossbar arbitration with its bank
-       command registers at the west ends of the write channels
-   * - Write channels
-     - Bank command wiring and the macros' write pins
-   * - Read strips and channel
-     - Read registers beside each macro's ``dout1`` pins
-   * - Center channel
-     - Bank mux at mid height, pool manager, clock trunk
-   * - East strip
-     - Scheduler, pool reader, packetizer, link output, with the register
-       file to the north of them
-   * - North edge
-     - Register port pins and ``reg_if``
+Pins are on met3 on the west and east edges and on met2 on the north and
+south edges.
 
 .. list-table::
    :header-rows: 1
@@ -705,8 +788,9 @@ Regions and pins
      - Ports
    * - West
      - 138
-     - ``lane_data``, ``lane_valid`` in lane order with lane 0 at the north,
-       ``clk_rx`` and ``rst_rx_n`` between receivers 1 and 2
+     - ``lane_data``, ``lane_valid`` in eight bands of one eighth of the core
+       height, lane 0 at the north, 2.72 um apart within a band.
+       ``clk_rx`` and ``rst_rx_n`` at mid height, between receivers 1 and 2.
    * - East
      - 44
      - ``usb_*``
@@ -715,20 +799,18 @@ Regions and pins
      - ``reg_*``, ``clk_reg``, ``rst_reg_n``
    * - South
      - 36
-     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_mode``,
-       ``scan_in``, ``scan_out``
-
-The west edge is the fullest, at one pin per 15 um, far below what met3 pins
-allow.
+     - ``clk_core``, ``rst_core_n``, ``scan_en`` and ``scan_mode`` below the
+       center channel. Each ``scan_in`` beside its ``scan_out``, the pairs
+       spread along the edge.
 
 Power grid
 ----------
 
 Signals route on met1 to met4. The grid uses the met1 rails of the rows, met4
 straps in the strips and channels, and met5 straps across the whole block,
-over the macros too, where they meet each macro's met4 ring. The block's met5
-straps are its supply pins (``vccd1`` and ``vssd1``). The rest of met5 belongs
-to the chip, so the block places no other shape there.
+over the macros too, where they meet each macro's met4 ring. The supply nets
+are ``VDD`` and ``VSS``, and the block's met5 straps are its supply pins. The
+rest of met5 belongs to the chip, so the block places no other shape there.
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +823,7 @@ to the chip, so the block places no other shape there.
    * - met5
      - 3.2 um
      - 180 um
-     - 17 mV
+     - 24 mV
    * - met4
      - 1.6 um
      - 120 um
@@ -753,21 +835,19 @@ to the chip, so the block places no other shape there.
 
 The static drop must stay within 3% of each rail. At the slow corner's 1.60 V
 that is 48 mV. The load is 5 mW in each macro (40 mW) and about 60 mW of
-logic, 100 mW or 62 mA over a core of about 6 mm2, a mean current density J
-of about 10.3 nA/um2.
+logic, 100 mW or 62 mA over the 6.45 mm2 core, a mean current density J of
+9.6 nA/um2.
 
 The worst case is a chip that feeds the met5 straps only at the block's east
 and west edges. A strap of width w and same-net pitch Q across the core width
 L then carries a uniform load and drops J x Q x (Rs / w) x L\ :sup:`2` / 8 at
-its middle, with Rs = 0.0285 ohm per square for met5. For Q = 180 um,
-w = 3.2 um and L = 2,900 um this is 17 mV, which leaves more than twice that
-for regions denser than the mean. Sign-off feeds the block along its met5
-straps and will report much less, but the edge-fed case is the one that sizes
-the straps. The met4 straps span 180 um between met5
-straps and the met1 rails 120 um between met4 straps, so their drops are too
-small to matter. With a pitch of 180 um at least two straps of each net cross
-every macro, and each macro takes its 2.8 mA through the via4 arrays where
-they meet its ring.
+its middle, with Rs = 0.039 ohm per square for met5 at the max RC corner. For
+Q = 180 um, w = 3.2 um and L = 3,007 um this is 24 mV, half the budget, which
+leaves room for regions denser than the mean. The met4 straps (0.070 ohm per
+square) span 180 um between met5 straps and the met1 rails 120 um between
+met4 straps, so their drops are small. With a pitch of 180 um two or three
+straps of each net cross every macro, and each macro takes its 3.1 mA through
+the via4 arrays where they meet its ring.
 
 The chip's grid adds its own drop ahead of the block's pins. The two add up,
 so the chip's budget must allow for the block's 3% (*Skien-CSIAGG integration
@@ -776,27 +856,30 @@ notes*, Power).
 Clock tree
 ----------
 
-The core clock enters at the south edge and runs as a trunk up the center
-channel, with branches west and east at the heights of the strips and
-channels. Insertion delay must be at most 3.5 ns and skew within 0.6 ns at the
-slow corner, over every flop and every macro clock pin (``clk0`` and
-``clk1``). Hold is met at the fast corner.
+The core clock enters at the south edge below the center channel and runs as
+a trunk up that channel, with branches west and east at the heights of the
+strips and channels. Insertion delay must be at most 3.5 ns and skew within
+0.6 ns at the slow corner, over every flop and every macro clock pin
+(``clk0`` and ``clk1``). Hold is met at the fast corner with a margin of
+0.1 ns.
 
-The farthest sinks lie at the north corners, about 2,070 um up and 1,450 um
-across from the clock pin. A clock buffer driving about 300 um of met3 or met4
-takes about 0.2 ns at the slow corner, so the trunk and branches take about
-twelve stages, 2.4 ns, and two leaf levels bring the estimate to about 3 ns.
+The farthest sinks lie at the north corners, about 2,150 um up and 1,500 um
+across from the clock pin. An inverter stage takes about 0.2 ns at the slow
+corner and a buffer 0.3 to 0.45 ns, so the tree is built mostly of inverters
+(``clkinv_4`` to ``clkinv_16``, with ``clkbuf_16`` at the root), and the tree
+builder's own skew bound is 0.4 ns.
 
-Each macro's ``clk1`` and its 32 read registers hang from one local parent
-buffer. Sharing a buffer keeps the skew on the half-period read path small.
-Below the parent, leaves of at most eight registers and about 130 um of wire
+Each macro's ``clk1`` and its 32 read registers hang from one local
+``clkbuf_8``. Sharing a buffer keeps the skew on the half-period read path
+small. Below it, leaves of at most eight registers and about 130 um of wire
 (about 40 fF) stay inside the 150 ps clock-pin slew limit at the typical
 corner. A single leaf for all 33 pins would span about 511 um and 170 fF and
 reach 185 ps. ``clk0`` joins the branch of its write channel.
 
 Sign-off counts only registers in its latency and skew figures, so the
-project's own script measures insertion and skew over the flops and the
-macro clock pins, and fails ``make signoff`` when a limit is missed.
+project's clock check (``make check-clock``) measures insertion and skew over
+the flops and the macro clock pins after the tree is built, and fails when a
+limit is missed.
 
 Timing budgets
 --------------
@@ -804,12 +887,19 @@ Timing budgets
 Stage margins
 ~~~~~~~~~~~~~
 
-Setup slack at the slow corner, with scan flops, clock gates, 5% OCV and the
-clock uncertainty included, must be at least 1.0 ns after placement, 0.5 ns
-after clock tree synthesis and never negative after routing. The placement
-margin covers the skew that the tree may add (up to 0.6 ns) and the detours
-of routing. The clock tree margin covers routing alone. The flow reports the
-margin at every stage and stops when a stage misses it.
+Setup slack at the slow corner, with scan flops, clock gates, derates and the
+clock uncertainty included, must be at least 1.0 ns after detailed placement
+and 0.5 ns after clock tree synthesis. The global route and the first detailed
+route are only reported. Routing ends with a timing ECO, and from there the
+slack must not be negative. The placement margin covers the skew that the
+tree may add (up to 0.6 ns) and the detours of routing. While the outline is
+still on trial, placement stops at -0.6 ns instead of +1.0 ns.
+
+The constraints derate cells and nets by 5% early and late, and the macros'
+own delays by 10%, because the macros have only a typical view. A maximum
+transition of 1.5 ns is set on the whole design. It replaces the 0.04 ns limit
+on the macros' address and mask pins, which no cell of the kit meets and which
+the macros' constraint tables do not depend on.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -855,9 +945,8 @@ USB controller is built to the same insertion delay. Every input is driven by
 
 The link is the tightest. ``usb_data``, ``usb_keep``, ``usb_ep``, ``usb_last``
 and ``usb_valid`` come straight from the link output register. ``usb_ready``
-only steers the output register, the skid buffer's read side and the credit
-count, about 50 flops in the east strip, which a small buffer tree reaches
-well inside 7 ns.
+only steers the output register, the skid buffer's pointers and the credit
+count, about 50 flops in the east strip.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -888,13 +977,176 @@ so the figures below are estimates.
      - 4.8
 
 Even if the slow corner triples the macro's delay, the path keeps more than
-3 ns. The read registers must nevertheless stay beside their pins, because a
-register placed at the bank mux would add about 1 ns of wire for each
-millimetre and leave the half period to chance.
-
-The macros' address and mask pins carry a slew limit of 0.04 ns that no cell
-meets. The constraints set a maximum transition on those pins instead and
-list them as macro pins with a reason.
+3 ns. The fences keep the read registers within about 200 um of their pins.
 
 Decisions from the protocol models
 ----------------------------------
+
+The chunk protocol was checked in two Murphi models before its RTL was
+written (*Chunk protocol models*). The models assume the decisions below, and
+the pool manager and stream writers follow them. C1 to C6 are the hazards
+that the models report when a decision is taken out (*Chunk protocol models*,
+Counterexamples).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - No.
+     - Decision
+     - Closes
+   * - D1
+     - The chunk fetched ahead is charged to the open line's stream and
+       returned when the line ends, so an idle writer holds no chunk and a
+       disabled stream can drain to zero.
+     -
+   * - D2
+     - A writer commits or drops a line only after the crossbar has written
+       every word of it.
+     - C1
+   * - D3
+     - A refused request frees nothing by itself. The writer discards the
+       rest of the packet, waits for its last write and then returns the
+       line and the fetched-ahead chunk.
+     - C2, C5
+   * - D4
+     - Of the writers that request in one cycle, a round-robin arbiter picks
+       one, and only that one is checked. Losing arbitration never drops a
+       line.
+     -
+   * - D5
+     - The quota and free checks use the counts from the start of the cycle.
+       A chunk released in a cycle can be granted from the next cycle on.
+     - C4
+   * - D6
+     - The release port takes at most one chunk per cycle. A last read
+       leaving E2 has priority. Drops, spares and disables share the other
+       cycles by round robin.
+     -
+   * - D7
+     - A payload can end between any two chunks. Each stream keeps its own
+       read position, and its next payload continues from it.
+     -
+   * - D8
+     - After a disable the open payload runs to ``usb_last`` and takes no new
+       line. The disable completes once the payload has ended, no read of the
+       stream is in E0 to E2 and the writer holds nothing.
+     - C3, C6
+   * - D9
+     - An enable written while a disable completes takes effect when it
+       completes. A disable written in that time cancels the pending enable.
+     -
+   * - D10
+     - The free list hands out the lowest free chunk. The order is not part
+       of the protocol.
+     -
+
+The RTL deviates from D3 in one point. A writer may start its next line, and
+be granted chunks for it, while its previous line is still being returned.
+Only its next commit or drop waits for the return. Stalling the writer for a
+whole return, up to one chunk per cycle, could overflow the 16-entry CDC FIFO.
+The message model assumes one writer per stream and does not cover this case
+(*Chunk protocol models*, What the models leave out). Run ``models`` of the
+testbench repeats the models' scenarios T1 to T6 on the RTL, T3 among them,
+which starts a line right behind a refused one.
+
+Verification
+------------
+
+The testbench drives the lanes, the link and the register port and checks
+every payload against a reference model. Every run checks the link handshake,
+payload contents and order, header fields, the maximum payload size, the
+header latency and the counters, and ends with a pool leak check. Each run is
+selected by a plusarg (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Run
+     - Stimulus
+     - Result
+   * - ``workload``
+     - Four 720p30 cameras in phase, ten lines each
+     - pass
+   * - ``stagger``
+     - Cameras a quarter line apart, a fast camera beside a slow one,
+       link shares by quantum
+     - pass
+   * - ``errors``
+     - Single and double header errors, CRC errors, unmatched, short and
+       empty packets, bad sync bytes, two matching streams
+     - pass
+   * - ``samevc``
+     - Four cameras on VC 0 and one DT with embedded data, skewed lanes
+     - pass
+   * - ``banks``
+     - Writers in lockstep on the banks, ragged lines, payload sizes from
+       16 to 4,092 bytes
+     - pass
+   * - ``backpressure``
+     - Random ``usb_ready``, then ``usb_ready`` held low beyond the queues
+     - fail
+   * - ``registers``
+     - Reset values, access types, counters, SOF count
+     - pass
+   * - ``resets``
+     - Each reset alone in traffic, all three across a register transfer
+     - pass
+   * - ``corereset``
+     - Core reset at each of the first 16 words of a payload
+     - pass
+   * - ``disable``
+     - Disable inside a payload with lines queued, then enable
+     - pass
+   * - ``frames``
+     - Empty frames, late frame ends, frame starts behind queued lines
+     - pass
+   * - ``models``
+     - T1 to T6 of the protocol models, quota, free list and queue limits
+     - pass
+
+The results are from the simulator at seed 1, and they are the same at
+``POOL_CHUNKS`` 32, 64 and 128. ``backpressure`` fails because frame ends
+queued while ``usb_ready`` is held low are never closed by an EOF payload.
+The built design loses an empty frame or a late frame end that meets a full
+queue, which the interface does not allow. The workload run reports these
+figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Limit
+   * - ``link_load_permille``
+     - 723
+     - 723 expected
+   * - ``link_permille``
+     - 999
+     - at least 995
+   * - ``fill_cycles``
+     - 21
+     - 22 (16 of receive latency and 6)
+   * - ``header_lag_cycles``
+     - 7
+     - 10 (6 and 4 of reset slip)
+
+Several limits are checked loosely. The header lag is measured from the
+header's source time value, which can slip up to four cycles against the
+reset release, so the six-cycle grant limit itself is not checked exactly.
+The fill latency is measured from the end of the line on the lanes, not from
+the cycle in which the line becomes visible. The testbench does not record
+the highest FIFO fill, and it fails only on a counted overflow. The bench
+also contains an ``xcheck`` run for unknown control outputs, which is not
+among the runs listed for sign-off.
+
+Equivalence of the synthesized and placed netlists with the RTL is proved
+with registers free, not paired one to one. The reference's unknowns count as
+don't-care, which covers the packetizer's read of a five-entry skid buffer
+with a 3-bit pointer. ``scan_en`` and ``scan_mode`` are held at 0, so scan
+shift and test mode are not compared. Glitches on clocks and resets and the
+clock domain crossings are not checked, and the macros are compared at their
+pins. The crossings rest on the synchronizer structure above and on the
+reset runs of the testbench. The routed netlist has not been compared.
