@@ -70,7 +70,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
