@@ -170,7 +170,6 @@ module csi_agg
   logic [RECEIVERS-1:0] line_commit;
   logic [RECEIVERS-1:0][STREAM_BITS-1:0] line_stream;
   logic [RECEIVERS-1:0][CHUNK_BITS-1:0] line_head;
-  logic [RECEIVERS-1:0][CHUNK_BITS-1:0] line_tail;
   logic [RECEIVERS-1:0][COUNT_BITS-1:0] line_chunks;
   logic [RECEIVERS-1:0] line_spare;
   logic [RECEIVERS-1:0][CHUNK_BITS-1:0] line_spare_chunk;
@@ -229,7 +228,6 @@ module csi_agg
     .line_commit(line_commit[0]),
     .line_stream(line_stream[0]),
     .line_head(line_head[0]),
-    .line_tail(line_tail[0]),
     .line_chunks(line_chunks[0]),
     .line_spare(line_spare[0]),
     .line_spare_chunk(line_spare_chunk[0]),
@@ -292,7 +290,6 @@ module csi_agg
     .line_commit(line_commit[1]),
     .line_stream(line_stream[1]),
     .line_head(line_head[1]),
-    .line_tail(line_tail[1]),
     .line_chunks(line_chunks[1]),
     .line_spare(line_spare[1]),
     .line_spare_chunk(line_spare_chunk[1]),
@@ -355,7 +352,6 @@ module csi_agg
     .line_commit(line_commit[2]),
     .line_stream(line_stream[2]),
     .line_head(line_head[2]),
-    .line_tail(line_tail[2]),
     .line_chunks(line_chunks[2]),
     .line_spare(line_spare[2]),
     .line_spare_chunk(line_spare_chunk[2]),
@@ -418,7 +414,6 @@ module csi_agg
     .line_commit(line_commit[3]),
     .line_stream(line_stream[3]),
     .line_head(line_head[3]),
-    .line_tail(line_tail[3]),
     .line_chunks(line_chunks[3]),
     .line_spare(line_spare[3]),
     .line_spare_chunk(line_spare_chunk[3]),
@@ -586,7 +581,6 @@ module csi_agg
     .line_commit(line_commit),
     .line_stream(line_stream),
     .line_head(line_head),
-    .line_tail(line_tail),
     .line_chunks(line_chunks),
     .line_spare(line_spare),
     .line_spare_chunk(line_spare_chunk),

@@ -3,7 +3,7 @@
 package csi_agg_pkg;
 
   // Pool sizing
-  parameter int POOL_CHUNKS = 64;
+  parameter int POOL_CHUNKS = 32;
   parameter int BANKS = 8;
   parameter int BANK_ROWS = 512;
   parameter int ROW_BITS = 9;
@@ -42,7 +42,6 @@ package csi_agg_pkg;
   typedef struct packed {
     logic is_line;
     logic [CHUNK_BITS-1:0] head;
-    logic [CHUNK_BITS-1:0] tail;
     logic [COUNT_BITS-1:0] chunks;
     logic [LENGTH_BITS-1:0] length;
     logic frame_start;

@@ -84,9 +84,19 @@ module packetizer
     logic [BANK_BITS-1:0] bank;
   } word_info_t;
 
+  // The bank select is used at E2, so E3 goes without it
+  typedef struct packed {
+    logic valid;
+    logic header;
+    logic first;
+    logic last;
+    logic [3:0] keep;
+    logic [3:0] ep;
+  } merge_info_t;
+
   word_info_t e1_info;
   word_info_t e2_info;
-  word_info_t e3_info;
+  merge_info_t e3_info;
   logic [31:0] e1_header;
   logic [31:0] e2_header;
   logic [31:0] e3_header;
@@ -100,7 +110,8 @@ module packetizer
       e1_info <= '{valid: e0_valid, header: e0_header, first: e0_header && e0_header_index == 2'd0,
                    last: e0_last, keep: e0_keep, ep: e0_ep, bank: e0_bank};
       e2_info <= e1_info;
-      e3_info <= e2_info;
+      e3_info <= '{valid: e2_info.valid, header: e2_info.header, first: e2_info.first,
+                   last: e2_info.last, keep: e2_info.keep, ep: e2_info.ep};
     end
   end
 
@@ -155,6 +166,7 @@ module packetizer
   link_word_t skid [SKID_DEPTH];
   logic [SKID_BITS-1:0] skid_count;
   logic [SKID_BITS-1:0] skid_read;
+  logic [SKID_BITS-1:0] skid_slot;
   logic [SKID_BITS-1:0] skid_write;
   logic skid_any;
   link_word_t incoming;
@@ -170,7 +182,9 @@ module packetizer
   assign load = !usb_valid || usb_ready;
   assign from_skid = load && skid_any;
   assign push = e3_info.valid && (skid_any || !load);
-  assign offered = skid_any ? skid[skid_read] : incoming;
+  // Fold the unused pointer codes onto slot 0 so that every read stays inside the ring
+  assign skid_slot = skid_read < SKID_BITS'(SKID_DEPTH) ? skid_read : '0;
+  assign offered = skid_any ? skid[skid_slot] : incoming;
 
   // Load the link register
   // Usb_ready arrives late, so it only enables this register and steps the skid pointers. The word that would

@@ -24,7 +24,6 @@ module pool_mgr
   input  logic [RECEIVERS-1:0] line_commit,
   input  logic [RECEIVERS-1:0][STREAM_BITS-1:0] line_stream,
   input  logic [RECEIVERS-1:0][CHUNK_BITS-1:0] line_head,
-  input  logic [RECEIVERS-1:0][CHUNK_BITS-1:0] line_tail,
   input  logic [RECEIVERS-1:0][COUNT_BITS-1:0] line_chunks,
   input  logic [RECEIVERS-1:0] line_spare,
   input  logic [RECEIVERS-1:0][CHUNK_BITS-1:0] line_spare_chunk,
@@ -156,7 +155,6 @@ module pool_mgr
   logic op_line_commit;
   logic [STREAM_BITS-1:0] op_stream;
   logic [CHUNK_BITS-1:0] op_head;
-  logic [CHUNK_BITS-1:0] op_tail;
   logic [COUNT_BITS-1:0] op_chunks;
   logic op_spare;
   logic [CHUNK_BITS-1:0] op_spare_chunk;
@@ -200,7 +198,6 @@ module pool_mgr
       op_line_commit <= line_commit[line_pick];
       op_stream <= line_stream[line_pick];
       op_head <= line_head[line_pick];
-      op_tail <= line_tail[line_pick];
       op_chunks <= line_chunks[line_pick];
       op_spare <= line_spare[line_pick];
       op_spare_chunk <= line_spare_chunk[line_pick];
@@ -208,12 +205,19 @@ module pool_mgr
     end
   end
 
+  // Empty frame waiting for a queue slot
+  // A frame end may find the queue full of lines, and frame markers are never dropped. Its header-only entry
+  // waits here, later empty frames merge into it, and it enters the queue ahead of any later line.
+  logic [STREAMS-1:0] late_valid;
+  logic [STREAMS-1:0] late_start;
+  logic [31:0] late_pts [STREAMS];
+
   // Commit the line if its queue has room and the stream is on, else drop it
   logic op_room;
   logic op_commit;
   logic op_drop;
 
-  assign op_room = queue_count[op_stream] != 3'(QUEUE_DEPTH) && active[op_stream];
+  assign op_room = 4'(queue_count[op_stream]) + 4'(late_valid[op_stream]) < 4'(QUEUE_DEPTH) && active[op_stream];
   assign op_commit = op_valid && op_line_commit && op_room;
   assign op_drop = op_valid && !op_commit;
 
@@ -425,11 +429,14 @@ module pool_mgr
       draining <= '0;
       start_pending <= '0;
       end_seen <= '0;
+      late_valid <= '0;
+      late_start <= '0;
       head_dropped <= '0;
       ev_line <= '0;
       ev_drop <= '0;
       for (int s = 0; s < STREAMS; s++) begin
         start_pts[s] <= '0;
+        late_pts[s] <= '0;
       end
     end else begin
       head_dropped <= '0;
@@ -445,6 +452,8 @@ module pool_mgr
         logic drain_here;
         logic pop;
         logic [1:0] drops;
+        logic waiting;
+        logic late;
 
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
           entries[i] = queue[s][i];
@@ -455,6 +464,7 @@ module pool_mgr
         drop_here = op_drop && op_stream == STREAM_BITS'(s);
         drain_here = drain_step && drain_stream == STREAM_BITS'(s);
         drops = 2'(drop_here) + 2'(drain_here && entries[0].is_line);
+        late = 1'b0;
 
         // Reader updates to the head entry
         if (reader_here && read_clear_start) begin
@@ -463,21 +473,6 @@ module pool_mgr
         if (reader_here && read_advance) begin
           entries[0].head = read_advance_chunk;
           entries[0].chunks = entries[0].chunks - 1'b1;
-        end
-
-        // Frame end: attach to the last entry, or queue a header-only payload
-        if (mark_end[s] && !end_seen[s] && active[s]) begin
-          if (start_pending[s] || count == '0) begin
-            if (count != 3'(QUEUE_DEPTH)) begin
-              entries[count[1:0]] = '0;
-              entries[count[1:0]].frame_start = start_pending[s];
-              entries[count[1:0]].pts = start_pts[s];
-              entries[count[1:0]].frame_end = 1'b1;
-              count = count + 1'b1;
-            end
-          end else begin
-            entries[2'(count - 1'b1)].frame_end = 1'b1;
-          end
         end
 
         // Pop the head; a line whose frame end came after its header went out leaves an EOF payload behind
@@ -495,12 +490,39 @@ module pool_mgr
           count = count - 1'b1;
         end
 
+        // Move a waiting empty frame into the queue
+        waiting = late_valid[s];
+        if (waiting && count != 3'(QUEUE_DEPTH)) begin
+          entries[count[1:0]] = '0;
+          entries[count[1:0]].frame_start = late_start[s];
+          entries[count[1:0]].pts = late_pts[s];
+          entries[count[1:0]].frame_end = 1'b1;
+          count = count + 1'b1;
+          waiting = 1'b0;
+        end
+
+        // Frame end: attach to the last entry, queue a header-only payload, or let it wait
+        if (mark_end[s] && !end_seen[s] && active[s]) begin
+          if (start_pending[s] || count == '0 || waiting) begin
+            if (count != 3'(QUEUE_DEPTH) && !waiting) begin
+              entries[count[1:0]] = '0;
+              entries[count[1:0]].frame_start = start_pending[s];
+              entries[count[1:0]].pts = start_pts[s];
+              entries[count[1:0]].frame_end = 1'b1;
+              count = count + 1'b1;
+            end else begin
+              late = 1'b1;
+            end
+          end else begin
+            entries[2'(count - 1'b1)].frame_end = 1'b1;
+          end
+        end
+
         // Commit a line behind the others
         if (commit_here && count != 3'(QUEUE_DEPTH)) begin
           entries[count[1:0]] = '0;
           entries[count[1:0]].is_line = 1'b1;
           entries[count[1:0]].head = op_head;
-          entries[count[1:0]].tail = op_tail;
           entries[count[1:0]].chunks = op_chunks;
           entries[count[1:0]].length = op_length;
           entries[count[1:0]].frame_start = start_pending[s];
@@ -515,6 +537,19 @@ module pool_mgr
         head_dropped[s] <= drain_here;
         ev_line[s] <= commit_here;
         ev_drop[s] <= drops;
+
+        // Keep or merge the waiting empty frame
+        if (!active[s]) begin
+          late_valid[s] <= 1'b0;
+        end else if (late) begin
+          late_valid[s] <= 1'b1;
+          late_start[s] <= (waiting && late_start[s]) ^ start_pending[s];
+          if (start_pending[s]) begin
+            late_pts[s] <= start_pts[s];
+          end
+        end else begin
+          late_valid[s] <= waiting;
+        end
 
         // Waiting frame start and the frame end filter
         if (!active[s]) begin

@@ -192,7 +192,7 @@ module pool_reader
 
   // Plan the payload while its header goes out: sum the queued lines up to the first boundary
   logic [LENGTH_BITS+1:0] plan_sum [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] plan_stop;
+  logic [QUEUE_DEPTH-2:0] plan_stop;
   logic [QUEUE_DEPTH-1:0] plan_end;
   logic [12:0] plan_max;
   logic plan_armed;
@@ -221,7 +221,6 @@ module pool_reader
         plan_stop[i] <= !used[i + 1] || entry[i + 1].frame_start || entry[i].frame_end || entry[i].length[1:0] != 2'b00;
         plan_end[i] <= entry[i].frame_end;
       end
-      plan_stop[QUEUE_DEPTH-1] <= 1'b1;
       plan_end[QUEUE_DEPTH-1] <= entry[QUEUE_DEPTH-1].frame_end;
 
       plan_sum[0] <= size[0];

@@ -36,7 +36,6 @@ module stream_writer
   output logic line_commit,
   output logic [STREAM_BITS-1:0] line_stream,
   output logic [CHUNK_BITS-1:0] line_head,
-  output logic [CHUNK_BITS-1:0] line_tail,
   output logic [COUNT_BITS-1:0] line_chunks,
   output logic line_spare,
   output logic [CHUNK_BITS-1:0] line_spare_chunk,
@@ -322,7 +321,6 @@ module stream_writer
   assign line_commit = op_commit;
   assign line_stream = stream;
   assign line_head = head;
-  assign line_tail = current;
   assign line_chunks = chunks;
   assign line_spare = have_ahead;
   assign line_spare_chunk = ahead;
