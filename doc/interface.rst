@@ -348,7 +348,8 @@ end that follows another frame end without a frame start between them is
 ignored. While the header-only payload of an empty frame waits to be sent
 (``usb_ready`` low), further empty frames of that stream merge into it: FID
 toggles once for each frame start, and one payload is sent with the FID that
-is current when its header is granted.
+is current when its header is granted. Its PTS is that of the last frame start merged
+into it.
 
 Throughput
 ~~~~~~~~~~
@@ -484,7 +485,11 @@ their address. Unused bits read 0. Stream registers are at
      - bits 7:0 chunks held, bits 10:8 lines queued, bit 11 FID,
        bit 12 payload open
 
-A stream holds at most four complete lines in its queue. Each line starts at
+A stream's queue holds four entries. Each complete line and each header-only
+payload waiting to be sent takes one, so a header-only payload can make a later
+line drop for lack of room. An empty frame that finds the queue full waits
+beside it as one header-only payload and enters the queue ahead of any later
+line. Each line starts at
 a new chunk. The chunks that a stream holds are those of its queued lines, the
 line being written and the one chunk that its writer fetches ahead.
 
