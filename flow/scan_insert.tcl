@@ -54,15 +54,83 @@ if {[llength $missing] > 0} {
 }
 puts "scan insertion: $swapped flops replaced by scan flops"
 
-# Check that every clock gate has a test enable
-set plain_gates 0
+# Open every clock gate with scan enable
+# Synthesis ties the test enable of the gates that it infers low. Such a gate would hold its
+# flops still during shift, so its test enable moves to scan enable and the tie goes.
+set rewired 0
 foreach inst [$block getInsts] {
-  if {[string match sky130_fd_sc_hd__dlclkp_* [[$inst getMaster] getName]]} {
-    puts "warning: clock gate [$inst getName] has no test enable"
-    incr plain_gates
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SCE]
+  set test_net [$test_pin getNet]
+  if {$test_net eq $scan_enable} {
+    continue
+  }
+  set tied 0
+  if {$test_net ne "NULL"} {
+    foreach driver [$test_net getITerms] {
+      if {[$driver isOutputSignal] && [string match sky130_fd_sc_hd__conb_* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {$test_net eq "NULL" || $tied} {
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr rewired
   }
 }
-puts "scan insertion: $plain_gates clock gates without test enable"
+puts "scan insertion: $rewired clock gate test enables moved to scan enable"
+
+# Remove ties left without a load
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    }
+  }
+  if {$loads == 0} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Stop on a clock gate that scan enable does not open
+set closed {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match sky130_fd_sc_hd__dlclkp_* $master_name]} {
+    lappend closed [$inst getName]
+  } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $master_name]} {
+    set test_net [[$inst findITerm SCE] getNet]
+    if {$test_net eq "NULL"} {
+      lappend closed [$inst getName]
+      continue
+    }
+    foreach driver [$test_net getITerms] {
+      if {[$driver isOutputSignal] && [string match sky130_fd_sc_hd__conb_* [[[$driver getInst] getMaster] getName]]} {
+        lappend closed [$inst getName]
+      }
+    }
+  }
+}
+if {[llength $closed] > 0} {
+  error "clock gates that scan enable does not open: $closed"
+}
 
 report_design_area
 save_stage 2_scan
