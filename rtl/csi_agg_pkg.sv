@@ -45,6 +45,7 @@ package csi_agg_pkg;
     logic [COUNT_BITS-1:0] chunks;
     logic [LENGTH_BITS-1:0] length;
     logic frame_start;
+    logic pts_valid;
     logic [31:0] pts;
     logic frame_end;
   } queue_entry_t;

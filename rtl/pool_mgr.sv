@@ -208,8 +208,11 @@ module pool_mgr
   // Empty frame waiting for a queue slot
   // A frame end may find the queue full of lines, and frame markers are never dropped. Its header-only entry
   // waits here, later empty frames merge into it, and it enters the queue ahead of any later line.
+  // late_start is the parity of the merged frame starts and reads 0 after an even number of them. The entry
+  // carries late_pts_valid as well, which makes the reader load late_pts in that case too.
   logic [STREAMS-1:0] late_valid;
   logic [STREAMS-1:0] late_start;
+  logic [STREAMS-1:0] late_pts_valid;
   logic [31:0] late_pts [STREAMS];
 
   // Commit the line if its queue has room and the stream is on, else drop it
@@ -431,6 +434,7 @@ module pool_mgr
       end_seen <= '0;
       late_valid <= '0;
       late_start <= '0;
+      late_pts_valid <= '0;
       head_dropped <= '0;
       ev_line <= '0;
       ev_drop <= '0;
@@ -469,6 +473,7 @@ module pool_mgr
         // Reader updates to the head entry
         if (reader_here && read_clear_start) begin
           entries[0].frame_start = 1'b0;
+          entries[0].pts_valid = 1'b0;
         end
         if (reader_here && read_advance) begin
           entries[0].head = read_advance_chunk;
@@ -480,6 +485,7 @@ module pool_mgr
         if (pop && !drain_here && entries[0].is_line && entries[0].frame_end && !read_eof_sent) begin
           entries[0].is_line = 1'b0;
           entries[0].frame_start = 1'b0;
+          entries[0].pts_valid = 1'b0;
           pop = 1'b0;
         end
         if (pop) begin
@@ -495,6 +501,7 @@ module pool_mgr
         if (waiting && count != 3'(QUEUE_DEPTH)) begin
           entries[count[1:0]] = '0;
           entries[count[1:0]].frame_start = late_start[s];
+          entries[count[1:0]].pts_valid = late_pts_valid[s];
           entries[count[1:0]].pts = late_pts[s];
           entries[count[1:0]].frame_end = 1'b1;
           count = count + 1'b1;
@@ -507,6 +514,7 @@ module pool_mgr
             if (count != 3'(QUEUE_DEPTH) && !waiting) begin
               entries[count[1:0]] = '0;
               entries[count[1:0]].frame_start = start_pending[s];
+              entries[count[1:0]].pts_valid = start_pending[s];
               entries[count[1:0]].pts = start_pts[s];
               entries[count[1:0]].frame_end = 1'b1;
               count = count + 1'b1;
@@ -526,6 +534,7 @@ module pool_mgr
           entries[count[1:0]].chunks = op_chunks;
           entries[count[1:0]].length = op_length;
           entries[count[1:0]].frame_start = start_pending[s];
+          entries[count[1:0]].pts_valid = start_pending[s];
           entries[count[1:0]].pts = start_pts[s];
           count = count + 1'b1;
         end
@@ -544,6 +553,7 @@ module pool_mgr
         end else if (late) begin
           late_valid[s] <= 1'b1;
           late_start[s] <= (waiting && late_start[s]) ^ start_pending[s];
+          late_pts_valid[s] <= (waiting && late_pts_valid[s]) || start_pending[s];
           if (start_pending[s]) begin
             late_pts[s] <= start_pts[s];
           end

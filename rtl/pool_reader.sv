@@ -170,14 +170,18 @@ module pool_reader
 
   always_ff @(posedge clk) begin
     if (grant_start) begin
-      header_pts <= apply_start ? start_entry.pts : pts[grant_stream];
+      header_pts <= start_entry.pts_valid ? start_entry.pts : pts[grant_stream];
     end
-    if (grant_start && apply_start) begin
+    if (grant_start && start_entry.pts_valid) begin
       pts[grant_stream] <= start_entry.pts;
     end
   end
 
   assign stream_fid = fid;
+
+  // Check the PTS flag of the granted entry
+  start_has_pts: assert property (@(posedge clk) grant_start && apply_start |-> start_entry.pts_valid);
+  line_pts_with_start: assert property (@(posedge clk) grant_start && start_entry.is_line |-> start_entry.pts_valid == apply_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
