@@ -345,11 +345,16 @@ header alone with EOF set and the FID of the frame that ended. A frame start
 followed by a frame end with no line between them (an empty frame) produces
 one payload of the header alone, with the toggled FID and EOF set. A frame
 end that follows another frame end without a frame start between them is
-ignored. While the header-only payload of an empty frame waits to be sent
-(``usb_ready`` low), further empty frames of that stream merge into it: FID
-toggles once for each frame start, and one payload is sent with the FID that
-is current when its header is granted. Its PTS is that of the last frame start merged
-into it.
+ignored.
+
+Each empty frame, and each frame end that arrives after its frame's last
+header was sent, takes one entry of its stream's queue as a header-only
+payload, so with room in the queue every such frame gets a payload of its own.
+An empty frame that finds the queue full waits beside it and enters the queue
+ahead of any later line. Further empty frames that arrive while it waits
+merge into it: FID toggles once for each frame start, one payload is sent with
+the FID that is current when its header is granted, and its PTS is that of
+the last frame start merged into it.
 
 Throughput
 ~~~~~~~~~~
@@ -487,9 +492,7 @@ their address. Unused bits read 0. Stream registers are at
 
 A stream's queue holds four entries. Each complete line and each header-only
 payload waiting to be sent takes one, so a header-only payload can make a later
-line drop for lack of room. An empty frame that finds the queue full waits
-beside it as one header-only payload and enters the queue ahead of any later
-line. Each line starts at
+line drop for lack of room. Each line starts at
 a new chunk. The chunks that a stream holds are those of its queued lines, the
 line being written and the one chunk that its writer fetches ahead.
 

@@ -11,9 +11,9 @@ package csi_agg_ref_pkg;
   // receive pipeline (5 core cycles), a two-stage pointer synchronizer with its edge (3) and the writer (8).
   localparam int RX_LATENCY = 16;
 
-  // Cycles between the core reset release seen at the port and the first
-  // count of the source time counter (reset synchronizer and counter stage).
-  localparam int STC_SLIP = 4;
+  // The interface lets the source time counter start anywhere from the first cycle after rst_core_n rises to
+  // the first cycle out of the three-stage reset synchronizer, so its zero is known to within three cycles.
+  localparam int STC_SLIP = 3;
 
   localparam int FILL_LIMIT = 6;
   localparam int GRANT_LIMIT = 6;
@@ -249,6 +249,7 @@ package csi_agg_ref_pkg;
     item_kind_t kind;
     csi_packet packet;
     bit droppable;
+    longint merge_due = -1;
   endclass
 
   typedef struct {
@@ -332,6 +333,10 @@ package csi_agg_ref_pkg;
     csi_packet rx_log[RECEIVERS][$];
     rx_record_t rx_records[RECEIVERS][$];
     longint core_release;
+    longint stc_zero_low;
+    longint stc_zero_high;
+    longint steady_lag_worst;
+    bit steady_lag_seen;
     int errors;
     int reported;
     bit trace;
@@ -340,7 +345,6 @@ package csi_agg_ref_pkg;
     // Figures
     int max_fill;
     int max_grant;
-    int min_grant = 1 << 30;
 
     function new();
       foreach (streams[s])
@@ -361,6 +365,8 @@ package csi_agg_ref_pkg;
 
     // Core reset: every stream, counter and configuration returns to reset
     function void reset_core(longint cycle);
+      check_header_lag();
+      steady_lag_seen = 0;
       foreach (config_table[s]) begin
         config_table[s] = '{enable: 0, receiver: 0, vc: 0, dt: 0, endpoint: 0,
                             quota: 0, quantum: 1024, max_payload: 1024};
@@ -561,13 +567,40 @@ package csi_agg_ref_pkg;
       return 0;
     endfunction
 
-    function longint stc_to_cycle(longint stc);
-      return stc + core_release;
+    // First core cycle after rst_core_n rises
+    function void core_released(longint cycle);
+      core_release = cycle;
+      stc_zero_low = cycle;
+      stc_zero_high = cycle + STC_SLIP;
+    endfunction
+
+    // An STC read was sampled between the cycle of the request and the cycle in which the acknowledge was seen
+    function void stc_read(bit [31:0] value, longint request_cycle, longint ack_cycle);
+      if (request_cycle - longint'(value) > stc_zero_low)
+        stc_zero_low = request_cycle - longint'(value);
+      if (ack_cycle - longint'(value) < stc_zero_high)
+        stc_zero_high = ack_cycle - longint'(value);
+      if (stc_zero_low > stc_zero_high)
+        fail($sformatf("STC reads %0d between cycles %0d and %0d, outside what the reset release at %0d allows",
+                       value, request_cycle, ack_cycle, core_release));
+    endfunction
+
+    // Recheck the worst steady header against the zero as narrowed since
+    function void check_header_lag();
+      int lag;
+      if (!steady_lag_seen)
+        return;
+      lag = int'(steady_lag_worst - stc_zero_high);
+      if (lag > max_grant)
+        max_grant = lag;
+      if (lag > GRANT_LIMIT)
+        fail($sformatf("a header appeared %0d cycles after its grant, limit %0d (STC zero at cycle %0d at the latest)",
+                       lag, GRANT_LIMIT, stc_zero_high));
     endfunction
 
     // Check one payload seen on the link
     function void check_payload(int endpoint, const ref bit [31:0] words[$], const ref bit [3:0] keeps[$],
-                                longint appear_cycle, bit ready_steady);
+                                longint appear_cycle, longint ready_cycles);
       int stream;
       stream_model state;
       bit [7:0] header_bytes[12];
@@ -623,20 +656,25 @@ package csi_agg_ref_pkg;
       if (hdr_sof[15:11] != 0)
         fail($sformatf("%s: SOF bits 15:11 set (0x%04h)", where, hdr_sof));
 
-      // Grant time from the source time counter
-      grant_low = stc_to_cycle(hdr_stc);
-      grant_high = grant_low + STC_SLIP;
+      // Grant time from the source time counter, which also narrows the zero since no header appears before its grant
+      grant_low = hdr_stc + stc_zero_low;
       if (grant_low > appear_cycle)
         fail($sformatf("%s: STC %0d lies after the header appeared", where, hdr_stc));
-      if (ready_steady) begin
-        int lag = int'(appear_cycle - grant_low);
+      else if (appear_cycle - hdr_stc < stc_zero_high)
+        stc_zero_high = appear_cycle - hdr_stc;
+      grant_high = hdr_stc + stc_zero_high;
+
+      // Check the grant-to-link bound where usb_ready stayed high from the earliest possible grant
+      if (ready_cycles >= appear_cycle - grant_low) begin
+        int lag = int'(appear_cycle - grant_high);
         if (lag > max_grant)
           max_grant = lag;
-        if (lag < min_grant)
-          min_grant = lag;
-        if (lag > GRANT_LIMIT + STC_SLIP)
-          fail($sformatf("%s: header appeared %0d cycles after its STC, limit %0d plus %0d of reset slip",
-                         where, lag, GRANT_LIMIT, STC_SLIP));
+        if (lag > GRANT_LIMIT)
+          fail($sformatf("%s: header appeared %0d cycles after its grant, limit %0d (STC zero at cycle %0d at the latest)",
+                         where, lag, GRANT_LIMIT, stc_zero_high));
+        if (!steady_lag_seen || appear_cycle - hdr_stc > steady_lag_worst)
+          steady_lag_worst = appear_cycle - hdr_stc;
+        steady_lag_seen = 1;
       end
       check_sof(where, hdr_sof, grant_low - 1, appear_cycle);
 
@@ -714,8 +752,10 @@ package csi_agg_ref_pkg;
                                       show_bytes(position)));
           continue;
         end
-        if (state.offset == 0)
+        if (state.offset == 0) begin
           state.lines_delivered++;
+          clear_merge_due(stream);
+        end
         length = item.packet.payload.size();
         while (state.offset < length && position < data.size()) begin
           if (data[position] != item.packet.payload[state.offset]) begin
@@ -752,13 +792,19 @@ package csi_agg_ref_pkg;
       state.headers.push_back('{grant_low: grant_low, grant_high: grant_high, err: hdr_err, checked: 0});
     endfunction
 
+    // PTS is the counter one cycle after the writer takes the frame start
+    function void pts_window(stream_item item, output longint low, output longint high);
+      longint last_word = item.packet.finished ? item.packet.end_cycle : item.packet.header_cycle;
+      low = item.packet.header_cycle - stc_zero_high;
+      high = last_word + RX_LATENCY + 1 - stc_zero_low;
+    endfunction
+
     function void take_frame_start(int stream, stream_item item);
       stream_model state = streams[stream];
       state.fid = !state.fid;
       state.pts_known = 1;
       state.pts_seen = 0;
-      state.pts_low = item.packet.header_cycle - core_release - STC_SLIP;
-      state.pts_high = item.packet.header_cycle - core_release + RX_LATENCY;
+      pts_window(item, state.pts_low, state.pts_high);
     endfunction
 
     function void check_fid_pts(int stream, bit hdr_fid, bit [31:0] hdr_pts, string where);
@@ -781,8 +827,8 @@ package csi_agg_ref_pkg;
     endfunction
 
     // Skip lines that can drop and look at the next marker
-    function int next_marker(int stream);
-      foreach (streams[stream].items[i])
+    function int next_marker(int stream, int from = 0);
+      for (int i = from; i < streams[stream].items.size(); i++)
         if (streams[stream].items[i].kind != ITEM_LINE)
           return i;
         else if (!streams[stream].items[i].droppable)
@@ -835,6 +881,7 @@ package csi_agg_ref_pkg;
                                     longint grant_low, longint grant_high, string where);
       stream_model state = streams[stream];
       int marker;
+      bit empty_frame = 0;
       if (!hdr_eof)
         fail($sformatf("%s: header-only payload without EOF", where));
       if (state.offset != 0) begin
@@ -850,6 +897,8 @@ package csi_agg_ref_pkg;
         skip_line(stream, $sformatf("%s closed the frame", where));
       if (state.items[0].kind == ITEM_FS) begin
         // Empty frame, possibly after dropped lines
+        empty_frame = 1;
+        check_merge_due(stream, state.items[0], where);
         take_frame_start(stream, state.items[0]);
         void'(state.items.pop_front());
         marker = next_marker(stream);
@@ -861,10 +910,99 @@ package csi_agg_ref_pkg;
         for (int i = 0; i < marker; i++)
           skip_line(stream, $sformatf("%s closed an empty frame", where));
       end
-      check_fid_pts(stream, hdr_fid, hdr_pts, where);
       if (!state.items[0].packet.finished || state.items[0].packet.header_cycle >= grant_high)
         fail($sformatf("%s: EOF payload granted before its frame end arrived", where));
       void'(state.items.pop_front());
+      if (empty_frame)
+        merge_empty_frames(stream, hdr_fid, hdr_pts, grant_low, grant_high, where);
+      check_fid_pts(stream, hdr_fid, hdr_pts, where);
+    endfunction
+
+    // Later empty frames that arrived while this header-only payload waited merge into it. A frame whose end
+    // surely arrived before the grant, with no line queued since, must merge. One whose lines may have dropped,
+    // or whose end arrived close to the grant, may merge, and the header's PTS and FID tell how many did.
+    function void merge_empty_frames(int stream, bit hdr_fid, bit [31:0] hdr_pts, longint grant_low,
+                                     longint grant_high, string where);
+      stream_model state = streams[stream];
+      stream_item starts[$];
+      stream_item ends[$];
+      int position = 0;
+      int sure = 0;
+      bit chain_sure = 1;
+      int merged;
+
+      // List the whole empty frames that had arrived by the grant
+      forever begin
+        int start = next_marker(stream, position);
+        int finish;
+        stream_item frame_end;
+        if (start < 0 || state.items[start].kind != ITEM_FS)
+          break;
+        finish = next_marker(stream, start + 1);
+        if (finish < 0 || state.items[finish].kind != ITEM_FE)
+          break;
+        frame_end = state.items[finish];
+        if (!frame_end.packet.finished || frame_end.packet.header_cycle >= grant_high)
+          break;
+        chain_sure &= start == position && finish == start + 1 &&
+                      frame_end.packet.header_cycle + RX_LATENCY < grant_low;
+        if (chain_sure)
+          sure++;
+        starts.push_back(state.items[start]);
+        ends.push_back(frame_end);
+        position = finish + 1;
+      end
+
+      // Pick the count that gives the header's FID and PTS
+      merged = sure;
+      for (int count = sure; count <= starts.size(); count++)
+        if (merge_fits(stream, count, starts, hdr_fid, hdr_pts)) begin
+          merged = count;
+          break;
+        end
+      if (merged > 0 && trace)
+        note($sformatf("%s: %0d more empty frames merged (%0d had to)", where, merged, sure));
+
+      // Frames left out that had surely arrived must not turn out empty later
+      for (int count = merged; count < starts.size(); count++) begin
+        if (ends[count].packet.header_cycle + RX_LATENCY >= grant_low)
+          break;
+        starts[count].merge_due = grant_low;
+      end
+
+      // Consume the merged frames
+      for (int count = 0; count < merged; count++) begin
+        while (state.items[0].kind == ITEM_LINE)
+          skip_line(stream, $sformatf("%s merged an empty frame", where));
+        take_frame_start(stream, state.items[0]);
+        void'(state.items.pop_front());
+        while (state.items[0].kind == ITEM_LINE)
+          skip_line(stream, $sformatf("%s merged an empty frame", where));
+        void'(state.items.pop_front());
+      end
+    endfunction
+
+    function void check_merge_due(int stream, stream_item item, string where);
+      if (item.merge_due >= 0)
+        fail($sformatf("%s: empty frame %0d from cycle %0d was left out of the header-only payload granted near cycle %0d",
+                       where, item.packet.word_count, item.packet.header_cycle, item.merge_due));
+    endfunction
+
+    // A delivered line shows that its frame was not empty, and no later frame could merge past it
+    function void clear_merge_due(int stream);
+      foreach (streams[stream].items[i])
+        streams[stream].items[i].merge_due = -1;
+    endfunction
+
+    function bit merge_fits(int stream, int count, stream_item starts[$], bit hdr_fid, bit [31:0] hdr_pts);
+      stream_model state = streams[stream];
+      longint low = state.pts_low;
+      longint high = state.pts_high;
+      if (hdr_fid != (state.fid ^ count[0]))
+        return 0;
+      if (count > 0)
+        pts_window(starts[count - 1], low, high);
+      return longint'(hdr_pts) >= low && longint'(hdr_pts) <= high;
     endfunction
 
     // Data of a payload that was open when its stream was disabled
@@ -1010,6 +1148,7 @@ package csi_agg_ref_pkg;
       end
       settle_drop_windows();
       check_err_bits();
+      check_header_lag();
     endfunction
 
     // Every ERR header has a drop behind it, and every sure drop is reported

@@ -107,7 +107,7 @@ module csi_agg_tb;
       core_in_reset <= 1;
     else if (core_in_reset) begin
       core_in_reset <= 0;
-      model.core_release = core_cycle;
+      model.core_released(core_cycle);
       core_quiet_until = core_cycle + 16;
     end
   end
@@ -242,7 +242,9 @@ module csi_agg_tb;
   bit [3:0] payload_keeps[$];
   int payload_endpoint;
   longint payload_start;
-  bit payload_steady;
+  longint payload_ready_cycles;
+  longint offer_cycle;
+  longint offer_ready_cycles;
   logic [31:0] last_data;
   logic [3:0] last_keep;
   logic [3:0] last_ep;
@@ -306,6 +308,12 @@ module csi_agg_tb;
           model.fail($sformatf("offered word changed before its transfer at cycle %0d", core_cycle));
       end
 
+      // Note when each word first appears and how long usb_ready had been high before it
+      if (usb_valid === 1'b1 && !(last_valid && !last_ready)) begin
+        offer_cycle = core_cycle;
+        offer_ready_cycles = ready_run;
+      end
+
       if (usb_valid === 1'b1) begin
         if (usb_keep !== 4'hF && !(usb_last && (usb_keep == 4'h1 || usb_keep == 4'h3 || usb_keep == 4'h7)))
           model.fail($sformatf("usb_keep %b on a word with usb_last %b at cycle %0d", usb_keep, usb_last, core_cycle));
@@ -325,8 +333,8 @@ module csi_agg_tb;
       if (transfer) begin
         if (payload_words.size() == 0) begin
           payload_endpoint = usb_ep;
-          payload_start = core_cycle;
-          payload_steady = ready_run >= GRANT_LIMIT + STC_SLIP + 2;
+          payload_start = offer_cycle;
+          payload_ready_cycles = offer_ready_cycles;
           open_payload_ep = usb_ep;
         end
         else if (usb_ep != payload_endpoint && !endpoint_reported) begin
@@ -341,7 +349,7 @@ module csi_agg_tb;
         if (usb_last) begin
           endpoint_reported = 0;
           payloads_seen++;
-          model.check_payload(payload_endpoint, payload_words, payload_keeps, payload_start, payload_steady);
+          model.check_payload(payload_endpoint, payload_words, payload_keeps, payload_start, payload_ready_cycles);
           payload_words.delete();
           payload_keeps.delete();
           open_payload_ep = -1;
@@ -458,6 +466,8 @@ module csi_agg_tb;
 
   // Register host
   realtime ack_low_seen = -1;
+  longint request_cycle;
+  longint ack_cycle;
 
   task automatic reg_access(input bit write, input bit [7:0] addr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit done);
@@ -473,12 +483,14 @@ module csi_agg_tb;
     reg_addr = addr;
     reg_wdata = wdata;
     reg_req = 1;
+    request_cycle = core_cycle;
     forever begin
       @(posedge clk_reg);
       if (!rst_reg_n)
         break;
       if (reg_ack === 1'b1) begin
         rdata = reg_rdata;
+        ack_cycle = core_cycle;
         done = 1;
         break;
       end
@@ -700,6 +712,16 @@ module csi_agg_tb;
     if (pool_chunks != 32 && pool_chunks != 64 && pool_chunks != 128)
       model.fail($sformatf("POOL_CHUNKS %0d is not 32, 64 or 128", pool_chunks));
     pool_leak_check("reset");
+    read_stc_zero();
+  endtask
+
+  // Narrow the source time counter's zero with an STC read
+  task automatic read_stc_zero();
+    bit [31:0] value;
+    reg_read(ADDR_STC, value);
+    model.stc_read(value, request_cycle, ack_cycle);
+    $display("[tb] STC zero %0d to %0d cycles after the core reset release", model.stc_zero_low - model.core_release,
+             model.stc_zero_high - model.core_release);
   endtask
 
   // Finish a phase: drain, counters, pool and status
@@ -723,6 +745,8 @@ module csi_agg_tb;
     $display("[tb] run %s seed %0d core period %.3f ns", test_name, seed, core_period);
     run_selected();
     $display("[tb] %0d payloads, %0d link words", payloads_seen, words_sent);
+    $display("[tb] worst header lag %0d cycles, STC zero %0d to %0d cycles after the last core reset release",
+             model.max_grant, model.stc_zero_low - model.core_release, model.stc_zero_high - model.core_release);
     if (model.errors == 0 && armed) begin
       $display("BENCH PASS");
       $finish;

@@ -572,6 +572,16 @@
     ready_hold_low = 0;
     drain("frame start behind lines");
 
+    $display("[tb] empty frames merge while usb_ready is low");
+    ready_hold_low = 1;
+    for (int frame = 0; frame < 3; frame++) begin
+      send(make_short(0, 2, 0, 14 + frame));
+      send(make_short(0, 2, 1, 14 + frame));
+    end
+    wait_until($realtime + 5000);
+    ready_hold_low = 0;
+    drain("empty frames under backpressure");
+
     $display("[tb] frame end right behind the last line");
     for (int frame = 0; frame < 3; frame++) begin
       send(make_short(0, 2, 0, 10 + frame));
@@ -732,6 +742,7 @@
       rst_core_n = 1;
       ready_percent = 100;
       wait_core(8);
+      read_stc_zero();
       drain($sformatf("core reset at word %0d", word));
       pool_leak_check($sformatf("core reset at word %0d", word));
 
