@@ -77,3 +77,83 @@ check-floorplan: $(PNR_DIR)/check_floorplan.passed
 layout-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.png $(PNR_DIR)/.stamps $(PNR_DIR)/logs \
 	    $(PNR_DIR)/reports $(PNR_DIR)/check_broken $(PNR_DIR)/check_floorplan.passed
+
+# Layout stages, clock tree to GDS
+
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl scripts/stage_margin.tcl
+STAMP_INPUTS_cts = flow/cts.tcl scripts/clock_report.tcl $(ROUTE_COMMON) $(SDC_FILES)
+STAMP_INPUTS_grt = flow/grt.tcl $(ROUTE_COMMON)
+STAMP_INPUTS_drt = flow/drt.tcl $(ROUTE_COMMON)
+STAMP_INPUTS_finish = flow/finish.tcl $(ROUTE_COMMON)
+STAMP_INPUTS_eco = flow/eco.tcl $(ROUTE_COMMON) $(ECO_EDITS)
+KLAYOUT ?= klayout
+ROUTE_PICTURE := $(PNR_DIR)/$(TOP)_routed.png
+GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(PNR_DIR)/7_cts.odb $(PNR_DIR)/7_cts.def &: $(PNR_DIR)/6_detail.odb $(PNR_DIR)/.stamps/cts.sha256
+	$(call run_layout_stage,cts)
+
+$(PNR_DIR)/8_grt.odb $(PNR_DIR)/8_grt.def &: $(PNR_DIR)/7_cts.odb $(PNR_DIR)/.stamps/grt.sha256
+	$(call run_layout_stage,grt)
+
+$(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.def &: $(PNR_DIR)/8_grt.odb $(PNR_DIR)/.stamps/drt.sha256
+	$(call run_layout_stage,drt)
+
+$(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.def $(PNR_DIR)/9_eco.v &: $(PNR_DIR)/9_route.odb $(PNR_DIR)/.stamps/eco.sha256
+	$(call run_layout_stage,eco)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/.stamps/finish.sha256
+	$(call run_layout_stage,finish)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/gds.py --def $< --top $(TOP) \
+	    --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --gds ,$(GDS_CELLS)) --out $@
+
+# Picture of the routed layout
+$(ROUTE_PICTURE): $(PNR_DIR)/final.def flow/picture.tcl $(LAYOUT_COMMON)
+	PICTURE_DEF=$< PICTURE_PNG=$@ TECH_DIR=$(TECH_DIR) PNR_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER) -no_splash -exit flow/picture.tcl
+
+# Own checks on the clock tree and the stage margin, each also run on a bad input that must fail
+CHECK_LAYOUT = CHECK_STAGE=$(1) PNR_DIR=$(PNR_DIR) TECH_DIR=$(TECH_DIR) SDC_FILE=$(2) \
+    $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit scripts/$(3).tcl
+$(PNR_DIR)/check_clock.passed: $(PNR_DIR)/7_cts.odb scripts/clock_report.tcl $(ROUTE_COMMON)
+	rm -f $@
+	@echo "check: clock tree of 7_cts"
+	$(call CHECK_LAYOUT,7_cts,$(SDC_FUNC),clock_report) 2>&1 | tee $(PNR_DIR)/logs/check_clock.log
+	@echo "check: a placement without a tree must fail"
+	mkdir -p $(PNR_DIR)/check_broken
+	if REPORT_DIR=$(PNR_DIR)/check_broken $(call CHECK_LAYOUT,6_detail,$(SDC_FUNC),clock_report) \
+	    > $(PNR_DIR)/logs/check_clock_broken.log 2>&1; then \
+	    echo "check: clock_report passed a layout without a clock tree"; exit 1; fi
+	grep -q 'hangs on the clock port with no tree' $(PNR_DIR)/logs/check_clock_broken.log
+	touch $@
+
+$(PNR_DIR)/check_margin.passed: $(PNR_DIR)/6_detail.odb scripts/stage_margin.tcl $(ROUTE_COMMON)
+	rm -f $@
+	@echo "check: setup margin of 6_detail"
+	$(call CHECK_LAYOUT,6_detail,$(SDC_FUNC),stage_margin) 2>&1 | tee $(PNR_DIR)/logs/check_margin.log
+	@echo "check: the same placement with a 6 ns core clock must fail"
+	mkdir -p $(PNR_DIR)/check_broken
+	sed 's/-name clk_core -period 12.5/-name clk_core -period 6.0/' $(SDC_FUNC) > $(PNR_DIR)/check_broken/func_6ns.sdc
+	grep -q 'period 6.0' $(PNR_DIR)/check_broken/func_6ns.sdc
+	if REPORT_DIR=$(PNR_DIR)/check_broken $(call CHECK_LAYOUT,6_detail,$(PNR_DIR)/check_broken/func_6ns.sdc,stage_margin) \
+	    > $(PNR_DIR)/logs/check_margin_broken.log 2>&1; then \
+	    echo "check: stage_margin passed a placement that misses a 6 ns clock"; exit 1; fi
+	grep -q 'misses its setup margin' $(PNR_DIR)/logs/check_margin_broken.log
+	touch $@
+
+.PHONY: cts global-route route finish gds eco route-picture check-clock check-margin
+cts: $(PNR_DIR)/7_cts.odb
+global-route: $(PNR_DIR)/8_grt.odb
+route: $(PNR_DIR)/9_route.odb
+finish: $(PNR_DIR)/final.def
+gds: $(PNR_DIR)/final.gds
+eco: $(PNR_DIR)/9_eco.def
+route-picture: $(ROUTE_PICTURE)
+check-clock: $(PNR_DIR)/check_clock.passed
+check-margin: $(PNR_DIR)/check_margin.passed
