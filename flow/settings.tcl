@@ -77,3 +77,64 @@ set CONB_PADDING_SITES 1
 set PLACE_WNS_TRIAL -0.6
 set PLACE_WNS_MARGIN 1.0
 set PLACE_WNS_STOP $PLACE_WNS_TRIAL
+
+# Timing corners
+# Setup is judged at the first corner and hold at the last.
+set TIMING_CORNERS {slow fast}
+set CORNER_LIB_FILES [dict create \
+  slow $SLOW_LIB_FILES \
+  fast [list $KIT_LIBS/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]]
+set CORNER_RC {slow rc_max fast rc_min}
+
+# Stage margins
+# Global routes and the first detailed route are only reported. Routing ends with the
+# timing ECO, and from there setup must not be negative.
+set STAGE_SETUP_MARGINS {6_detail 1.0 7_cts 0.5 8_grt report 9_route report 9_eco 0.0 10_final 0.0}
+
+# Reset, scan enable and port buffers
+set RESET_TREE_MIN_PINS 200
+set RESET_TREE_LEAF_SIZE 24
+set RESET_TREE_BRANCH_SIZE 8
+set RESET_TREE_LEAF_BUFFER sky130_fd_sc_hd__buf_8
+set RESET_TREE_BRANCH_BUFFER sky130_fd_sc_hd__buf_16
+set PORT_BUFFER sky130_fd_sc_hd__buf_4
+
+# Clock tree
+set CTS_ROOT_BUFFER sky130_fd_sc_hd__clkbuf_16
+# Inverters take about 0.2 ns a stage at the slow corner, buffers 0.3 to 0.45 ns, so
+# the tree is built mostly of inverters.
+set CTS_BUFFERS {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+# Stages cost more than wire at the slow corner, so the trunk gets as few as the slew allows.
+set CTS_BUFFER_DISTANCE 1200
+set CTS_MAX_SKEW 0.4
+# Each macro's clk1 and its read registers share this buffer.
+set READ_CLOCK_BUFFER sky130_fd_sc_hd__clkbuf_8
+set CORE_CLOCK clk_core
+set CLOCK_INSERTION_LIMIT 3.5
+set CLOCK_SKEW_LIMIT 0.6
+
+# Timing repair after the tree
+set HOLD_SLACK_MARGIN 0.1
+# The ECO reroutes what it changes, which gave back up to 10 ps, so it repairs setup with room.
+set ECO_SETUP_MARGIN 0.1
+set ECO_ROUNDS 2
+# Sign-off's max RC extraction put a net at 387 fF that the flow's own extraction had
+# under its 361 fF limit, so the ECO keeps 10% of each load limit in hand.
+set ECO_CAP_MARGIN 10
+
+# Global route
+# East-west traffic between the east strip and the center channel crosses the east
+# column's strips and read channel, which overflow even at full capacity, so no layer is held back.
+set GRT_LAYER_ADJUSTMENTS {met1 0.05 met2 0.05 met3 0.0 met4 0.0}
+# A trial run may go on past overflow to show where detailed routing fails; a release run stops.
+set GRT_ALLOW_OVERFLOW 0
+set ANTENNA_DIODE sky130_fd_sc_hd__diode_2
+set ANTENNA_RATIO_MARGIN 30
+
+# Detailed route
+set DRT_END_ITERATION 64
+# Wall-clock limit on detailed routing in seconds, 0 for none
+set DRT_TIME_LIMIT 0
+
+# Finish
+set FILL_CELLS {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,131 @@
+# ECO rounds on the routed csi_agg
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. scripts stage_margin.tcl]
+
+# Change the routed design and route what changed
+# An edit script works on the loaded design with the commands of the timer and resizer.
+# Without one, or after the first round, the round repairs load and timing on the
+# extracted wires.
+proc eco_round {round edits} {
+  global PNR_DIR eco_name
+  set block [ord::get_db_block]
+  extract_corner_parasitics ${eco_name}_round$round
+
+  # Note every cell's master and place
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  if {$edits ne ""} {
+    puts "eco round $round: applying $edits"
+    uplevel #0 [list source $edits]
+  } else {
+    puts "eco round $round: repairing load and timing"
+    repair_design -cap_margin $::ECO_CAP_MARGIN
+    repair_timing -setup -skip_pin_swap -setup_margin $::ECO_SETUP_MARGIN
+    repair_timing -hold -hold_margin $::HOLD_SLACK_MARGIN
+  }
+
+  # Move only new and resized cells
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco round $round: [llength $changed] new or changed cells"
+
+  # Unroute the nets whose pins changed
+  # The incremental global route keeps the wires of every other net.
+  set unrouted 0
+  set seen {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+      }
+    }
+  }
+  puts "eco round $round: unrouted $unrouted nets"
+  global_route -end_incremental
+
+  set drc_report [file join $PNR_DIR reports $eco_name.drc.rpt]
+  detailed_route -output_drc $drc_report -droute_end_iter $::DRT_END_ITERATION \
+    -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1
+  set violations [route_violations $drc_report]
+  puts "$eco_name round $round: routing violations $violations"
+  return $violations
+}
+
+set_thread_count [env_or NUM_CORES 4]
+load_corner_stage [env_or ECO_FROM 9_route]
+set eco_name [env_or ECO_NAME 9_eco]
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES
+
+# Take out any fill
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $FILL_CELLS} {
+    incr fillers
+  }
+}
+remove_fillers
+
+# Run the rounds
+# New nets are priced without wires until they are routed, and in the crowded strips they
+# came out long enough to break load limits, so a second round repairs them.
+set edits [env_or ECO_EDITS ""]
+set rounds [env_or ECO_ROUNDS $ECO_ROUNDS]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set violations [eco_round $round $edits]
+  set edits ""
+}
+set antennas [check_antennas -report_file [file join $PNR_DIR reports $eco_name.antenna.rpt]]
+puts "$eco_name: routing violations $violations, antenna violations $antennas"
+
+# Fill again where the database came filled
+if {$fillers > 0} {
+  filler_placement $FILL_CELLS
+  add_global_connection -net $VDD_NET -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+  add_global_connection -net $VSS_NET -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+  global_connect
+}
+check_placement -verbose
+report_design_area
+
+# Save before extraction, which drops the router's patches
+write_db [file join $PNR_DIR $eco_name.odb]
+write_def [file join $PNR_DIR $eco_name.def]
+write_verilog -remove_cells [concat $FILL_CELLS [list $TAP_CELL_NAME $ENDCAP_CELL_NAME]] [file join $PNR_DIR $eco_name.v]
+puts "saved [file join $PNR_DIR $eco_name].odb, .def and .v"
+
+extract_corner_parasitics $eco_name
+check_stage_margin $eco_name 9_eco
+if {$violations > 0} {
+  error "the ECO leaves $violations routing violations, see [file join $PNR_DIR reports $eco_name.drc.rpt]"
+}

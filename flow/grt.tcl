@@ -1,0 +1,76 @@
+# Global route of csi_agg
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. scripts stage_margin.tcl]
+
+set_thread_count [env_or NUM_CORES 4]
+load_corner_stage 7_cts
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# Set the capacity of each layer
+foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route and stop on overflow
+proc stop_on_overflow {overflow report} {
+  if {$overflow == 0} {
+    return
+  }
+  if {[env_or GRT_ALLOW_OVERFLOW $::GRT_ALLOW_OVERFLOW]} {
+    puts "warning: global route leaves $overflow overflow, kept for a trial run, see $report"
+    return
+  }
+  error "global route leaves $overflow overflow, see $report"
+}
+
+set congestion_report [file join $PNR_DIR reports 8_grt.congestion.rpt]
+file mkdir [file dirname $congestion_report]
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+set overflow [route_overflow $congestion_report]
+puts "8_grt: global route overflow $overflow"
+stop_on_overflow $overflow $congestion_report
+
+# Repair timing on the routed estimate
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+detailed_placement
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose
+
+# Protect long nets with diodes
+# The SRAM LEF copy states a gate area on every input, so nets into the macros are judged too.
+repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_RATIO_MARGIN
+detailed_placement
+check_placement -verbose
+
+# Repair slew and load again on the final routes
+# The diodes and the rerouted nets load some drivers past their limits. Timing is left to
+# the ECO on the extracted routes, because more repair here crowds the congested strips.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose
+set antennas [check_antennas -report_file [file join $PNR_DIR reports 8_grt.antenna.rpt]]
+puts "8_grt: antenna violations left on global routes $antennas"
+
+set overflow [route_overflow $congestion_report]
+puts "8_grt: global route overflow after repair $overflow"
+stop_on_overflow $overflow $congestion_report
+
+report_design_area
+save_route_stage 8_grt
+
+estimate_parasitics -global_routing
+check_stage_margin 8_grt
