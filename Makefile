@@ -106,3 +106,23 @@ ci-layout: place check-floorplan
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_stitch.def --out $(BUILD)/signoff/ci_early
+
+# Whole sign-off
+# Builds the layout to GDS from this checkout, runs the project's own checks and then the sign-off command. Every
+# check runs even when an earlier one fails, and the target fails at the end if any of them did.
+OWN_CHECKS := check-floorplan check-clock check-margin scan-shift-final xcheck rc-correlation
+
+.PHONY: signoff scan-shift-final
+scan-shift-final: $(PNR_DIR)/final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_DIR=$(BUILD)/scan/final
+
+signoff: gds route-picture
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "signoff: own check $$check"; \
+	    $(MAKE) $$check RC_DEF=$(PNR_DIR)/final.def || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: sign-off command"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every own check and the sign-off command passed"

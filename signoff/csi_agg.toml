@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/csi_agg.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 # Modes
 [[mode]]
