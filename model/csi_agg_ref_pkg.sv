@@ -17,6 +17,7 @@ package csi_agg_ref_pkg;
 
   localparam int FILL_LIMIT = 6;
   localparam int GRANT_LIMIT = 6;
+  localparam int QUEUE_ENTRIES = 4;
 
   // Register map
   localparam bit [7:0] ADDR_ID = 8'h00;
@@ -265,6 +266,14 @@ package csi_agg_ref_pkg;
     bit required;
   } drop_record_t;
 
+  // Cycles in which a queue entry may have entered and left its stream's queue
+  typedef struct {
+    longint enter_low;
+    longint enter_high;
+    longint leave_low;
+    longint leave_high;
+  } queue_entry_t;
+
   typedef struct {
     int low;
     int high;
@@ -283,6 +292,8 @@ package csi_agg_ref_pkg;
     bit last_marker_fe = 1;
     header_record_t headers[$];
     drop_record_t drops[$];
+    queue_entry_t entries[$];
+    longint line_grant;
     int lines_delivered;
     int lines_maybe;
     int drops_sure;
@@ -304,6 +315,7 @@ package csi_agg_ref_pkg;
       last_marker_fe = 1;
       headers.delete();
       drops.delete();
+      entries.delete();
       disabling = 0;
       clear_counts();
     endfunction
@@ -600,7 +612,7 @@ package csi_agg_ref_pkg;
 
     // Check one payload seen on the link
     function void check_payload(int endpoint, const ref bit [31:0] words[$], const ref bit [3:0] keeps[$],
-                                longint appear_cycle, longint ready_cycles);
+                                longint appear_cycle, longint ready_cycles, longint last_cycle);
       int stream;
       stream_model state;
       bit [7:0] header_bytes[12];
@@ -701,7 +713,7 @@ package csi_agg_ref_pkg;
 
       // Header-only payloads close a frame
       if (data.size() == 0) begin
-        check_header_only(stream, hdr_fid, hdr_eof, hdr_pts, grant_low, grant_high, where);
+        check_header_only(stream, hdr_fid, hdr_eof, hdr_pts, grant_low, grant_high, last_cycle, where);
         state.headers.push_back('{grant_low: grant_low, grant_high: grant_high, err: hdr_err, checked: 0});
         return;
       end
@@ -754,6 +766,7 @@ package csi_agg_ref_pkg;
         end
         if (state.offset == 0) begin
           state.lines_delivered++;
+          state.line_grant = grant_low;
           clear_merge_due(stream);
         end
         length = item.packet.payload.size();
@@ -772,6 +785,7 @@ package csi_agg_ref_pkg;
           break;
         if (state.offset == length) begin
           last_length = length;
+          add_entry(stream, item.packet.end_cycle, item.packet.end_cycle + RX_LATENCY, state.line_grant, last_cycle);
           void'(state.items.pop_front());
           state.offset = 0;
           if (position < data.size() && length % 4 != 0)
@@ -878,8 +892,9 @@ package csi_agg_ref_pkg;
     endfunction
 
     function void check_header_only(int stream, bit hdr_fid, bit hdr_eof, bit [31:0] hdr_pts,
-                                    longint grant_low, longint grant_high, string where);
+                                    longint grant_low, longint grant_high, longint last_cycle, string where);
       stream_model state = streams[stream];
+      stream_item frame_end;
       int marker;
       bit empty_frame = 0;
       if (!hdr_eof)
@@ -912,30 +927,70 @@ package csi_agg_ref_pkg;
       end
       if (!state.items[0].packet.finished || state.items[0].packet.header_cycle >= grant_high)
         fail($sformatf("%s: EOF payload granted before its frame end arrived", where));
-      void'(state.items.pop_front());
+      frame_end = state.items.pop_front();
       if (empty_frame)
-        merge_empty_frames(stream, hdr_fid, hdr_pts, grant_low, grant_high, where);
+        merge_empty_frames(stream, frame_end, hdr_fid, hdr_pts, grant_low, grant_high, where);
       check_fid_pts(stream, hdr_fid, hdr_pts, where);
+
+      // Count the payload in the queue from the frame end that made it
+      add_entry(stream, frame_end.packet.header_cycle, frame_end.packet.end_cycle + RX_LATENCY, grant_low, last_cycle);
     endfunction
 
-    // Later empty frames that arrived while this header-only payload waited merge into it. A frame whose end
-    // surely arrived before the grant, with no line queued since, must merge. One whose lines may have dropped,
-    // or whose end arrived close to the grant, may merge, and the header's PTS and FID tell how many did.
-    function void merge_empty_frames(int stream, bit hdr_fid, bit [31:0] hdr_pts, longint grant_low,
-                                     longint grant_high, string where);
+    // A queue entry leaves no earlier than the grant of the first payload that reads it and no later than the
+    // transfer of the last word that carries it. Only the entries just ahead of a new one can fill the queue.
+    function void add_entry(int stream, longint enter_low, longint enter_high, longint leave_low, longint leave_high);
+      stream_model state = streams[stream];
+      state.entries.push_back('{enter_low: enter_low, enter_high: enter_high,
+                                leave_low: leave_low, leave_high: leave_high});
+      if (state.entries.size() > 2 * QUEUE_ENTRIES)
+        void'(state.entries.pop_front());
+    endfunction
+
+    // Queue entries held in one cycle, counting only those surely there or all that may be
+    function int queue_held(int stream, longint cycle, bit sure);
+      int count = 0;
+      foreach (streams[stream].entries[i]) begin
+        queue_entry_t entry = streams[stream].entries[i];
+        if (sure ? entry.enter_high < cycle && entry.leave_low > cycle
+                 : entry.enter_low <= cycle && entry.leave_high >= cycle)
+          count++;
+      end
+      return count;
+    endfunction
+
+    function bit queue_full_over(int stream, longint first, longint last, bit sure);
+      for (longint cycle = first; cycle <= last; cycle++)
+        if (queue_held(stream, cycle, sure) < QUEUE_ENTRIES)
+          return 0;
+      return 1;
+    endfunction
+
+    // Empty frames merge only into one that waits beside a full queue, and that one enters the queue as soon as
+    // an entry leaves. The ports show an entry's commit and departure only to within a window (lines count when
+    // committed, within RX_LATENCY of their end on the lanes, and leave between the grant that reads them and
+    // their last word), so a later empty frame must merge where the queue was surely full from the first frame
+    // end to its own, must not merge where the queue surely had room, and may do either only in between. The
+    // header's FID and PTS then tell how many merged.
+    function void merge_empty_frames(int stream, stream_item first_end, bit hdr_fid, bit [31:0] hdr_pts,
+                                     longint grant_low, longint grant_high, string where);
       stream_model state = streams[stream];
       stream_item starts[$];
-      stream_item ends[$];
+      bit timing_sure[$];
+      longint first_low = first_end.packet.header_cycle;
+      longint first_high = first_end.packet.end_cycle + RX_LATENCY;
       int position = 0;
       int sure = 0;
       bit chain_sure = 1;
       int merged;
 
-      // List the whole empty frames that had arrived by the grant
+      // List the empty frames that may have arrived while the first one waited
       forever begin
         int start = next_marker(stream, position);
         int finish;
         stream_item frame_end;
+        longint end_low;
+        longint end_high;
+        bit waited_sure;
         if (start < 0 || state.items[start].kind != ITEM_FS)
           break;
         finish = next_marker(stream, start + 1);
@@ -944,12 +999,16 @@ package csi_agg_ref_pkg;
         frame_end = state.items[finish];
         if (!frame_end.packet.finished || frame_end.packet.header_cycle >= grant_high)
           break;
-        chain_sure &= start == position && finish == start + 1 &&
-                      frame_end.packet.header_cycle + RX_LATENCY < grant_low;
+        end_low = frame_end.packet.header_cycle;
+        end_high = frame_end.packet.end_cycle + RX_LATENCY;
+        if (!may_wait_until(stream, first_low, first_high, end_low, end_high))
+          break;
+        waited_sure = queue_full_over(stream, first_low, end_high, 1);
+        chain_sure &= start == position && finish == start + 1 && waited_sure;
         if (chain_sure)
           sure++;
         starts.push_back(state.items[start]);
-        ends.push_back(frame_end);
+        timing_sure.push_back(waited_sure);
         position = finish + 1;
       end
 
@@ -960,12 +1019,13 @@ package csi_agg_ref_pkg;
           merged = count;
           break;
         end
-      if (merged > 0 && trace)
-        note($sformatf("%s: %0d more empty frames merged (%0d had to)", where, merged, sure));
+      if (trace && starts.size() > 0)
+        note($sformatf("%s: %0d more empty frames merged, %0d had to and %0d could", where, merged, sure,
+                       starts.size()));
 
-      // Frames left out that had surely arrived must not turn out empty later
+      // Frames left out whose lines may have dropped must not turn out empty later
       for (int count = merged; count < starts.size(); count++) begin
-        if (ends[count].packet.header_cycle + RX_LATENCY >= grant_low)
+        if (!timing_sure[count])
           break;
         starts[count].merge_due = grant_low;
       end
@@ -980,6 +1040,21 @@ package csi_agg_ref_pkg;
           skip_line(stream, $sformatf("%s merged an empty frame", where));
         void'(state.items.pop_front());
       end
+    endfunction
+
+    // Could the first empty frame have found the queue full and still be waiting when a later frame end arrived
+    function bit may_wait_until(int stream, longint first_low, longint first_high, longint end_low, longint end_high);
+      longint from = end_low > first_low ? end_low : first_low;
+      longint to = end_high < first_high ? end_high : first_high;
+
+      // Check both frame ends in one cycle
+      for (longint cycle = from; cycle <= to; cycle++)
+        if (queue_held(stream, cycle, 0) >= QUEUE_ENTRIES)
+          return 1;
+
+      // Check a full queue from the latest first frame end to the earliest later one
+      from = end_low > first_high + 1 ? end_low : first_high + 1;
+      return from <= end_high && queue_full_over(stream, first_high, from, 0);
     endfunction
 
     function void check_merge_due(int stream, stream_item item, string where);
@@ -1068,6 +1143,7 @@ package csi_agg_ref_pkg;
       if (lines > 0)
         state.drops.push_back('{low: state.disable_cycle, high: state.disable_cycle + RX_LATENCY, required: 0});
       state.items.delete();
+      state.entries.delete();
       state.offset = 0;
       state.disabling = 0;
       state.pts_seen = 0;

@@ -349,7 +349,8 @@ module csi_agg_tb;
         if (usb_last) begin
           endpoint_reported = 0;
           payloads_seen++;
-          model.check_payload(payload_endpoint, payload_words, payload_keeps, payload_start, payload_ready_cycles);
+          model.check_payload(payload_endpoint, payload_words, payload_keeps, payload_start, payload_ready_cycles,
+                              core_cycle);
           payload_words.delete();
           payload_keeps.delete();
           open_payload_ep = -1;

@@ -572,7 +572,7 @@
     ready_hold_low = 0;
     drain("frame start behind lines");
 
-    $display("[tb] empty frames merge while usb_ready is low");
+    $display("[tb] empty frames with room in the queue while usb_ready is low");
     ready_hold_low = 1;
     for (int frame = 0; frame < 3; frame++) begin
       send(make_short(0, 2, 0, 14 + frame));
@@ -581,6 +581,28 @@
     wait_until($realtime + 5000);
     ready_hold_low = 0;
     drain("empty frames under backpressure");
+
+    // The first line's payload is granted alone, so its entry may leave at that grant. The fifth line then
+    // drops or not, and the model requires the merge only where four entries surely stayed.
+    $display("[tb] empty frames beside a full queue");
+    ready_hold_low = 1;
+    start = $realtime + 1000;
+    send(make_short(0, 2, 0, 18), start);
+    send(make_line(0, 2, DT_YUV422, 0, 40, 200), start + 1000);
+    for (int line = 1; line < 5; line++)
+      send(make_line(0, 2, DT_YUV422, 0, 40 + line, 200), start + 4000 + 3000 * line);
+    send(make_short(0, 2, 1, 18), start + 20000);
+    for (int frame = 0; frame < 3; frame++) begin
+      send(make_short(0, 2, 0, 19 + frame), start + 22000 + 3000 * frame);
+      send(make_short(0, 2, 1, 19 + frame), start + 23000 + 3000 * frame);
+    end
+    wait_until(start + 4000 + 3000 * 4 - 500);
+    drop_mask = 8'b0000_0001;
+    wait_until(start + 4000 + 3000 * 4 + 2500);
+    drop_mask = 0;
+    wait_until(start + 40000);
+    ready_hold_low = 0;
+    drain("empty frames beside a full queue");
 
     $display("[tb] frame end right behind the last line");
     for (int frame = 0; frame < 3; frame++) begin
