@@ -126,3 +126,12 @@ signoff: gds route-picture
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check and the sign-off command passed"
+
+# README picture
+# Drawn from the layout's final DEF at a small size; the committed copy is this target's output.
+DOC_PICTURE_DEF ?= $(PNR_DIR)/final.def
+.PHONY: doc-picture
+doc-picture:
+	mkdir -p doc/images
+	PICTURE_DEF=$(DOC_PICTURE_DEF) PICTURE_PNG=doc/images/csi_agg_layout.png PICTURE_WIDTH=640 \
+	    TECH_DIR=$(TECH_DIR) PNR_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit flow/picture.tcl
