@@ -1,0 +1,83 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is
+setup at ss_100C_1v60 and hold at ff_n40C_1v95, in ns. Area is the cell area
+with the eight macros, in um2, or the cell area alone where marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 12 10 10 9 14 9 14
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 1
+     - Trial synthesis, pool size
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 492,480 (cells, 32 chunks)
+   * - 2
+     - Read-register fences
+     - detailed placement
+     - +1.076
+     - 0
+     - 
+     - 0 (trial route)
+     - 
+     - 
+   * - 3
+     - Scan port budgets
+     - detailed placement
+     - -4.961, then +1.316
+     - -92.18, then 0
+     - 
+     - 
+     - 
+     - 
+   * - 4
+     - First layout to GDS
+     - GDS
+     - +0.208 (flow)
+     - 0
+     - +0.132 (flow)
+     - 207 before repair
+     - 0
+     - 3,035,173
+   * - 5
+     - Scan shift
+     - detailed placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 6
+     - RC correlation
+     - GDS (run 4)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 7
+     - First whole sign-off
+     - sign-off
+     - +0.087
+     - 0
+     - +0.126
+     - 
+     - 0
+     - 676,400 (cells)
