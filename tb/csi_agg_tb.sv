@@ -411,6 +411,7 @@ module csi_agg_tb;
   bit ready_hold_low;
   int sof_period = 2000;
   int sof_timer;
+  bit sof_manual;
 
   always @(posedge clk_core) begin
     if (ready_hold_low)
@@ -420,7 +421,9 @@ module csi_agg_tb;
     else
       usb_ready <= int'(prng() % 100) < ready_percent;
     sof_timer <= sof_timer + 1;
-    if (sof_timer >= sof_period && rst_core_n && !core_in_reset && core_cycle > core_quiet_until) begin
+    if (sof_manual)
+      ;
+    else if (sof_timer >= sof_period && rst_core_n && !core_in_reset && core_cycle > core_quiet_until) begin
       usb_sof <= 1;
       sof_timer <= 0;
       model.sof_pulse(core_cycle + 1);

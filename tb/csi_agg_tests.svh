@@ -163,6 +163,108 @@
     for (int line = 0; line < 6; line++)
       send(make_line(0, 0, DT_YUV422, 1, 100 + line, 200), $realtime + 1000 + line * 5000);
     settle("registers");
+
+    // Slow host
+    $display("[tb] slow host handshake");
+    slow_host_access(0, ADDR_ID, 0, ID_VALUE, 3);
+    slow_host_access(1, ADDR_SCRATCH, 32'h3C3C_C3C3, 0, 5);
+    slow_host_access(0, ADDR_SCRATCH, 0, 32'h3C3C_C3C3, 1);
+
+    sof_across_core_release();
+  endtask
+
+  // Hold reg_req for some cycles after reg_ack rises. The acknowledge must stay high, with its read data,
+  // until the request falls, and fall only after that.
+  task automatic slow_host_access(bit write, bit [7:0] addr, bit [31:0] wdata, bit [31:0] expected, int hold);
+    int waited = 0;
+    @(posedge clk_reg);
+    while (reg_ack === 1'b1)
+      @(posedge clk_reg);
+    #1;
+    request_write = write;
+    reg_we = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1;
+
+    // Wait for the acknowledge
+    do begin
+      @(posedge clk_reg);
+      #1;
+      waited++;
+    end while (reg_ack !== 1'b1 && waited <= ACK_LIMIT + 1);
+    if (reg_ack !== 1'b1)
+      model.fail($sformatf("slow host: no reg_ack for 0x%02h", addr));
+
+    // Keep the request up
+    for (int cycle = 0; cycle < hold; cycle++) begin
+      if (reg_ack !== 1'b1)
+        model.fail($sformatf("slow host: reg_ack fell %0d cycles after rising while reg_req was still high", cycle));
+      if (reg_rdata !== expected)
+        model.fail($sformatf("slow host: reg_rdata 0x%08h for 0x%02h, expected 0x%08h", reg_rdata, addr, expected));
+      @(posedge clk_reg);
+      #1;
+    end
+    if (reg_ack !== 1'b1)
+      model.fail("slow host: reg_ack fell before reg_req");
+
+    // Drop the request and see the acknowledge follow
+    reg_req = 0;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      #1;
+      waited++;
+    end while (reg_ack === 1'b1 && waited <= ACK_LIMIT);
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'h0)
+      model.fail($sformatf("slow host: reg_ack %b reg_rdata 0x%08h after reg_req fell", reg_ack, reg_rdata));
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+  endtask
+
+  // The core reset release takes three clk_core cycles. Pulse usb_sof in the second cycle after the pin rises,
+  // which must be ignored, and in the fifth, which must be counted.
+  task automatic sof_across_core_release();
+    bit [31:0] value;
+    $display("[tb] SOF pulses across the core reset release");
+    sof_manual = 1;
+    @(posedge clk_core);
+    #1;
+    usb_sof = 0;
+    rst_core_n = 0;
+    #(RESET_MIN);
+
+    // Release the pin just after an edge
+    @(posedge clk_core);
+    #2;
+    rst_core_n = 1;
+
+    // Pulse sampled by the second edge
+    @(posedge clk_core);
+    #1;
+    usb_sof = 1;
+    @(posedge clk_core);
+    #1;
+    usb_sof = 0;
+
+    // Pulse sampled by the fifth edge
+    repeat (2)
+      @(posedge clk_core);
+    #1;
+    usb_sof = 1;
+    @(posedge clk_core);
+    #1;
+    usb_sof = 0;
+    model.sof_pulse(core_cycle);
+    sof_manual = 0;
+    sof_period = 1 << 30;
+
+    wait_core(8);
+    reg_read(ADDR_SOF, value);
+    if (value != 1)
+      model.fail($sformatf("SOF reads %0d after pulses in the second and fifth core cycles of the release, expected 1",
+                           value));
   endtask
 
   function automatic bit writable(int addr);
@@ -296,6 +398,7 @@
     check_counters("fast and slow cameras");
     pool_leak_check("fast and slow cameras");
     check_quantum_shares();
+    check_small_quanta_shares();
   endtask
 
   // Two streams that always have a line share the link by their quanta
@@ -334,6 +437,50 @@
     drop_mask = 0;
     check_counters("link shares");
     pool_leak_check("link shares");
+  endtask
+
+  // Quanta far below the payload size leave the deficits negative for several visits, so most starts come
+  // from repeated visits and wraps. Each stream must still get its quantum's share of the bytes. With R rounds,
+  // a stream sends R times its quantum to within one maximum payload, which bounds the bytes of the
+  // triple-quantum stream to three times the other's, plus or minus four maximum payloads.
+  task automatic check_small_quanta_shares();
+    localparam int PAYLOAD = 1032;
+    stream_config_t value;
+    realtime start;
+    longint low_bytes;
+    longint high_bytes;
+    longint error;
+    $display("[tb] link shares with quanta below the payload size");
+    value = camera(2, 0, DT_YUV422, 7, pool_chunks / 2, PAYLOAD);
+    value.quantum = 256;
+    configure_stream(6, value);
+    value = camera(3, 0, DT_YUV422, 8, pool_chunks / 2, PAYLOAD);
+    value.quantum = 768;
+    configure_stream(7, value);
+    drop_mask = 8'b1100_0000;
+    ready_percent = 50;
+    start = $realtime + 1000;
+    for (int line = 0; line < 48; line++) begin
+      send(make_line(2, 0, DT_YUV422, 6, 100 + line, PAYLOAD - 12), start);
+      send(make_line(3, 0, DT_YUV422, 7, 100 + line, PAYLOAD - 12), start);
+    end
+
+    // Measure after the queues have filled
+    wait_until(start + 30000);
+    low_bytes = endpoint_words[7];
+    high_bytes = endpoint_words[8];
+    wait_until(start + 230000);
+    low_bytes = 4 * (endpoint_words[7] - low_bytes);
+    high_bytes = 4 * (endpoint_words[8] - high_bytes);
+    error = high_bytes - 3 * low_bytes;
+    $display("[tb] quanta 256 and 768 gave %0d and %0d bytes, off by %0d", low_bytes, high_bytes, error);
+    if (error > 4 * PAYLOAD || error < -4 * PAYLOAD || low_bytes == 0)
+      model.fail($sformatf("link shares %0d and %0d bytes for quanta 256 and 768", low_bytes, high_bytes));
+    ready_percent = 100;
+    drain("small quanta");
+    drop_mask = 0;
+    check_counters("small quanta");
+    pool_leak_check("small quanta");
   endtask
 
   longint stagger_words;
@@ -584,7 +731,11 @@
 
     // The first line's payload is granted alone, so its entry may leave at that grant. The fifth line then
     // drops or not, and the model requires the merge only where four entries surely stayed.
+    // Wait until STC bit 15 is set, so that the merged frame's PTS carries every bit from 15 up
     $display("[tb] empty frames beside a full queue");
+    while (((core_cycle - model.core_release) & 64'hFFFF) < 64'h8000 ||
+           ((core_cycle - model.core_release) & 64'hFFFF) > 64'hE000)
+      @(posedge clk_core);
     ready_hold_low = 1;
     start = $realtime + 1000;
     send(make_short(0, 2, 0, 18), start);
@@ -823,6 +974,56 @@
     send(make_line(0, 0, DT_YUV422, 0, 20, 300));
     send(make_short(0, 0, 1, 2));
     settle("stream enabled again");
+
+    disable_behind_payload();
+  endtask
+
+  // Disable a stream whose lines wait behind another stream's open payload. The queue must empty and the
+  // chunks return while the other payload is still on the link, since nothing of the disabled stream may be sent.
+  task automatic disable_behind_payload();
+    bit [31:0] value;
+    int polls;
+    longint words_before;
+    $display("[tb] disable with lines waiting behind an open payload");
+    configure_stream(3, camera(2, 1, DT_YUV422, 4, pool_chunks / 2, 1024));
+    configure_stream(5, camera(3, 1, DT_YUV422, 6, pool_chunks / 4, 256));
+    send(make_line(2, 1, DT_YUV422, 3, 0, 2000));
+    wait_payload_word(4, 8);
+    ready_percent = 5;
+    words_before = endpoint_words[6];
+
+    // Queue two lines on stream 5
+    send(make_line(3, 1, DT_YUV422, 5, 0, 64));
+    send(make_line(3, 1, DT_YUV422, 5, 1, 64));
+    polls = 0;
+    do begin
+      reg_read(stream_addr(5, ST_STATUS), value);
+      polls++;
+    end while (value[10:8] != 2 && polls < 40);
+    if (value[10:8] != 2)
+      model.fail($sformatf("stream 5 never queued its two lines, status 0x%08h", value));
+    if (open_payload_ep != 4)
+      model.fail("the payload of stream 3 ended before stream 5 was disabled");
+
+    disable_stream(5);
+    polls = 0;
+    do begin
+      reg_read(stream_addr(5, ST_STATUS), value);
+      polls++;
+    end while ((value[7:0] != 0 || value[10:8] != 0) && polls < 40);
+    if (value[7:0] != 0 || value[10:8] != 0)
+      model.fail($sformatf("disabled stream 5 still holds its queue, status 0x%08h", value));
+    if (open_payload_ep != 4)
+      model.fail("the payload of stream 3 ended before the disable of stream 5 completed");
+    if (endpoint_words[6] != words_before)
+      model.fail("a disabled stream sent words");
+    model.stream_flushed(5);
+
+    ready_percent = 100;
+    drain("disable behind a payload");
+    check_counters("disable behind a payload");
+    pool_leak_check("disable behind a payload");
+    check_idle_status("disable behind a payload");
   endtask
 
   // Time for a packet of the given payload size to leave the lanes
