@@ -61,9 +61,9 @@ named only where a row rests on them.
        comes from per-stream read positions at the grant edge, and six
        credits cover the whole loop.
      - ``workload`` (``link_permille`` 999). The header lag check in every
-       run bounds the lag at 10 cycles from the header's source time (6 and
-       4 of reset slip), so the six-cycle limit itself is not covered yet.
-       Placed timing of the address broadcast is covered by the stage margin
+       run reads the grant cycle from the header's source time and requires
+       the first header word on the link within six cycles. The lag is 4
+       cycles. Placed timing of the address broadcast is covered by the stage margin
        check after detailed placement.
    * - R5
      - high
@@ -115,28 +115,29 @@ named only where a row rests on them.
        lost.
      - Frame starts and frame ends are flags on queued lines. A late frame
        end or an empty frame takes one of the stream's four queue entries,
-       so the table cannot overflow. An empty frame or late frame end that
-       meets a full queue is lost, which the interface does not allow.
-     - ``frames`` passes. ``backpressure`` fails: with ``usb_ready`` held
-       low beyond the queues, two frame ends of each stream are never
-       closed by an EOF payload. The row is open.
+       so the table cannot overflow. An empty frame that meets a full queue
+       waits in a register beside it, and later empty frames merge into it
+       with the FID and PTS of the last frame start.
+     - ``frames`` (three empty frames beside a full queue) and
+       ``backpressure`` (``usb_ready`` held low beyond the queues), with the
+       merged payload's FID and PTS checked
    * - R10
      - medium
      - One clock leaf for a macro's ``clk1`` and its 32 read registers spans
        about 511 um and 170 fF and gives 185 ps of slew at the typical
        corner, over the 150 ps clock-pin limit.
-     - One local parent buffer per macro, with leaves of at most eight
-       registers.
-     - Not covered yet. The sign-off clocks check and ``make check-clock``
-       cover it once the tree is built, and neither has a recorded pass.
+     - One parent buffer per macro for ``clk1`` and its read registers,
+       with leaves of 16 to 17 sinks.
+     - Sign-off clocks (worst clock-pin slew 118 ps at the typical corner,
+       passed in run 7) and ``scripts/clock_report.tcl``
    * - R11
      - medium
      - With ``scan_en`` held by case analysis in both modes, the scan enable
        tree across the die was never timed.
      - In ``shift`` only ``scan_mode`` is held, and ``scan_en`` is free.
-     - The ``shift`` constraints time ``scan_en`` on every clock. Sign-off
-       timing in mode ``shift`` and a scan shift simulation are not covered
-       yet.
+     - Sign-off timing in mode ``shift`` (passed in run 7) and
+       ``scripts/scan_shift`` (all 16 chains shift). Capture with
+       ``scan_en`` low is not simulated.
    * - R12
      - low
      - The cell limit of 72,000 with sign-off's allowance lets 108,000 cells
@@ -152,8 +153,10 @@ named only where a row rests on them.
      - None. Sign-off counts only registers in those figures, not the macro
        clock pins that the target covers. The project measures both over
        every flop and macro clock pin.
-     - Not covered yet. ``make check-clock`` fails when a limit is missed,
-       but it has no recorded pass on a built tree.
+     - ``scripts/clock_report.tcl`` (``make check-clock``) measures over
+       every flop and macro clock pin. Skew is 0.26 ns, and the insertion of
+       4.33 ns misses the 3.5 ns target, so the check fails and the row is
+       open. Sign-off clocks passed in run 7 on its own register figures.
    * - S1
      - high
      - Disabling a stream in the middle of a payload dropped the rest of it,

@@ -58,8 +58,9 @@ phase relation between them. ``clk_core`` is shared with the USB controller.
 The link budgets count from the mean clock arrival at the registers on both
 sides, so the chip must deliver ``clk_core`` to the block's pin and to the
 controller's clock root with equal latency. Inside the block the insertion
-delay from the pin is at most 3.5 ns at the slow corner, and the controller
-must be built to the same figure.
+delay from the pin is specified as at most 3.5 ns at the slow corner, and the
+controller must be built to the same figure. The tree as built reaches
+4.33 ns (see Not yet signed off).
 
 In ``shift`` mode, drive all three clock ports with the 20 MHz test clock.
 
@@ -152,25 +153,32 @@ to those straps comes on top, so the chip's budget must leave the block its
 Hand-off views
 --------------
 
+You write the views with ``make views`` from the final layout. The target
+reads the database as it stands and never rebuilds the layout. It fails if
+an input is missing or if any view is empty, and writes them all to
+``build/views/``:
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - View
      - Contents
-   * - GDS
-     - The final layout with the macros merged (``make gds``)
-   * - Netlist
+   * - LEF (``csi_agg.lef``)
+     - Abstract with pins and obstructions on met1 to met4. On met5 only the
+       supply straps appear, as the ``VDD`` and ``VSS`` pins.
+   * - Liberty (``csi_agg_<corner>.lib``)
+     - One timing model for each of ``ss_100C_1v60``, ``tt_025C_1v80`` and
+       ``ff_n40C_1v95``, each written in a session of its own from an SDC
+       without the slow library's driving cells
+   * - SPEF (``csi_agg_<corner>.spef``)
+     - Parasitics at each of the same three corners
+   * - Netlist (``csi_agg.v``)
      - The routed Verilog netlist without fill, tap and end cap cells
-       (``make finish``)
-   * - SDC
+   * - SDC (``csi_agg.sdc``)
      - The constraints of modes ``func`` and ``shift``
-   * - SPEF
-     - Extracted parasitics for the max and min RC corners
-   * - LEF
-     - Abstract with pins, supply straps and obstructions on met1 to met4
-   * - Liberty
-     - One timing view per corner, each written in a session of its own
+   * - GDS (``csi_agg.gds``)
+     - The final layout with the cells and macros merged
 
 Timing is closed at two corners, slow (``ss_100C_1v60`` with max RC) for
 setup and fast (``ff_n40C_1v95`` with min RC) for hold. The macros have only a
@@ -181,14 +189,44 @@ model and is an estimate.
 Not yet signed off
 ------------------
 
-These points are still open:
+The first whole sign-off (run 7) passed DRC, LVS, routing, antenna, grid, IR
+drop and timing in both modes at every corner. It judged the layout of run 4,
+whose netlist predates the current RTL. These items are still open:
 
-- No target writes the LEF and Liberty views yet.
-- The clock tree has no recorded pass of the insertion and skew check, and
-  the routed netlist has not been compared with the RTL.
-- A frame end or empty frame that arrives while the stream's queue is full
-  is lost. The interface does not allow this, and the ``backpressure`` run
-  of the testbench fails on it.
-- The RTL package still sets ``POOL_CHUNKS`` to 64, while the design uses
-  32. The outline was sized from a netlist with 11,263 registers, which
-  matches 64 chunks rather than 32, so it may shrink at freeze.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - State
+   * - Mutants
+     - 21 of 30 caught (70%) against at least 85%. Better bench checks have
+       since caught six more in a copy of the RTL, not yet measured by
+       sign-off.
+   * - Electrical
+     - 215 pins over the 1.5 ns slew limit and 22 over capacitance at
+       ``ss_100C_1v60``, all on buffers that the routed ECO sized before
+       their nets were routed. The ECO now repairs on extracted parasitics.
+   * - Crossings
+     - One scan chain ended on the middle stage of a FIFO pointer
+       synchronizer. Stitching now keeps synchronizer flops off chain ends,
+       which has not been rerun.
+   * - Gate-level simulation and RTL comparison
+     - The judged netlist predates the RTL and bench. A layout of the
+       current RTL is needed.
+   * - Record
+     - Sign-off has recorded no figures, and waits for a whole run on a
+       layout of the current RTL.
+   * - Clock insertion
+     - 4.33 ns at ``ss_100C_1v60`` against 3.5 ns, with 0.26 ns of skew.
+       Trees from the tree builder ranged from 3.83 to 5.6 ns, so a
+       hand-built trunk is needed. Until then, build the controller's clock
+       to the measured insertion.
+   * - RC correlation
+     - 59.6% (nom), 64.6% (max) and 62.6% (min) of nets over 100 um are
+       within 10% of OpenRCX, against 90%. Per-layer constants fitted to
+       OpenRCX reach only 62 to 71%, so the estimate must follow each net's
+       surroundings.
+
+The outline was sized from a netlist of an earlier RTL (44,849 cells) and
+can still change at RTL freeze.

@@ -277,17 +277,39 @@ markers, all in flops.
 A queue entry is either a line or a header-only payload. A frame start is
 stored as a flag with its presentation time on the last queued line, or on the
 stream while its queue is empty. A frame end is stored as a flag on the last
-queued line. A frame end that arrives after the last line has left, and an
-empty frame, take a queue entry of their own, and an empty frame that meets a
-full queue is lost. A second frame start with no line between replaces the
-first, so FID toggles once. A frame end is ignored only when another frame
-end came before it with no frame start between. The first frame end after
-reset is honoured.
+queued line. Every empty frame, and every frame end that arrives after its
+frame's last header was granted, takes a queue entry of its own as a
+header-only payload. A second frame start with no line between replaces the
+first. A frame end is ignored only when another frame end came before it with
+no frame start between. The first frame end after reset is honoured.
+
+An empty frame that meets a full queue is held in a register of its stream
+beside the queue. It enters the queue as soon as an entry is free, ahead of
+any later line. Further empty frames that arrive while it waits merge into it.
+
+Each entry carries two flags for the frame start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Flag
+     - Effect when the entry's first payload is granted
+   * - FID toggle
+     - FID is inverted. A merged entry toggles once for each frame start it
+       holds, so the flag is the parity of that count.
+   * - PTS load
+     - PTS is loaded from the entry's presentation time, which is that of
+       the last frame start merged into it.
+
+The flags are separate because a merged entry that holds an even number of
+frame starts leaves FID unchanged but must still carry the PTS of its last
+frame start. Two assertions in the RTL tie the flags together.
 
 The presentation time is the source time counter's value one cycle after the
-writer takes the frame start entry. FID and PTS are loaded together when the
-first payload of the new frame is granted, so lines of the old frame that
-were still queued keep the old FID and PTS.
+writer takes the frame start entry. FID and PTS change only when the first
+payload of the new frame is granted, so lines of the old frame that were
+still queued keep the old FID and PTS.
 
 Scheduler
 ~~~~~~~~~
@@ -298,6 +320,14 @@ while the current payload is still being granted, so a change of stream costs
 no cycle. It grants only while it holds a link credit. Each deficit is an
 18-bit signed value. The quanta are registered, so a quantum write reaches
 the next visit one cycle after it reaches ``reg_file``.
+
+A stream that starts a payload with a positive deficit can overrun it by at
+most one maximum payload less one byte, and a stream that goes empty has its
+deficit cleared. After every visit the deficit therefore lies between
+-(``STREAM_MAXPAYLOAD`` - 1) and 0, so a stream that is always ready receives
+its quantum per round to within one maximum payload, as the interface
+requires. The largest quantum (65,535) and the largest payload (4,092 bytes)
+fit the 18-bit deficit with one bit to spare.
 
 The extent of a payload is fixed one cycle after its first header word is
 granted, from the lines that are then queued, and EOF is decided in the same
@@ -691,9 +721,16 @@ domain, so no lockup latch is needed. The chains are assigned by domain:
 
 The plan gives ``clk_rx`` and ``clk_core`` one and two chains more than they
 need, to leave room for growth. The stitching places falling-edge flops
-first in a chain, although the RTL has none, and no chain ends on the first
-stage of a synchronizer. The ``scan_en`` tree
-drives at most 24 loads per buffer. Each scan port is timed on its own chain's
+first in a chain, although the RTL has none. No chain ends on a synchronizer
+flop of any stage, because the last flop of a chain also drives its
+``scan_out`` port, and a synchronizer stage must feed nothing but the next
+stage. Stitching stops with an error if a chain holds only synchronizer
+flops. The ``scan_en`` tree drives at most 24 loads per buffer.
+
+Synthesis ties the test enable of every inferred clock gate low. Scan
+insertion moves each of them to ``scan_en`` and stops on any clock gate that
+``scan_en`` does not open, because a closed gate leaves its flops out of the
+shift (the two gates on the SOF counter did so in run 5). Each scan port is timed on its own chain's
 clock at 40% of that clock's period in both modes, so no path crosses a domain
 through a scan port.
 
@@ -869,17 +906,95 @@ corner and a buffer 0.3 to 0.45 ns, so the tree is built mostly of inverters
 (``clkinv_4`` to ``clkinv_16``, with ``clkbuf_16`` at the root), and the tree
 builder's own skew bound is 0.4 ns.
 
-Each macro's ``clk1`` and its 32 read registers hang from one local
-``clkbuf_8``. Sharing a buffer keeps the skew on the half-period read path
-small. Below it, leaves of at most eight registers and about 130 um of wire
-(about 40 fF) stay inside the 150 ps clock-pin slew limit at the typical
-corner. A single leaf for all 33 pins would span about 511 um and 170 fF and
-reach 185 ps. ``clk0`` joins the branch of its write channel.
+Each macro's ``clk1`` and its 32 read registers hang from one parent
+``clkbuf_8``, placed at the centre of their clock pins. Sharing a parent keeps
+the skew on the half-period read path to what lies below it. The tree builder
+splits the 33 pins into leaves of 16 to 17 sinks. A single leaf for all 33
+pins would span about 511 um and 170 fF and reach 185 ps, over the 150 ps
+clock-pin slew limit at the typical corner. The leaves are judged by that
+limit, and the worst clock-pin slew in run 7 was 118 ps. ``clk0`` joins the
+branch of its write channel.
 
 Sign-off counts only registers in its latency and skew figures, so the
 project's clock check (``make check-clock``) measures insertion and skew over
 the flops and the macro clock pins after the tree is built, and fails when a
-limit is missed.
+limit is missed. The tree as built misses the insertion target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure at ``ss_100C_1v60``
+     - Target
+     - Built
+     - Result
+   * - Insertion delay
+     - 3.5 ns
+     - 4.33 ns
+     - missed, open
+   * - Skew
+     - 0.6 ns
+     - 0.26 ns
+     - met
+
+Trees built with other settings of the tree builder ranged from 3.83 to
+5.6 ns. Meeting 3.5 ns needs a hand-built trunk up the centre channel. The
+target stays 3.5 ns, because the USB controller is built to that figure and
+the link budgets assume equal latency at both ends, so the miss is open.
+
+Routing and ECO
+---------------
+
+The top 60 um of the centre channel beside ``u_bank7`` is limited to 30%
+placement density, like the read strips. The channel's traffic turns east
+into the top read channel there, and the router stalled on shorts at that
+corner. The limit took the global-route overflow before repair from 2,262 to
+7 gcells and let detailed routing close in 207 s.
+
+Timing is closed after routing by an ECO of two rounds on the routed
+database. Each round repairs load and timing from extracted parasitics,
+places only the new and resized cells, and routes again the nets whose pins
+changed. The router is called again while violations remain, because a route
+can stall on a few markers that a fresh call clears, and extraction refuses a
+layout that still holds any. The ECO keeps a margin of 10% on every slew and
+load limit, because sign-off's max RC extraction put a net at 387 fF that the
+flow's own extraction had under its 361 fF limit. It repairs setup with a
+margin of 0.1 ns, because the reroute gave back up to 10 ps. Slew and load
+violations that remain after the last round are reported, not repaired by
+hand, and sign-off's electrical check judges them.
+
+Hand-off views
+--------------
+
+``make views`` writes the views below from the final database. It never
+rebuilds the layout, and it fails if an input is missing or a view is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - View
+     - Contents
+   * - LEF
+     - Abstract with met1 to met4 obstructed. On met5 it shows only the
+       supply straps, as pins, because the rest of met5 belongs to the chip.
+   * - Liberty
+     - One timing model for each of ``ss_100C_1v60``, ``tt_025C_1v80`` and
+       ``ff_n40C_1v95``
+   * - SPEF
+     - Parasitics at each of the same corners
+   * - Netlist
+     - The routed netlist without fill, tap and end cap cells
+   * - SDC
+     - The constraints of modes ``func`` and ``shift``
+   * - GDS
+     - The final layout with the cells and macros merged
+
+Each corner's timing model is written in a session of its own, because a
+model written with several corners loaded takes the slow clock-to-output for
+all of them. The models are written from a copy of the SDC without the
+``set_driving_cell`` lines that name the slow library, because a driving cell
+is counted into every arc of the model.
 
 Timing budgets
 --------------
@@ -1086,7 +1201,7 @@ selected by a plusarg (``+test=NAME``).
      - pass
    * - ``backpressure``
      - Random ``usb_ready``, then ``usb_ready`` held low beyond the queues
-     - fail
+     - pass
    * - ``registers``
      - Reset values, access types, counters, SOF count
      - pass
@@ -1100,18 +1215,25 @@ selected by a plusarg (``+test=NAME``).
      - Disable inside a payload with lines queued, then enable
      - pass
    * - ``frames``
-     - Empty frames, late frame ends, frame starts behind queued lines
+     - Empty frames, late frame ends, frame starts behind queued lines,
+       three empty frames beside a full queue
      - pass
    * - ``models``
      - T1 to T6 of the protocol models, quota, free list and queue limits
      - pass
 
 The results are from the simulator at seed 1, and they are the same at
-``POOL_CHUNKS`` 32, 64 and 128. ``backpressure`` fails because frame ends
-queued while ``usb_ready`` is held low are never closed by an EOF payload.
-The built design loses an empty frame or a late frame end that meets a full
-queue, which the interface does not allow. The workload run reports these
-figures:
+``POOL_CHUNKS`` 32, 64 and 128. The reference model follows each stream's four
+queue entries from the ports. It lets empty frames merge only beside a queue
+that is surely full, and checks the merged payload's FID and PTS (with a PTS
+above bit 15). A copy of the model with a five-entry queue fails ``frames``
+and ``backpressure``.
+
+The header lag is checked exactly. The packetizer carries the source time
+sampled at the grant into the header, so the bench reads the grant cycle from
+it and requires the first header word on the link within six cycles.
+
+The figures below are from run 7, the first whole sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -1123,30 +1245,57 @@ figures:
    * - ``link_load_permille``
      - 723
      - 723 expected
-   * - ``link_permille``
+   * - ``bench_link_permille``
      - 999
      - at least 995
-   * - ``fill_cycles``
-     - 21
-     - 22 (16 of receive latency and 6)
-   * - ``header_lag_cycles``
-     - 7
-     - 10 (6 and 4 of reset slip)
+   * - Header lag after its grant
+     - 4 cycles
+     - 6 cycles
+   * - Line coverage
+     - 98.8%
+     -
+   * - Branch coverage
+     - 97.8%
+     -
+   * - Mutants caught, all
+     - 70% (21 of 30)
+     - at least 85%
+   * - Mutants caught, control logic
+     - 75% (15 of 20)
+     -
+   * - Static IR drop
+     - 0.19% (3.4 mV)
+     - 3%
+   * - Power
+     - 129.6 mW, 75.5 mW in the macros
+     -
 
-Several limits are checked loosely. The header lag is measured from the
-header's source time value, which can slip up to four cycles against the
-reset release, so the six-cycle grant limit itself is not checked exactly.
-The fill latency is measured from the end of the line on the lanes, not from
-the cycle in which the line becomes visible. The testbench does not record
-the highest FIFO fill, and it fails only on a counted overflow. The bench
-also contains an ``xcheck`` run for unknown control outputs, which is not
-among the runs listed for sign-off.
+The mutant figures predate the latest bench checks, which catch six more
+survivors (a host that holds ``reg_req`` after ``reg_ack``, ``usb_sof``
+around the core reset's release, a disable beside another stream's open
+payload, shares with quanta below the payload size, and a merged PTS above
+bit 15). Each was seen to catch its mutant in a copy of the RTL, but sign-off
+has not measured them yet. The IR drop is fed over every met5 strap pin, as
+the chip's grid will feed the block, so a feed at fewer points reads higher.
+The power is about 30% above the 100 mW of the grid estimate, which scales the
+first-order strap drop to about 31 mV, still inside the 48 mV budget.
 
-Equivalence of the synthesized and placed netlists with the RTL is proved
+Several limits are checked loosely. The fill check allows 22 cycles (16 of
+receive latency and 6), measured from the end of the line on the lanes, not
+from the cycle in which the line becomes
+visible. The testbench does not record the highest FIFO fill, and it fails
+only on a counted overflow. The bench also contains an ``xcheck`` run for
+unknown control outputs, which ``make signoff`` runs beside the sign-off
+command.
+
+Equivalence of the synthesized and stitched netlists with the RTL is proved
 with registers free, not paired one to one. The reference's unknowns count as
 don't-care, which covers the packetizer's read of a five-entry skid buffer
 with a 3-bit pointer. ``scan_en`` and ``scan_mode`` are held at 0, so scan
 shift and test mode are not compared. Glitches on clocks and resets and the
 clock domain crossings are not checked, and the macros are compared at their
-pins. The crossings rest on the synchronizer structure above and on the
-reset runs of the testbench. The routed netlist has not been compared.
+pins. The crossings rest on the synchronizer structure above, on the reset
+runs of the testbench and on sign-off's crossing check. The scan shift
+simulation (``make scan-shift``) covers the chains instead. It shifts a
+pseudo-random pattern through each of the 16 chains and requires it back after
+exactly the chain's length, and three broken copies of the netlist must fail.
