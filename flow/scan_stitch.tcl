@@ -146,13 +146,13 @@ foreach {port planned} $SCAN_CHAIN_PLAN {
     }
     set ordered [concat [order_stripe $falling $band] [order_stripe $rising $band]]
 
-    # Keep a synchronizer's first stage off the end of the chain
+    # Keep synchronizer flops off the end of the chain
     set tail [expr {[llength $ordered] - 1}]
     set position $tail
     while {$position >= 0} {
       set name [[lindex $ordered $position] getName]
       set first_stage 0
-      foreach pattern $SCAN_SYNC_FIRST_STAGES {
+      foreach pattern $SCAN_SYNC_STAGES {
         if {[string match $pattern $name]} {
           set first_stage 1
         }
@@ -163,7 +163,7 @@ foreach {port planned} $SCAN_CHAIN_PLAN {
       incr position -1
     }
     if {$position < 0} {
-      error "chain on $port holds only synchronizer first stages"
+      error "chain on $port holds only synchronizer flops"
     }
     if {$position != $tail} {
       set moved [lindex $ordered $position]

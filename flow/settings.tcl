@@ -49,11 +49,10 @@ set SCAN_CHAIN_COUNT 16
 set SCAN_CHAIN_PLAN {clk_rx 5 clk_core 10 clk_reg 1}
 set SCAN_CHAIN_MAX_LENGTH 1000
 set SCAN_CLOCK_PORTS {clk_core clk_rx clk_reg}
-# A synchronizer's stages are flattened to one vector, so the first stage of the five-bit
-# pointer synchronizers is stage[0] to stage[4]
-set SCAN_SYNC_FIRST_STAGES {
-  *sync*.stage\[0\]* *u_reset_*.stage\[0\]*
-  *u_read_sync.stage\[[1-4]\]* *u_write_sync.stage\[[1-4]\]*
+# A synchronizer's stages are flattened to one vector, so its flops are matched by name.
+# No chain may end on any of them, since the chain's last flop also drives a scan port.
+set SCAN_SYNC_STAGES {
+  *sync*.stage\[* *u_reset_*.stage\[*
 }
 set SCAN_ENABLE_PORT scan_en
 set SCAN_ENABLE_FANOUT 24

@@ -444,7 +444,7 @@ class Checker:
                             pending.append((output, inversions + ("inv" in repeater.group(1))))
             return found
 
-        first_stage = [tcl_glob(pattern) for pattern in self.settings["SCAN_SYNC_FIRST_STAGES"]]
+        first_stage = [tcl_glob(pattern) for pattern in self.settings["SCAN_SYNC_STAGES"]]
 
         def domains_of(flop):
             clock_pin = "CLK_N" if (flop, "CLK_N") in self.pin_net else "CLK"
@@ -492,7 +492,7 @@ class Checker:
             if members:
                 last = members[-1]
                 self.check(not any(fnmatch.fnmatchcase(last, pattern) for pattern in first_stage),
-                           "chain %d ends on synchronizer first stage %s by name" % (index, last))
+                           "chain %d ends on synchronizer flop %s by name" % (index, last))
                 source = self.data_source(last, drivers)
                 self.check(source != "tie" and (source is None or source == domains_of(last)),
                            "chain %d ends on %s, which samples %s like a synchronizer first stage" % (index, last, source))
