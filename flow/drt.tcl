@@ -17,11 +17,17 @@ set limit_options {}
 if {$time_limit > 0} {
   set limit_options [list -droute_time_limit $time_limit]
 }
-detailed_route -output_drc $drc_report -droute_end_iter $DRT_END_ITERATION {*}$limit_options \
-  -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
-
-set violations [route_violations $drc_report]
-puts "9_route: detailed route violations $violations"
+# Call the router again while violations remain
+set route_attempts 2
+for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
+  detailed_route -output_drc $drc_report -droute_end_iter $DRT_END_ITERATION {*}$limit_options \
+    -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+  set violations [route_violations $drc_report]
+  puts "9_route: route $attempt, detailed route violations $violations"
+  if {$violations == 0} {
+    break
+  }
+}
 set antennas [check_antennas -report_file [file join $PNR_DIR reports 9_route.antenna.rpt]]
 puts "9_route: antenna violations $antennas"
 

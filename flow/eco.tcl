@@ -10,7 +10,6 @@ source [file join [file dirname [info script]] .. scripts stage_margin.tcl]
 proc eco_round {round edits} {
   global PNR_DIR eco_name
   set block [ord::get_db_block]
-  extract_corner_parasitics ${eco_name}_round$round
 
   # Note every cell's master and place
   set before {}
@@ -24,7 +23,9 @@ proc eco_round {round edits} {
     uplevel #0 [list source $edits]
   } else {
     puts "eco round $round: repairing load and timing"
-    repair_design -cap_margin $::ECO_CAP_MARGIN
+    # Keep the same share of the slew limit in hand, because the ECO buffers broke
+    # sign-off's slew limit in the crowded strips as well.
+    repair_design -cap_margin $::ECO_CAP_MARGIN -slew_margin $::ECO_CAP_MARGIN
     repair_timing -setup -skip_pin_swap -setup_margin $::ECO_SETUP_MARGIN
     repair_timing -hold -hold_margin $::HOLD_SLACK_MARGIN
   }
@@ -70,13 +71,42 @@ proc eco_round {round edits} {
   }
   puts "eco round $round: unrouted $unrouted nets"
   global_route -end_incremental
+  return [route_changes $round]
+}
 
+# Route the changes, again while violations remain
+# A route can stall on a few markers that a fresh call clears, and extraction refuses
+# a layout that still holds any, so the next round could not be priced.
+proc route_changes {round} {
+  global PNR_DIR eco_name
   set drc_report [file join $PNR_DIR reports $eco_name.drc.rpt]
-  detailed_route -output_drc $drc_report -droute_end_iter $::DRT_END_ITERATION \
-    -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1
-  set violations [route_violations $drc_report]
-  puts "$eco_name round $round: routing violations $violations"
+  set limit_options [list -droute_time_limit $::eco_route_time_limit]
+  for {set attempt 1} {$attempt <= $::eco_route_attempts} {incr attempt} {
+    detailed_route -output_drc $drc_report -droute_end_iter $::DRT_END_ITERATION {*}$limit_options \
+      -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1
+    set violations [route_violations $drc_report]
+    puts "$eco_name round $round, route $attempt: routing violations $violations"
+    if {$violations == 0} {
+      break
+    }
+  }
   return $violations
+}
+
+# Count slew and load violations on the current parasitics
+proc electrical_violations {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Tell whether a round left the extracted layout clean
+proc eco_clean {round} {
+  global eco_name
+  lassign [electrical_violations] slews loads
+  set setup [sta::worst_slack -max -corner [lindex $::TIMING_CORNERS 0]]
+  set hold [sta::worst_slack -min -corner [lindex $::TIMING_CORNERS end]]
+  puts [format "%s after round %d: %d slew and %d load violations, setup WNS %.3f ns, hold WNS %.3f ns" \
+    $eco_name $round $slews $loads $setup $hold]
+  return [expr {$slews == 0 && $loads == 0 && $setup >= 0 && $hold >= 0}]
 }
 
 set_thread_count [env_or NUM_CORES 4]
@@ -96,14 +126,26 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# Stop a stalled route after 8 minutes and start it afresh, at most three times a round
+set eco_route_time_limit 480
+set eco_route_attempts 3
+
 # Run the rounds
 # New nets are priced without wires until they are routed, and in the crowded strips they
-# came out long enough to break load limits, so a second round repairs them.
+# came out long enough to break slew and load limits. Each round therefore starts from
+# the extracted routes of the last, and the rounds end once that extraction is clean.
 set edits [env_or ECO_EDITS ""]
 set rounds [env_or ECO_ROUNDS $ECO_ROUNDS]
 for {set round 1} {$round <= $rounds} {incr round} {
+  extract_corner_parasitics ${eco_name}_round$round
+  if {$round > 1 && $edits eq "" && [eco_clean [expr {$round - 1}]]} {
+    break
+  }
   set violations [eco_round $round $edits]
   set edits ""
+  if {$violations > 0} {
+    error "$eco_name round $round leaves $violations routing violations, see [file join $PNR_DIR reports $eco_name.drc.rpt]"
+  }
 }
 set antennas [check_antennas -report_file [file join $PNR_DIR reports $eco_name.antenna.rpt]]
 puts "$eco_name: routing violations $violations, antenna violations $antennas"
@@ -124,8 +166,13 @@ write_def [file join $PNR_DIR $eco_name.def]
 write_verilog -remove_cells [concat $FILL_CELLS [list $TAP_CELL_NAME $ENDCAP_CELL_NAME]] [file join $PNR_DIR $eco_name.v]
 puts "saved [file join $PNR_DIR $eco_name].odb, .def and .v"
 
+# Judge the extracted routes
 extract_corner_parasitics $eco_name
-check_stage_margin $eco_name 9_eco
-if {$violations > 0} {
-  error "the ECO leaves $violations routing violations, see [file join $PNR_DIR reports $eco_name.drc.rpt]"
+lassign [electrical_violations] slews loads
+puts "$eco_name: $slews slew and $loads load violations on the extracted routes"
+# Report what is left and go on to the final database, since sign-off judges slew and load on its own extraction
+report_check_types -max_slew -max_capacitance -violators > [file join $PNR_DIR reports $eco_name.electrical.rpt]
+if {$slews > 0 || $loads > 0} {
+  puts "warning: the ECO leaves $slews slew and $loads load violations, see [file join $PNR_DIR reports $eco_name.electrical.rpt]"
 }
+check_stage_margin $eco_name 9_eco
