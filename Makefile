@@ -93,7 +93,7 @@ model:
 # the early sign-off on the placed DEF. Each sign-off run has its own folder, since a run empties it.
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/csi_agg.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early

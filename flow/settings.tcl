@@ -16,7 +16,7 @@ set ENDCAP_CELL_NAME sky130_fd_sc_hd__decap_3
 set CORE_UTILIZATION 45
 set CORE_ASPECT_RATIO 1.4
 # Width and height of the core in um once the outline is frozen at RTL freeze, else empty
-set CORE_SIZE {}
+set CORE_SIZE {3024.04 2159.68}
 set CORE_MARGIN 10.0
 set MACRO_COLUMN_CHANNEL 250.0
 set MACRO_STRIP_RATIO {640 600}
