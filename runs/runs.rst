@@ -81,3 +81,21 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 
      - 0
      - 676,400 (cells)
+   * - 8
+     - Tests for surviving mutants
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 9
+     - Layout of the RTL at freeze
+     - GDS, part of sign-off
+     - -0.082 (sign-off)
+     - -0.202
+     - +0.143 (sign-off)
+     - 7 before repair, 1,028 after
+     - 0
+     - 3,065,004
