@@ -77,8 +77,9 @@ The crossings now pass: no chain ends on a synchronizer flop. The flow's own
 timing read +0.044 ns where sign-off's extraction reads -0.082 ns on three
 endpoints, so the ECO's margin of 0.1 ns does not cover the gap between the
 two extractions. The SRAM address pins are held to the macro's 0.04 ns, which
-no cell meets; they are now listed under ``[[timing.macro_pin]]``. The ECO's
-own buffers (``load_slew*``) still leave 176 slew and 11 capacitance misses.
+no cell meets; they are now listed under ``[[timing.macro_pin]]``, and with
+them the electrical check reads 32 slew and 11 capacitance misses at
+ss_100C_1v60, all on the ECO's own buffers (``load_slew*``).
 
 The own checks on this layout: the scan shift simulation passed all 16 chains
 (19 passed, 0 failed), and the clock check read 4.513 ns of core clock

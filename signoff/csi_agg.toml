@@ -97,3 +97,10 @@ reason = "the held request is used in the core domain only after the synchronize
 scheme = "qualified"
 from = ["u_reg_if.read_hold"]
 reason = "the held read data is sampled by clk_reg only after the synchronized acknowledge toggle has changed"
+
+# SRAM pins
+# The macro's Liberty limits its address and mask pins to 0.04 ns of slew, which no cell of the kit drives at any
+# corner; these pins are held to the SDC's 1.5 ns instead.
+[[timing.macro_pin]]
+name = ["u_bank*.u_sram.u_macro/addr0*", "u_bank*.u_sram.u_macro/addr1*", "u_bank*.u_sram.u_macro/wmask0*"]
+reason = "the SRAM's 0.04 ns slew limit on address and mask pins is met by no cell of the kit"
