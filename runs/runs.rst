@@ -99,3 +99,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 7 before repair, 1,028 after
      - 0
      - 3,065,004
+   * - 10
+     - RC correlation, third attempt
+     - GDS (run 9)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -51,16 +51,25 @@ proc pin_capacitance {master pin} {
   return [dict get $::pin_caps $key]
 }
 
-# Measure the routed length of each signal net by layer
-# Every segment counts at its centre line. The router's patches (RECT) are left out, because
-# they are about 0.14 um long and the decoder gives their size only by reference.
+# List the routing layers with their pitch and width
 set routing_layers {}
+set layer_table [open $out_dir/layers.tsv w]
+puts $layer_table "layer\tdirection\tpitch\twidth"
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
     lappend routing_layers [$layer getName]
+    puts $layer_table [join [list [$layer getName] [string tolower [$layer getDirection]] [$layer getPitch] \
+      [$layer getWidth]] \t]
   }
 }
+close $layer_table
+
+# Measure the routed length of each signal net by layer, and keep its segments
+# Every segment counts at its centre line. The router's patches (RECT) are left out, because
+# they are about 0.14 um long and the decoder gives their size only by reference.
 set decoder [odb::dbWireDecoder]
+set segments [open $out_dir/segments.tsv.new w]
+puts $segments "net_id\tlayer\tx1\ty1\tx2\ty2\twidth"
 set selected {}
 set skipped_short 0
 set skipped_clock 0
@@ -74,6 +83,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
+  set net_id [$net getId]
   set lengths [dict create]
   set layer ""
   set previous {}
@@ -93,6 +103,9 @@ foreach net [$block getNets] {
         if {$previous ne ""} {
           set step [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
           dict incr lengths $layer $step
+          if {$step > 0} {
+            puts $segments "$net_id\t$layer\t[join $previous \t]\t[join $point \t]\t0"
+          }
         }
         set previous $point
       } \
@@ -128,6 +141,44 @@ foreach net [$block getNets] {
   }
   lappend selected [list $net $lengths $pins]
 }
+
+# Add the power grid's wires, which are neighbours too
+# They are numbered below zero to keep them apart from the routed nets, and carry their width,
+# where a routed segment's width of 0 stands for the layer's own. The grid's vias are left out.
+# Macro obstructions are not written, so a wire beside or over a macro reads as more open than it is.
+set grid_boxes 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $routing_layers} {
+        continue
+      }
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      if {$x2 - $x1 >= $y2 - $y1} {
+        set y [expr {($y1 + $y2) / 2}]
+        puts $segments "[expr {-1 - [$net getId]}]\t$layer\t$x1\t$y\t$x2\t$y\t[expr {$y2 - $y1}]"
+      } else {
+        set x [expr {($x1 + $x2) / 2}]
+        puts $segments "[expr {-1 - [$net getId]}]\t$layer\t$x\t$y1\t$x\t$y2\t[expr {$x2 - $x1}]"
+      }
+      incr grid_boxes
+    }
+  }
+}
+close $segments
+file rename -force $out_dir/segments.tsv.new $out_dir/segments.tsv
+puts "rc_correlation: wrote the centre lines of every routed net and $grid_boxes power grid wires to $out_dir/segments.tsv"
+
 if {$unknown_opcodes > 0} {
   error "rc_correlation: $unknown_opcodes wire entries of an unknown kind"
 }
@@ -144,12 +195,12 @@ puts [format "rc_correlation: extraction at %s took %.1f s" $corner [expr {([clo
 # Write one row per net
 # Lengths are in um, capacitances in fF. OpenRCX keeps its capacitances in fF.
 set table [open $out_dir/nets.tsv.new w]
-puts $table [join [concat net use pin_cap_ff rcx_total_ff rcx_coupling_ff [lmap name $routing_layers {format %s_um $name}]] \t]
+puts $table [join [concat net net_id use pin_cap_ff rcx_total_ff rcx_coupling_ff [lmap name $routing_layers {format %s_um $name}]] \t]
 foreach row $selected {
   lassign $row net lengths pins
   set coupling [$net getTotalCouplingCap]
   set total [expr {[$net getTotalCapacitance] + $coupling}]
-  set fields [list [$net getName] [string tolower [$net getSigType]] [format %.4f [expr {$pins * 1000.0}]] \
+  set fields [list [$net getName] [$net getId] [string tolower [$net getSigType]] [format %.4f [expr {$pins * 1000.0}]] \
     [format %.4f $total] [format %.4f $coupling]]
   foreach name $routing_layers {
     lappend fields [format %.3f [expr {([dict exists $lengths $name] ? [dict get $lengths $name] : 0) / double($dbu)}]]
