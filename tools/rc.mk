@@ -13,7 +13,7 @@ RC_BROKEN_SCALE := 1.3
 RC_COMPARE = $(PYTHON) scripts/rc_correlation.py --rc-dir $(RC_DIR) --corners $(RC_CORNERS)
 
 # Extract one corner
-$(RC_DIR)/%/nets.tsv $(RC_DIR)/%/rcx.spef: $(RC_DEF) scripts/rc_correlation.tcl $(LAYOUT_COMMON) | $(TECH_OUTPUTS)
+$(RC_DIR)/%/nets.tsv $(RC_DIR)/%/rcx.spef $(RC_DIR)/%/segments.tsv $(RC_DIR)/%/layers.tsv &: $(RC_DEF) scripts/rc_correlation.tcl $(LAYOUT_COMMON) | $(TECH_OUTPUTS)
 	@mkdir -p $(RC_DIR)/$*
 	@echo "rc: extracting $(RC_DEF) at $*"
 	RC_CORNER=$* RC_DEF=$(RC_DEF) RC_DIR=$(RC_DIR) TECH_DIR=$(TECH_DIR) \
@@ -35,5 +35,6 @@ rc-correlation: $(RC_TABLES) $(RC_FILES) scripts/rc_correlation.py
 	    > $(RC_DIR)/broken/compare.log 2>&1; then \
 	    echo "rc: the comparison passed a layer RC scaled by $(RC_BROKEN_SCALE)"; exit 1; fi
 	grep '^rc_correlation: FAIL, nom' $(RC_DIR)/broken/compare.log
-	@echo "rc: comparing the flow's layer RC"
-	$(RC_COMPARE) --rc-file-dir $(TECH_DIR) --report $(RC_DIR)/rc_correlation.rpt
+	@echo "rc: comparing the flow's layer RC, with the error by neighbour occupancy"
+	$(RC_COMPARE) --rc-file-dir $(TECH_DIR) --occupancy --fit-dir $(RC_DIR)/fitted \
+	    --report $(RC_DIR)/rc_correlation.rpt
