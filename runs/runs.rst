@@ -108,3 +108,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 
      - 
      - 
+   * - 11
+     - Clock tree trials
+     - clock tree (run 9 placement)
+     - +0.931 (stock tree)
+     - 0
+     - +0.105 (flow)
+     - 
+     - 
+     - 
