@@ -1,0 +1,32 @@
+# Clock tree trials on the detailed placement
+# Each trial rebuilds the trees of 6_detail.odb in a folder of its own and reports the
+# core clock's insertion; run 11 records the results.
+
+TRIAL_DIR ?= $(BUILD)/clock_trials
+TRIAL_SEED ?= $(BUILD)/pnr/6_detail.odb
+TRIALS := stock clone_gates clone_gates_icg4 clone_no_insertion_delay clone_skew_600ps clone_skew_600ps_no_insertion \
+    strong_read_parents clone_strong_read_parents gate_leaves gate_leaves_wide hand_tree hand_trunk
+
+trial_stock :=
+trial_clone_gates := CTS_EXTRA=-clone_clock_gates
+trial_clone_gates_icg4 := CTS_EXTRA=-clone_clock_gates ICG_UPSIZE=sky130_fd_sc_hd__sdlclkp_4
+trial_clone_no_insertion_delay := "CTS_EXTRA=-clone_clock_gates -no_insertion_delay"
+trial_clone_skew_600ps := "CTS_EXTRA=-clone_clock_gates -max_skew 0.6"
+trial_clone_skew_600ps_no_insertion := "CTS_EXTRA=-clone_clock_gates -max_skew 0.6 -no_insertion_delay"
+trial_strong_read_parents := READ_CELL=sky130_fd_sc_hd__clkbuf_16 READ_DONT_TOUCH=1
+trial_clone_strong_read_parents := CTS_EXTRA=-clone_clock_gates READ_CELL=sky130_fd_sc_hd__clkbuf_16 READ_DONT_TOUCH=1
+trial_gate_leaves := READ_CELL=sky130_fd_sc_hd__clkbuf_16 READ_DONT_TOUCH=1 GATE_PREBUILD=1
+trial_gate_leaves_wide := READ_CELL=sky130_fd_sc_hd__clkbuf_16 READ_DONT_TOUCH=1 GATE_PREBUILD=1 GATE_SPAN=300 GATE_LEAF_SIZE=24
+trial_script = $(if $(filter hand_tree,$(1)),hand_tree,$(if $(filter hand_trunk,$(1)),trunk,builder))
+
+$(TRIAL_DIR)/%/cts.log: $(TRIAL_SEED) scripts/clock_trials/builder.tcl scripts/clock_trials/hand_tree.tcl scripts/clock_trials/trunk.tcl
+	@mkdir -p $(TRIAL_DIR)/$*/reports
+	cp $(TRIAL_SEED) $(TRIAL_DIR)/$*/6_detail.odb
+	-env $(trial_$*) PNR_DIR=$(TRIAL_DIR)/$* SDC_FILE=$(SDC_FUNC) TECH_DIR=$(TECH_DIR) NUM_CORES=$(LAYOUT_THREADS) \
+	    $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit scripts/clock_trials/$(call trial_script,$*).tcl > $@.part 2>&1
+	mv $@.part $@
+	@grep -h '^7_cts: clk_core' $@ || { echo "trial $*: no clock report"; exit 1; }
+
+.PHONY: clock-trials
+clock-trials: $(foreach trial,$(TRIALS),$(TRIAL_DIR)/$(trial)/cts.log)
+	@for trial in $(TRIALS); do printf '%-32s ' $$trial; grep -h '^7_cts: clk_core' $(TRIAL_DIR)/$$trial/cts.log; done
