@@ -86,14 +86,22 @@ proc route_violations {report} {
   return $count
 }
 
-# Extract the routed wires and give both corners the result
-# The platform's rules hold one nominal process corner, so the fast corner is timed on
-# nominal RC here. Sign-off extracts each corner from the kit's own rules.
+# Extract the routed wires of each corner with the kit's rules
+# Each corner is extracted from its own rules (max RC for the slow corner, min for the
+# fast one), as sign-off extracts them, because one nominal extraction read 126 ps more
+# setup slack than sign-off on the same routes. The technology LEF gives the cuts no
+# resistance, so the kit's per-cut values are set first.
 proc extract_corner_parasitics {stage} {
-  extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
-  set spef [file join $::PNR_DIR $stage.spef]
-  write_spef $spef
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::KIT_CUT_RESISTANCE {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
   foreach corner $::TIMING_CORNERS {
+    set rules [string map [list RC [string range [dict get $::CORNER_RC $corner] 3 end]] $::KIT_RCX_RULES]
+    extract_parasitics -ext_model_file $rules
+    set spef [file join $::PNR_DIR $stage.$corner.spef]
+    write_spef $spef
     read_spef -corner $corner $spef
   }
 }

@@ -84,6 +84,10 @@ set CORNER_LIB_FILES [dict create \
   slow $SLOW_LIB_FILES \
   fast [list $KIT_LIBS/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]]
 set CORNER_RC {slow rc_max fast rc_min}
+# The flow's extraction reads the kit's rules, RC standing for max, nom or min, and the
+# kit's resistance per cut in ohms.
+set KIT_RCX_RULES $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.RC.calibre
+set KIT_CUT_RESISTANCE {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # Stage margins
 # Global routes and the first detailed route are only reported. Routing ends with the
