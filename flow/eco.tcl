@@ -134,12 +134,19 @@ set eco_route_attempts 3
 # New nets are priced without wires until they are routed, and in the crowded strips they
 # came out long enough to break slew and load limits. Each round therefore starts from
 # the extracted routes of the last, and the rounds end once that extraction is clean.
+# Repair rounds come first, and the last rounds only size up drivers that are still
+# over a limit, because repair buffered those nets again into the crowded strips.
 set edits [env_or ECO_EDITS ""]
 set rounds [env_or ECO_ROUNDS $ECO_ROUNDS]
-for {set round 1} {$round <= $rounds} {incr round} {
+set upsize_rounds [env_or ECO_UPSIZE_ROUNDS $ECO_UPSIZE_ROUNDS]
+set upsize_edits [file join [file dirname [info script]] eco_upsize.tcl]
+for {set round 1} {$round <= $rounds + $upsize_rounds} {incr round} {
   extract_corner_parasitics ${eco_name}_round$round
   if {$round > 1 && $edits eq "" && [eco_clean [expr {$round - 1}]]} {
     break
+  }
+  if {$round > $rounds} {
+    set edits $upsize_edits
   }
   set violations [eco_round $round $edits]
   set edits ""

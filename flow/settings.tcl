@@ -121,6 +121,7 @@ set HOLD_SLACK_MARGIN 0.1
 # The ECO reroutes what it changes, which gave back up to 10 ps, so it repairs setup with room.
 set ECO_SETUP_MARGIN 0.1
 set ECO_ROUNDS 2
+set ECO_UPSIZE_ROUNDS 2
 # Sign-off's max RC extraction put a net at 387 fF that the flow's own extraction had
 # under its 361 fF limit, so the ECO keeps 10% of each load limit in hand.
 set ECO_CAP_MARGIN 10

@@ -1,0 +1,80 @@
+# Size up the drivers left over their limits
+
+# List the pins over a slew or load limit on the extracted routes
+set upsize_report [file join $PNR_DIR reports ${eco_name}_upsize.rpt]
+report_check_types -max_slew -max_capacitance -violators > $upsize_report
+set handle [open $upsize_report]
+set pins {}
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+    lappend pins $pin
+  }
+}
+close $handle
+puts "eco upsize: [llength $pins] pins over a limit"
+
+# Find each net's driver
+# Buffering these nets again in the crowded strips only made new long nets, so the
+# drivers grow in place.
+set drivers {}
+set driver_nets {}
+foreach pin $pins {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq ""} {
+    error "eco upsize: no net on $pin"
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    dict set drivers [get_full_name $cell] $cell
+    dict lappend driver_nets [get_full_name $cell] $net
+  }
+}
+
+# Swap each driver for the largest usable cell of its family
+set dont_use {}
+set handle [open [env_or DONT_USE_FILE $TECH_DIR/dont_use.txt]]
+foreach word [split [read $handle]] {
+  if {$word ne ""} {
+    dict set dont_use $word 1
+  }
+}
+close $handle
+set resized 0
+set rerouted 0
+dict for {name cell} $drivers {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(\d+)$} $master -> family size]} {
+    continue
+  }
+  set best $master
+  set best_size $size
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set candidate_name [$candidate getName]
+      if {[regexp "^[string map {. \\.} $family]_(\\d+)\$" $candidate_name -> candidate_size] &&
+          $candidate_size > $best_size && ![dict exists $dont_use $candidate_name]} {
+        set best $candidate_name
+        set best_size $candidate_size
+      }
+    }
+  }
+  if {$best ne $master} {
+    replace_cell $cell $best
+    puts "eco upsize: $name $master to $best"
+    incr resized
+    continue
+  }
+
+  # Route again a net whose driver can't grow
+  # Its wire took a detour through a crowded strip, and a fresh route may find a shorter way.
+  foreach net [dict get $driver_nets $name] {
+    set wire [[sta::sta_to_db_net $net] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      puts "eco upsize: [get_full_name $net] routed again, its driver $name is $master"
+      incr rerouted
+    }
+  }
+}
+puts "eco upsize: $resized drivers resized, $rerouted nets routed again"
