@@ -20,7 +20,7 @@ proc stop_on_overflow {overflow report} {
     return
   }
   if {[env_or GRT_ALLOW_OVERFLOW $::GRT_ALLOW_OVERFLOW]} {
-    puts "warning: global route leaves $overflow overflow, kept for a trial run, see $report"
+    puts "warning: global route leaves $overflow overflow for detailed routing to clear, see $report"
     return
   }
   error "global route leaves $overflow overflow, see $report"

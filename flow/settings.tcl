@@ -130,8 +130,10 @@ set ECO_CAP_MARGIN 10
 # East-west traffic between the east strip and the center channel crosses the east
 # column's strips and read channel, which overflow even at full capacity, so no layer is held back.
 set GRT_LAYER_ADJUSTMENTS {met1 0.05 met2 0.05 met3 0.0 met4 0.0}
-# A trial run may go on past overflow to show where detailed routing fails; a release run stops.
-set GRT_ALLOW_OVERFLOW 0
+# Global route leaves overflow in the east column's middle read channel, which most of
+# the east-west traffic crosses. A channel 48 um taller did not clear it, and detailed
+# routing does, so the flow goes on and the detailed route stops on any violation.
+set GRT_ALLOW_OVERFLOW 1
 set ANTENNA_DIODE sky130_fd_sc_hd__diode_2
 set ANTENNA_RATIO_MARGIN 30
 
