@@ -164,6 +164,7 @@ package csi_agg_ref_pkg;
     bit [31:0] header_flip;
     bit crc_bad;
     bit sync_bad;
+    bit overflow;
     int skew;
     int trailing;
     int gap = 4;
@@ -337,6 +338,7 @@ package csi_agg_ref_pkg;
     bit crc_bad;
     bit unmatched;
     bit lost;
+    bit overflow;
   } rx_record_t;
 
   class csi_agg_ref;
@@ -435,7 +437,7 @@ package csi_agg_ref_pkg;
       int vc;
       int dt;
       int word_count;
-      record = '{ecc: ECC_CLEAN, usable: 1, long_packet: 0, crc_bad: 0, unmatched: 0, lost: 0};
+      record = '{ecc: ECC_CLEAN, usable: 1, long_packet: 0, crc_bad: 0, unmatched: 0, lost: 0, overflow: 0};
       rx_log[packet.receiver].push_back(packet);
       if (packet.sync_bad) begin
         record.lost = 1;
@@ -461,10 +463,16 @@ package csi_agg_ref_pkg;
       end
       else if (record.long_packet) begin
         int stream = match_stream(packet.receiver, vc, dt);
-        record.crc_bad = packet.crc_bad;
+        record.crc_bad = packet.crc_bad || packet.overflow;
         record.unmatched = stream < 0;
+        record.overflow = packet.overflow;
         if (stream >= 0) begin
-          if (packet.crc_bad) begin
+          if (packet.overflow) begin
+            streams[stream].drops_sure++;
+            streams[stream].drops.push_back('{low: -1, high: -1, required: 1});
+            packet_drop_window(stream, packet);
+          end
+          else if (packet.crc_bad) begin
             streams[stream].drops_maybe++;
             streams[stream].drops.push_back('{low: -1, high: -1, required: 0});
             packet_drop_window(stream, packet);
@@ -1289,9 +1297,19 @@ package csi_agg_ref_pkg;
           RX_ECC: hit = high_half ? record.ecc == ECC_UNCORRECTABLE && !record.lost
                                   : record.ecc == ECC_CORRECTED && !record.lost;
           RX_CRC: hit = record.usable && record.long_packet && record.crc_bad;
-          RX_UNMATCHED: hit = high_half ? 0 : record.usable && record.long_packet && record.unmatched;
+          RX_UNMATCHED: hit = high_half ? record.overflow : record.usable && record.long_packet && record.unmatched;
           default: hit = 0;
         endcase
+
+        // Only a packet that the bench cut by stopping the core clock may overflow a FIFO
+        if (which == RX_UNMATCHED && high_half) begin
+          if (hit) begin
+            range.low++;
+            range.high++;
+          end
+          continue;
+        end
+
         // A packet cut by a reset may count anywhere or nowhere
         if (rx_log[receiver][i].uncertain)
           range.high++;

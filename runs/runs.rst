@@ -117,3 +117,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 
      - 
      - 
+   * - 12
+     - Bench checks for the last mutants
+     - sign-off function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -75,10 +75,17 @@ module csi_agg_tb;
   int pool_chunks;
 
   // Clocks
+  // core_clock_held stops clk_core low, which only the receive FIFO overflow check uses.
+  bit core_clock_held;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     #3.1;
-    forever #(core_period / 2) clk_core = !clk_core;
+    forever begin
+      #(core_period / 2);
+      if (!core_clock_held || clk_core)
+        clk_core = !clk_core;
+    end
   end
 
   initial begin
@@ -269,7 +276,8 @@ module csi_agg_tb;
   function automatic void arm_fill(csi_packet packet);
     int stream;
     bit [23:0] unused;
-    if (!packet.is_long() || packet.crc_bad || packet.word_count == 0 || packet.uncertain || fill_armed)
+    if (!packet.is_long() || packet.crc_bad || packet.overflow || packet.word_count == 0 || packet.uncertain ||
+        fill_armed)
       return;
     if (packet.sync_bad || ecc_decode(packet.header_word() ^ packet.header_flip, unused) == ECC_UNCORRECTABLE)
       return;
@@ -660,8 +668,8 @@ module csi_agg_tb;
       reg_read(rx_addr(r, RX_UNMATCHED), value);
       check_range(rx_addr(r, RX_UNMATCHED), value[15:0], model.rx_count(r, RX_UNMATCHED, 0),
                   $sformatf("%s: RX_UNMATCHED of receiver %0d", where, r));
-      if (value[31:16] != 0)
-        model.fail($sformatf("%s: receiver %0d CDC FIFO overflowed %0d times", where, r, value[31:16]));
+      check_range(rx_addr(r, RX_UNMATCHED), value[31:16], model.rx_count(r, RX_UNMATCHED, 1),
+                  $sformatf("%s: RX_UNMATCHED FIFO overflows of receiver %0d", where, r));
       if (clear) begin
         for (int k = 0; k < 4; k++)
           reg_write(rx_addr(r, k), 0);

@@ -163,6 +163,8 @@
     for (int line = 0; line < 6; line++)
       send(make_line(0, 0, DT_YUV422, 1, 100 + line, 200), $realtime + 1000 + line * 5000);
     settle("registers");
+    counters_past_bit_10(0);
+    counters_past_bit_10(4);
 
     // Slow host
     $display("[tb] slow host handshake");
@@ -171,6 +173,27 @@
     slow_host_access(0, ADDR_SCRATCH, 0, 32'h3C3C_C3C3, 1);
 
     sof_across_core_release();
+  endtask
+
+  // Over 1,024 short lines on four streams at once carry the line, payload and packet counters past bit 10
+  task automatic counters_past_bit_10(int first_stream);
+    localparam int LINES = 1100;
+    bit [5:0] dt = first_stream == 0 ? DT_YUV422 : DT_EMBEDDED;
+    $display("[tb] %0d lines on each of streams %0d to %0d", LINES, first_stream, first_stream + 3);
+    for (int r = 0; r < RECEIVERS; r++)
+      configure_stream(first_stream + r, camera(r, 2, dt, first_stream + r + 1, pool_chunks / 4, 1024));
+    drop_mask = 8'hF << first_stream;
+    for (int line = 0; line < LINES; line++)
+      for (int r = 0; r < RECEIVERS; r++)
+        send(make_line(r, 2, dt, first_stream + r, line, 4));
+    drain($sformatf("%0d lines on streams %0d to %0d", LINES, first_stream, first_stream + 3));
+    drop_mask = 0;
+    for (int r = 0; r < RECEIVERS; r++)
+      if (model.streams[first_stream + r].lines_delivered < 1024)
+        model.fail($sformatf("stream %0d delivered only %0d lines", first_stream + r,
+                             model.streams[first_stream + r].lines_delivered));
+    check_counters($sformatf("counters past bit 10 on streams %0d to %0d", first_stream, first_stream + 3));
+    pool_leak_check("counters past bit 10");
   endtask
 
   // Hold reg_req for some cycles after reg_ack rises. The acknowledge must stay high, with its read data,
@@ -398,7 +421,13 @@
     check_counters("fast and slow cameras");
     pool_leak_check("fast and slow cameras");
     check_quantum_shares();
-    check_small_quanta_shares();
+    check_small_quanta_shares(6, 7);
+
+    // Repeat with the larger quantum on stream 2, since the stream with the larger quantum starts most of its
+    // payloads by a wrap
+    check_small_quanta_shares(5, 2);
+    check_shares_every_stream(0, '{1024, 512, 256, 768});
+    check_shares_every_stream(4, '{256, 1024, 768, 512});
   endtask
 
   // Two streams that always have a line share the link by their quanta
@@ -443,35 +472,35 @@
   // from repeated visits and wraps. Each stream must still get its quantum's share of the bytes. With R rounds,
   // a stream sends R times its quantum to within one maximum payload, which bounds the bytes of the
   // triple-quantum stream to three times the other's, plus or minus four maximum payloads.
-  task automatic check_small_quanta_shares();
+  task automatic check_small_quanta_shares(int low_stream, int high_stream);
     localparam int PAYLOAD = 1032;
     stream_config_t value;
     realtime start;
     longint low_bytes;
     longint high_bytes;
     longint error;
-    $display("[tb] link shares with quanta below the payload size");
-    value = camera(2, 0, DT_YUV422, 7, pool_chunks / 2, PAYLOAD);
+    $display("[tb] link shares of streams %0d and %0d with quanta below the payload size", low_stream, high_stream);
+    value = camera(2, 0, DT_YUV422, low_stream + 1, pool_chunks / 2, PAYLOAD);
     value.quantum = 256;
-    configure_stream(6, value);
-    value = camera(3, 0, DT_YUV422, 8, pool_chunks / 2, PAYLOAD);
+    configure_stream(low_stream, value);
+    value = camera(3, 0, DT_YUV422, high_stream + 1, pool_chunks / 2, PAYLOAD);
     value.quantum = 768;
-    configure_stream(7, value);
-    drop_mask = 8'b1100_0000;
+    configure_stream(high_stream, value);
+    drop_mask = (8'b1 << low_stream) | (8'b1 << high_stream);
     ready_percent = 50;
     start = $realtime + 1000;
     for (int line = 0; line < 48; line++) begin
-      send(make_line(2, 0, DT_YUV422, 6, 100 + line, PAYLOAD - 12), start);
-      send(make_line(3, 0, DT_YUV422, 7, 100 + line, PAYLOAD - 12), start);
+      send(make_line(2, 0, DT_YUV422, low_stream, 100 + line, PAYLOAD - 12), start);
+      send(make_line(3, 0, DT_YUV422, high_stream, 100 + line, PAYLOAD - 12), start);
     end
 
     // Measure after the queues have filled
     wait_until(start + 30000);
-    low_bytes = endpoint_words[7];
-    high_bytes = endpoint_words[8];
+    low_bytes = endpoint_words[low_stream + 1];
+    high_bytes = endpoint_words[high_stream + 1];
     wait_until(start + 230000);
-    low_bytes = 4 * (endpoint_words[7] - low_bytes);
-    high_bytes = 4 * (endpoint_words[8] - high_bytes);
+    low_bytes = 4 * (endpoint_words[low_stream + 1] - low_bytes);
+    high_bytes = 4 * (endpoint_words[high_stream + 1] - high_bytes);
     error = high_bytes - 3 * low_bytes;
     $display("[tb] quanta 256 and 768 gave %0d and %0d bytes, off by %0d", low_bytes, high_bytes, error);
     if (error > 4 * PAYLOAD || error < -4 * PAYLOAD || low_bytes == 0)
@@ -481,6 +510,61 @@
     drop_mask = 0;
     check_counters("small quanta");
     pool_leak_check("small quanta");
+  endtask
+
+  // Four streams, one per receiver, each always holding lines, share the link by their quanta. Payloads carry one
+  // line each. The measuring window may cut a visit at each end, so every stream must get its quantum's share of
+  // all bytes to within twice the largest quantum plus two maximum payloads.
+  task automatic check_shares_every_stream(int first_stream, int quanta[4]);
+    localparam int PAYLOAD = 256;
+    stream_config_t value;
+    realtime start;
+    longint bytes[4];
+    longint total;
+    int quantum_sum;
+    int quantum_max;
+    int tolerance;
+    $display("[tb] link shares of streams %0d to %0d", first_stream, first_stream + 3);
+    quantum_sum = 0;
+    quantum_max = 0;
+    for (int r = 0; r < RECEIVERS; r++) begin
+      value = camera(r, 3, first_stream == 0 ? DT_YUV422 : DT_EMBEDDED, first_stream + r + 1, pool_chunks / 4,
+                     PAYLOAD);
+      value.quantum = quanta[r];
+      configure_stream(first_stream + r, value);
+      quantum_sum += quanta[r];
+      if (quanta[r] > quantum_max)
+        quantum_max = quanta[r];
+    end
+    tolerance = 2 * (quantum_max + PAYLOAD);
+    drop_mask = 8'hF << first_stream;
+    start = $realtime + 1000;
+    for (int line = 0; line < 130; line++)
+      for (int r = 0; r < RECEIVERS; r++)
+        send(make_line(r, 3, first_stream == 0 ? DT_YUV422 : DT_EMBEDDED, first_stream + r, 200 + line,
+                       PAYLOAD - 12), start);
+
+    // Measure after the queues have filled
+    wait_until(start + 20000);
+    for (int r = 0; r < RECEIVERS; r++)
+      bytes[r] = endpoint_words[first_stream + r + 1];
+    wait_until(start + 170000);
+    total = 0;
+    for (int r = 0; r < RECEIVERS; r++) begin
+      bytes[r] = 4 * (endpoint_words[first_stream + r + 1] - bytes[r]);
+      total += bytes[r];
+    end
+    for (int r = 0; r < RECEIVERS; r++) begin
+      longint share = total * quanta[r] / quantum_sum;
+      $display("[tb] stream %0d quantum %0d: %0d bytes, share %0d", first_stream + r, quanta[r], bytes[r], share);
+      if (bytes[r] > share + tolerance || bytes[r] < share - tolerance)
+        model.fail($sformatf("stream %0d with quantum %0d sent %0d of %0d bytes, expected %0d within %0d",
+                             first_stream + r, quanta[r], bytes[r], total, share, tolerance));
+    end
+    drain($sformatf("link shares of streams %0d to %0d", first_stream, first_stream + 3));
+    drop_mask = 0;
+    check_counters("link shares of every stream");
+    pool_leak_check("link shares of every stream");
   endtask
 
   longint stagger_words;
@@ -554,6 +638,56 @@
     end
     settle("header and payload errors");
     pace_gap = 0;
+    fifo_overflow();
+  endtask
+
+  // Legal traffic never fills a receive FIFO, so the bench breaks the interface here. It stops clk_core while
+  // every receiver sends one long line at full lane rate. Each FIFO fills after 16 entries and the rest of its
+  // line is lost, which must drop the line and count one overflow and one CRC error on every receiver.
+  task automatic fifo_overflow();
+    csi_packet cut[RECEIVERS];
+    realtime start;
+    int serial = 0;
+    $display("[tb] receive FIFO overflow on every receiver");
+    for (int r = 0; r < RECEIVERS; r++)
+      configure_stream(r, camera(r, 1, 6'h2A, r + 1, pool_chunks / 4, 512));
+
+    // Lines before the overflow
+    for (int r = 0; r < RECEIVERS; r++)
+      send(make_line(r, 1, 6'h2A, r, 500 + serial++, 96));
+    drain("lines before the overflow");
+
+    // Stop the core clock across one line per receiver
+    start = $realtime + 1000;
+    for (int r = 0; r < RECEIVERS; r++) begin
+      cut[r] = make_line(r, 1, 6'h2A, r, 600 + r, 400);
+      cut[r].overflow = 1;
+      send(cut[r], start);
+    end
+    wait_until(start - 300);
+    core_clock_held = 1;
+    wait_until(start + packet_time(400) + 600);
+    if (!lanes_idle())
+      model.fail("the overflow lines were still on the lanes when clk_core restarted");
+    core_clock_held = 0;
+
+    // The lost words leave the FIFO once the core runs again, so the drop is dated from here
+    wait_core(64);
+    for (int r = 0; r < RECEIVERS; r++)
+      cut[r].end_cycle = core_cycle;
+
+    // Each receiver carries on with the next line
+    for (int r = 0; r < RECEIVERS; r++)
+      for (int line = 0; line < 2; line++)
+        send(make_line(r, 1, 6'h2A, r, 700 + 10 * r + line, 120 + 4 * line));
+    drain("receive FIFO overflow");
+    for (int r = 0; r < RECEIVERS; r++)
+      if (model.streams[r].drops_sure != 1)
+        model.fail($sformatf("FIFO overflow: stream %0d has %0d sure drops, expected 1", r,
+                             model.streams[r].drops_sure));
+    check_counters("receive FIFO overflow");
+    pool_leak_check("receive FIFO overflow");
+    check_idle_status("receive FIFO overflow");
   endtask
 
   // Four cameras on one VC and DT with embedded data, lanes skewed
@@ -754,6 +888,12 @@
     wait_until(start + 40000);
     ready_hold_low = 0;
     drain("empty frames beside a full queue");
+    beside_full_queue(0);
+    beside_full_queue(4);
+    configure_stream(0, camera(0, 2, DT_YUV422, 3, pool_chunks / 2, 1024));
+    configure_stream(1, camera(0, 2, DT_EMBEDDED, 4, pool_chunks / 4, 256));
+    check_counters("empty frames on every stream");
+    pool_leak_check("empty frames on every stream");
 
     $display("[tb] frame end right behind the last line");
     for (int frame = 0; frame < 3; frame++) begin
@@ -763,6 +903,44 @@
       send(make_short(0, 2, 1, 10 + frame));
     end
     settle("frames");
+  endtask
+
+  // Empty frames beside a full queue on four streams at once, one per receiver. Each queue takes four lines and
+  // the fifth may drop, then a frame end and three empty frames wait beside the queue and merge. A stream holds up
+  // to six chunks here (four queued lines, the line being written and the chunk fetched ahead), so only four
+  // streams fit the pool at once and the other four take the second call.
+  task automatic beside_full_queue(int first_stream);
+    realtime start;
+    int vc = first_stream == 0 ? 2 : 3;
+    $display("[tb] empty frames beside a full queue on streams %0d to %0d", first_stream, first_stream + 3);
+    for (int r = 0; r < RECEIVERS; r++)
+      configure_stream(first_stream + r, camera(r, vc, DT_YUV422, first_stream + r + 1, pool_chunks / 4, 1024));
+
+    // Keep STC bit 15 set for the PTS of every merged frame
+    while (((core_cycle - model.core_release) & 64'hFFFF) < 64'h8000 ||
+           ((core_cycle - model.core_release) & 64'hFFFF) > 64'hC000)
+      @(posedge clk_core);
+    ready_hold_low = 1;
+    start = $realtime + 1000;
+    for (int r = 0; r < RECEIVERS; r++) begin
+      int tag = first_stream + r;
+      send(make_short(r, vc, 0, 50 + tag), start);
+      send(make_line(r, vc, DT_YUV422, tag, 40, 200), start + 1000);
+      for (int line = 1; line < 5; line++)
+        send(make_line(r, vc, DT_YUV422, tag, 40 + line, 200), start + 4000 + 3000 * line);
+      send(make_short(r, vc, 1, 50 + tag), start + 20000);
+      for (int frame = 0; frame < 3; frame++) begin
+        send(make_short(r, vc, 0, 60 + 4 * tag + frame), start + 22000 + 3000 * frame);
+        send(make_short(r, vc, 1, 60 + 4 * tag + frame), start + 23000 + 3000 * frame);
+      end
+    end
+    wait_until(start + 4000 + 3000 * 4 - 500);
+    drop_mask = 8'hF << first_stream;
+    wait_until(start + 4000 + 3000 * 4 + 2500);
+    drop_mask = 0;
+    wait_until(start + 40000);
+    ready_hold_low = 0;
+    drain($sformatf("empty frames beside full queues of streams %0d to %0d", first_stream, first_stream + 3));
   endtask
 
   // Packets on the lanes of a receiver around a reset may or may not arrive
@@ -903,13 +1081,19 @@
     for (int word = 0; word < 16; word++) begin
       configure_stream(0, camera(0, 0, DT_YUV422, 7, pool_chunks / 2, 64));
       configure_stream(1, camera(1, 0, DT_YUV422, 8, pool_chunks / 2, 64));
+
+      // Receivers 2 and 3 write long lines in lockstep, so their writers meet at the banks when the reset comes
+      configure_stream(2, camera(2, 0, DT_YUV422, 9, pool_chunks / 4, 1024));
+      configure_stream(3, camera(3, 0, DT_YUV422, 10, pool_chunks / 4, 1024));
       send(make_line(0, 0, DT_YUV422, 0, word, 104));
       send(make_line(1, 0, DT_YUV422, 1, word, 220));
+      send(make_line(2, 0, DT_YUV422, 2, word, 1200), $realtime + 100);
+      send(make_line(3, 0, DT_YUV422, 3, word, 1200), $realtime + 100);
       ready_percent = word % 2 ? 70 : 100;
       wait_payload_word(7, word);
       #1;
-      mark_receiver_uncertain(0, core_cycle);
-      mark_receiver_uncertain(1, core_cycle);
+      for (int r = 0; r < RECEIVERS; r++)
+        mark_receiver_uncertain(r, core_cycle);
       rst_core_n = 0;
       #(RESET_MIN);
       rst_core_n = 1;
@@ -919,9 +1103,14 @@
       drain($sformatf("core reset at word %0d", word));
       pool_leak_check($sformatf("core reset at word %0d", word));
 
-      // A line after the reset arrives whole and alone
+      // A line after the reset arrives whole and alone, and every writer takes a line again
       configure_stream(0, camera(0, 0, DT_YUV422, 7, pool_chunks / 2, 64));
       send(make_line(0, 0, DT_YUV422, 0, 100 + word, 52));
+      drain($sformatf("line after core reset at word %0d", word));
+      configure_stream(2, camera(2, 0, DT_YUV422, 9, pool_chunks / 4, 1024));
+      configure_stream(3, camera(3, 0, DT_YUV422, 10, pool_chunks / 4, 1024));
+      send(make_line(2, 0, DT_YUV422, 2, 100 + word, 200));
+      send(make_line(3, 0, DT_YUV422, 3, 100 + word, 200));
       drain($sformatf("line after core reset at word %0d", word));
       check_counters($sformatf("core reset at word %0d", word));
     end
@@ -975,55 +1164,73 @@
     send(make_short(0, 0, 1, 2));
     settle("stream enabled again");
 
-    disable_behind_payload();
+    disable_behind_payload(5, 3, 3, 2);
+
+    // Every stream in turn, its lines committed into an empty queue
+    for (int stream = 0; stream < STREAMS; stream++)
+      if (model.config_table[stream].enable)
+        switch_off(stream);
+    for (int victim = 0; victim < STREAMS; victim++) begin
+      int blocker = (victim + 5) % STREAMS;
+      disable_behind_payload(victim, victim % RECEIVERS, blocker, (victim + 1) % RECEIVERS);
+      switch_off(blocker);
+    end
   endtask
 
   // Disable a stream whose lines wait behind another stream's open payload. The queue must empty and the
   // chunks return while the other payload is still on the link, since nothing of the disabled stream may be sent.
-  task automatic disable_behind_payload();
+  task automatic disable_behind_payload(int victim, int victim_receiver, int blocker, int blocker_receiver);
     bit [31:0] value;
     int polls;
     longint words_before;
-    $display("[tb] disable with lines waiting behind an open payload");
-    configure_stream(3, camera(2, 1, DT_YUV422, 4, pool_chunks / 2, 1024));
-    configure_stream(5, camera(3, 1, DT_YUV422, 6, pool_chunks / 4, 256));
-    send(make_line(2, 1, DT_YUV422, 3, 0, 2000));
-    wait_payload_word(4, 8);
+    $display("[tb] disable stream %0d with lines waiting behind an open payload of stream %0d", victim, blocker);
+    configure_stream(blocker, camera(blocker_receiver, 1, DT_YUV422, blocker + 1, pool_chunks / 2, 1024));
+    configure_stream(victim, camera(victim_receiver, 1, DT_YUV422, victim + 1, pool_chunks / 4, 256));
+    send(make_line(blocker_receiver, 1, DT_YUV422, blocker, 0, 2000));
+    wait_payload_word(blocker + 1, 8);
     ready_percent = 5;
-    words_before = endpoint_words[6];
+    words_before = endpoint_words[victim + 1];
 
-    // Queue two lines on stream 5
-    send(make_line(3, 1, DT_YUV422, 5, 0, 64));
-    send(make_line(3, 1, DT_YUV422, 5, 1, 64));
+    // Queue two lines on the victim
+    send(make_line(victim_receiver, 1, DT_YUV422, victim, 0, 64));
+    send(make_line(victim_receiver, 1, DT_YUV422, victim, 1, 64));
     polls = 0;
     do begin
-      reg_read(stream_addr(5, ST_STATUS), value);
+      reg_read(stream_addr(victim, ST_STATUS), value);
       polls++;
     end while (value[10:8] != 2 && polls < 40);
     if (value[10:8] != 2)
-      model.fail($sformatf("stream 5 never queued its two lines, status 0x%08h", value));
-    if (open_payload_ep != 4)
-      model.fail("the payload of stream 3 ended before stream 5 was disabled");
+      model.fail($sformatf("stream %0d never queued its two lines, status 0x%08h", victim, value));
+    if (open_payload_ep != blocker + 1)
+      model.fail($sformatf("the payload of stream %0d ended before stream %0d was disabled", blocker, victim));
 
-    disable_stream(5);
+    disable_stream(victim);
     polls = 0;
     do begin
-      reg_read(stream_addr(5, ST_STATUS), value);
+      reg_read(stream_addr(victim, ST_STATUS), value);
       polls++;
     end while ((value[7:0] != 0 || value[10:8] != 0) && polls < 40);
     if (value[7:0] != 0 || value[10:8] != 0)
-      model.fail($sformatf("disabled stream 5 still holds its queue, status 0x%08h", value));
-    if (open_payload_ep != 4)
-      model.fail("the payload of stream 3 ended before the disable of stream 5 completed");
-    if (endpoint_words[6] != words_before)
+      model.fail($sformatf("disabled stream %0d still holds its queue, status 0x%08h", victim, value));
+    if (open_payload_ep != blocker + 1)
+      model.fail($sformatf("the payload of stream %0d ended before the disable of stream %0d completed", blocker,
+                           victim));
+    if (endpoint_words[victim + 1] != words_before)
       model.fail("a disabled stream sent words");
-    model.stream_flushed(5);
+    model.stream_flushed(victim);
 
     ready_percent = 100;
     drain("disable behind a payload");
     check_counters("disable behind a payload");
     pool_leak_check("disable behind a payload");
     check_idle_status("disable behind a payload");
+  endtask
+
+  // Switch off an idle stream
+  task automatic switch_off(int stream);
+    stream_config_t value = model.config_table[stream];
+    value.enable = 0;
+    configure_stream(stream, value);
   endtask
 
   // Time for a packet of the given payload size to leave the lanes
