@@ -110,6 +110,8 @@ ci-early: place
 # Whole sign-off
 # Builds the layout to GDS from this checkout, runs the project's own checks and then the sign-off command. Every
 # check runs even when an earlier one fails, and the target fails at the end if any of them did.
+# SIGNOFF_RUN_OPTIONS=--record renews runs/signoff.csv from the run.
+SIGNOFF_RUN_OPTIONS ?=
 OWN_CHECKS := check-floorplan check-clock check-margin scan-shift-final xcheck rc-correlation
 
 .PHONY: signoff scan-shift-final
@@ -123,7 +125,7 @@ signoff: gds route-picture
 	    $(MAKE) $$check RC_DEF=$(PNR_DIR)/final.def || failed="$$failed $$check"; \
 	done; \
 	echo "signoff: sign-off command"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check and the sign-off command passed"
 

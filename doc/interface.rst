@@ -375,9 +375,11 @@ stream that has a payload ready, it adds the quantum to the stream's deficit
 and starts payloads of that stream while its deficit is positive. Every byte
 sent (header included) is subtracted from the deficit. A stream whose queue is
 empty has its deficit set to zero. The next stream is visited when the
-deficit is zero or negative or the stream has nothing ready. Over a long busy
-period, each stream that is always ready receives link bytes in proportion to
-its quantum, to within one maximum payload per round.
+deficit is zero or negative or the stream has nothing ready. A stream that is
+always ready ends each visit with a deficit between zero and minus one
+maximum payload, so over any R rounds it receives R times its quantum in link
+bytes, to within one maximum payload. The error does not grow with the
+length of the busy period.
 
 Register port
 -------------
@@ -401,7 +403,9 @@ Register map
 ~~~~~~~~~~~~
 
 Counters are 16 bits wide, stop at 0xFFFF and are cleared by any write to
-their address. Unused bits read 0. Stream registers are at
+their address. The interface gives no cycle-exact latency from the lanes or
+the link to a counter, so you must read a counter only after its traffic has
+settled. Unused bits read 0. Stream registers are at
 0x40 + 8 x S + offset for stream S (0 to 7). Receiver registers are at
 0x20 + 4 x R + offset for receiver R (0 to 3).
 

@@ -926,21 +926,29 @@ limit is missed. The tree as built misses the insertion target:
 
    * - Figure at ``ss_100C_1v60``
      - Target
-     - Built
+     - Built (run 9)
      - Result
    * - Insertion delay
      - 3.5 ns
-     - 4.33 ns
+     - 4.513 ns
      - missed, open
    * - Skew
      - 0.6 ns
-     - 0.26 ns
+     - 0.304 ns
      - met
 
-Trees built with other settings of the tree builder ranged from 3.83 to
-5.6 ns. Meeting 3.5 ns needs a hand-built trunk up the centre channel. The
-target stays 3.5 ns, because the USB controller is built to that figure and
-the link budgets assume equal latency at both ends, so the miss is open.
+Twelve trees were tried on the same placement (run 11, ``make
+clock-trials``), from the tree builder's own options to trees built by hand.
+They ranged from 3.942 ns to 7.2 ns, and the nearest breaks the clock-pin
+slew limit at the read registers. The trunk reaches the distribution level
+in about 1.7 ns. The deepest branches lie below the local parents: each read
+parent needs two levels to hold its leaves to 150 ps over the 450 um of its
+macro's ``dout1`` edge, and each configuration register gate needs two levels
+for sinks that span up to 200 by 290 um. The builder pads every other branch
+to match them. Meeting 3.5 ns therefore needs shallower local branches, which
+means packing those registers nearer their parent or gate. The target stays
+3.5 ns, because the USB controller is built to that figure and the link
+budgets assume equal latency at both ends, so the miss is open.
 
 Routing and ECO
 ---------------
@@ -951,17 +959,31 @@ into the top read channel there, and the router stalled on shorts at that
 corner. The limit took the global-route overflow before repair from 2,262 to
 7 gcells and let detailed routing close in 207 s.
 
-Timing is closed after routing by an ECO of two rounds on the routed
-database. Each round repairs load and timing from extracted parasitics,
-places only the new and resized cells, and routes again the nets whose pins
-changed. The router is called again while violations remain, because a route
-can stall on a few markers that a fresh call clears, and extraction refuses a
-layout that still holds any. The ECO keeps a margin of 10% on every slew and
-load limit, because sign-off's max RC extraction put a net at 387 fF that the
-flow's own extraction had under its 361 fF limit. It repairs setup with a
-margin of 0.1 ns, because the reroute gave back up to 10 ps. Slew and load
-violations that remain after the last round are reported, not repaired by
-hand, and sign-off's electrical check judges them.
+Global route leaves overflow in the east column's middle read channel,
+which most of the east-west traffic crosses, and repair at global route adds
+to it (7 gcells before repair and 1,028 after in run 9). A channel 48 um
+taller moved the overflow rather than clearing it (166 and 907 gcells). The
+detailed router clears it on every run, so the flow hands the overflow on
+and the detailed route stops on any violation.
+
+Timing is closed after routing by an ECO on the routed database. Each corner
+is extracted with the kit's own rules, max RC for the slow corner and min RC
+for the fast one, with the kit's resistance per cut, as sign-off extracts it.
+A single nominal extraction had read 126 ps more setup slack than sign-off on
+the same routes. Two repair rounds come first. Each repairs load and timing
+from the last extraction, places only the new and resized cells, and routes
+again the nets whose pins changed. The router is called again while
+violations remain, because a route can stall on a few markers that a fresh
+call clears, and extraction refuses a layout that still holds any. The
+repair keeps a margin of 10% on every slew and load limit and repairs setup
+with a margin of 0.1 ns.
+
+Buffers that the repair adds in the crowded middle read channel come out on
+long detours (a 340 um connection routed 2.7 mm), so two last rounds only
+size up. Each swaps the driver of a net that is still over a limit for the
+largest usable cell of its family, and routes a net again when its driver
+can't grow. On run 9's routes, the repair rounds left 46 slew and 17 load
+misses, and the sizing rounds left none.
 
 Hand-off views
 --------------
@@ -1186,11 +1208,12 @@ selected by a plusarg (``+test=NAME``).
      - pass
    * - ``stagger``
      - Cameras a quarter line apart, a fast camera beside a slow one,
-       link shares by quantum
+       link shares by quantum on pairs of streams and on all eight
      - pass
    * - ``errors``
      - Single and double header errors, CRC errors, unmatched, short and
-       empty packets, bad sync bytes, two matching streams
+       empty packets, bad sync bytes, two matching streams, a FIFO
+       overflow on every receiver
      - pass
    * - ``samevc``
      - Four cameras on VC 0 and one DT with embedded data, skewed lanes
@@ -1203,20 +1226,23 @@ selected by a plusarg (``+test=NAME``).
      - Random ``usb_ready``, then ``usb_ready`` held low beyond the queues
      - pass
    * - ``registers``
-     - Reset values, access types, counters, SOF count
+     - Reset values, access types, counters, SOF count, 1,100 lines on
+       every stream
      - pass
    * - ``resets``
      - Each reset alone in traffic, all three across a register transfer
      - pass
    * - ``corereset``
-     - Core reset at each of the first 16 words of a payload
+     - Core reset at each of the first 16 words of a payload, with two
+       writers busy
      - pass
    * - ``disable``
-     - Disable inside a payload with lines queued, then enable
+     - Disable inside a payload with lines queued, then enable, on every
+       stream
      - pass
    * - ``frames``
      - Empty frames, late frame ends, frame starts behind queued lines,
-       three empty frames beside a full queue
+       empty frames beside a full queue on every stream
      - pass
    * - ``models``
      - T1 to T6 of the protocol models, quota, free list and queue limits
@@ -1228,6 +1254,14 @@ queue entries from the ports. It lets empty frames merge only beside a queue
 that is surely full, and checks the merged payload's FID and PTS (with a PTS
 above bit 15). A copy of the model with a five-entry queue fails ``frames``
 and ``backpressure``.
+
+Each behaviour that the block holds once a stream or once a receiver is
+checked on every copy, because a check on one copy left the others' faults
+alive. A receive FIFO can't overflow in legal traffic, so the ``errors`` run
+stops ``clk_core`` for about 3 us while each receiver sends one 400-byte
+line. It then expects exactly one overflow in bits 31:16 of
+``RX_UNMATCHED``, one ``RX_CRC`` and one ``STREAM_DROPS`` on each receiver,
+the ERR bit in the stream's next header, and normal lines afterwards.
 
 The header lag is checked exactly. The packetizer carries the source time
 sampled at the grant into the header, so the bench reads the grant cycle from
@@ -1279,6 +1313,12 @@ has not measured them yet. The IR drop is fed over every met5 strap pin, as
 the chip's grid will feed the block, so a feed at fewer points reads higher.
 The power is about 30% above the 100 mW of the grid estimate, which scales the
 first-order strap drop to about 31 mV, still inside the 48 mV budget.
+
+Some behaviour is not observable at the ports or does not fit a run.
+Counter saturation at 0xFFFF needs 65,535 events, and the runs reach bit 10
+of each counter. A counter's clock gate that steps on the wrong edge moves the
+count by less than a cycle, which the ports can't tell apart (run 12, mutant
+3), because the interface gives no cycle-exact latency to the counters.
 
 Several limits are checked loosely. The fill check allows 22 cycles (16 of
 receive latency and 6), measured from the end of the line on the lanes, not
