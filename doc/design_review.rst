@@ -154,9 +154,9 @@ named only where a row rests on them.
        clock pins that the target covers. The project measures both over
        every flop and macro clock pin.
      - ``scripts/clock_report.tcl`` (``make check-clock``) measures over
-       every flop and macro clock pin. Skew is 0.26 ns, and the insertion of
-       4.33 ns misses the 3.5 ns target, so the check fails and the row is
-       open. Sign-off clocks passed in run 7 on its own register figures.
+       every flop and macro clock pin. Skew is 0.304 ns, and the insertion of
+       4.513 ns (run 13) misses the 3.5 ns target, so the check fails and the
+       row is open. Sign-off clocks passed in run 7 on its own register figures.
    * - S1
      - high
      - Disabling a stream in the middle of a payload dropped the rest of it,

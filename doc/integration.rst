@@ -60,7 +60,7 @@ sides, so the chip must deliver ``clk_core`` to the block's pin and to the
 controller's clock root with equal latency. Inside the block the insertion
 delay from the pin is specified as at most 3.5 ns at the slow corner, and the
 controller must be built to the same figure. The tree as built reaches
-4.33 ns (see Not yet signed off).
+4.513 ns (see Not yet signed off).
 
 In ``shift`` mode, drive all three clock ports with the 20 MHz test clock.
 

@@ -982,8 +982,8 @@ Buffers that the repair adds in the crowded middle read channel come out on
 long detours (a 340 um connection routed 2.7 mm), so two last rounds only
 size up. Each swaps the driver of a net that is still over a limit for the
 largest usable cell of its family, and routes a net again when its driver
-can't grow. On run 9's routes, the repair rounds left 46 slew and 17 load
-misses, and the sizing rounds left none.
+can't grow. In run 13 the repair rounds left 39 slew and 12 load misses, and
+one sizing round left none.
 
 Hand-off views
 --------------
