@@ -1,6 +1,8 @@
 # Two-corner timing set-up
 
 source [file join [file dirname [info script]] lib.tcl]
+set FLOW_DIR [file dirname [info script]]
+set RCX_EXTRACTOR [env_or RCX_EXTRACTOR openroad]
 
 # Read the cell and macro views of each corner
 # The SRAM has only a typical view, so both corners share it and the SDC derates it.
@@ -86,22 +88,38 @@ proc route_violations {report} {
   return $count
 }
 
-# Extract the routed wires of each corner with the kit's rules
-# Each corner is extracted from its own rules (max RC for the slow corner, min for the
-# fast one), as sign-off extracts them, because one nominal extraction read 126 ps more
-# setup slack than sign-off on the same routes. The technology LEF gives the cuts no
-# resistance, so the kit's per-cut values are set first.
+# Extract the routed wires of each corner with OpenRCX
+# Each corner is extracted from the kit's own rules (max RC for the slow corner, min
+# for the fast one) by OpenRCX, as sign-off extracts it. One nominal extraction read
+# 126 ps more setup slack than sign-off (run 9), and the router's own extraction with
+# the kit's rules still read 177 ps more on one path (run 13).
 proc extract_corner_parasitics {stage} {
-  set tech [ord::get_db_tech]
-  dict for {layer ohms} $::KIT_CUT_RESISTANCE {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
+  set def [file join $::PNR_DIR $stage.extract.def]
+  file mkdir [file join $::PNR_DIR logs]
+  write_def $def
+  set script ""
   foreach corner $::TIMING_CORNERS {
     set rules [string map [list RC [string range [dict get $::CORNER_RC $corner] 3 end]] $::KIT_RCX_RULES]
-    extract_parasitics -ext_model_file $rules
     set spef [file join $::PNR_DIR $stage.$corner.spef]
-    write_spef $spef
+    set log [file join $::PNR_DIR logs $stage.$corner.extract.log]
+    file delete $spef
+    append script "RCX_DEF=$def RCX_RULES=$rules RCX_SPEF=$spef $::RCX_EXTRACTOR -no_splash -exit" \
+      " [file join $::FLOW_DIR rcx.tcl] > $log 2>&1 &\n" "pid_$corner=\$!\n"
+  }
+
+  # Run the corners side by side and stop on any failure
+  foreach corner $::TIMING_CORNERS {
+    append script "wait \$pid_$corner || exit 1\n"
+  }
+  if {[catch {exec sh -c $script} message]} {
+    error "extraction of $stage failed, see [file join $::PNR_DIR logs]/$stage.*.extract.log: $message"
+  }
+  foreach corner $::TIMING_CORNERS {
+    set spef [file join $::PNR_DIR $stage.$corner.spef]
+    if {![file exists $spef] || [file size $spef] == 0} {
+      error "extraction of $stage wrote no parasitics for $corner"
+    }
     read_spef -corner $corner $spef
   }
+  file delete $def
 }
