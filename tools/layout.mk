@@ -80,7 +80,7 @@ layout-clean:
 
 # Layout stages, clock tree to GDS
 
-ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl scripts/stage_margin.tcl
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/rcx.tcl scripts/stage_margin.tcl
 STAMP_INPUTS_cts = flow/cts.tcl scripts/clock_report.tcl $(ROUTE_COMMON) $(SDC_FILES)
 STAMP_INPUTS_grt = flow/grt.tcl $(ROUTE_COMMON)
 STAMP_INPUTS_drt = flow/drt.tcl $(ROUTE_COMMON)
