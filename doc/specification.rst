@@ -967,10 +967,12 @@ detailed router clears it on every run, so the flow hands the overflow on
 and the detailed route stops on any violation.
 
 Timing is closed after routing by an ECO on the routed database. Each corner
-is extracted with the kit's own rules, max RC for the slow corner and min RC
-for the fast one, with the kit's resistance per cut, as sign-off extracts it.
-A single nominal extraction had read 126 ps more setup slack than sign-off on
-the same routes. Two repair rounds come first. Each repairs load and timing
+is extracted by OpenRCX with the kit's own rules, max RC for the slow corner
+and min RC for the fast one, and the kit's resistance per cut, as sign-off
+extracts it. A single nominal extraction had read 126 ps more setup slack than
+sign-off on the same routes, and the router's own extraction engine with the
+kit's rules still read 177 ps more on one path and missed a slew violation
+(run 13). Two repair rounds come first. Each repairs load and timing
 from the last extraction, places only the new and resized cells, and routes
 again the nets whose pins changed. The router is called again while
 violations remain, because a route can stall on a few markers that a fresh
