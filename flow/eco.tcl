@@ -98,15 +98,28 @@ proc electrical_violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# List the clock nets that drive a register clock pin over the ECO's clock slew limit
+proc clock_leaves_over_limit {} {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $::ECO_CLOCK_PIN_SLEW} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return [dict values $nets]
+}
+
 # Tell whether a round left the extracted layout clean
 proc eco_clean {round} {
   global eco_name
   lassign [electrical_violations] slews loads
+  set leaves [llength [clock_leaves_over_limit]]
   set setup [sta::worst_slack -max -corner [lindex $::TIMING_CORNERS 0]]
   set hold [sta::worst_slack -min -corner [lindex $::TIMING_CORNERS end]]
-  puts [format "%s after round %d: %d slew and %d load violations, setup WNS %.3f ns, hold WNS %.3f ns" \
-    $eco_name $round $slews $loads $setup $hold]
-  return [expr {$slews == 0 && $loads == 0 && $setup >= 0 && $hold >= 0}]
+  puts [format "%s after round %d: %d slew and %d load violations, %d clock leaves over %.2f ns, setup WNS %.3f ns, hold WNS %.3f ns" \
+    $eco_name $round $slews $loads $leaves $::ECO_CLOCK_PIN_SLEW $setup $hold]
+  return [expr {$slews == 0 && $loads == 0 && $leaves == 0 && $setup >= 0 && $hold >= 0}]
 }
 
 set_thread_count [env_or NUM_CORES 4]

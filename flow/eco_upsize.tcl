@@ -78,3 +78,53 @@ dict for {name cell} $drivers {
   }
 }
 puts "eco upsize: $resized drivers resized, $rerouted nets routed again"
+
+# Split each clock leaf whose sinks are over the clock pin slew limit
+# A leaf already drives with the largest clock buffer. A copy of it on the same parent
+# net takes the half of the sinks farther from it, so no level is added to the tree.
+set split 0
+foreach net [clock_leaves_over_limit] {
+  set leaf_net [sta::sta_to_db_net $net]
+  set leaf ""
+  set sinks {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    } else {
+      lappend sinks [list [pin_x [$iterm getInst] [[$iterm getMTerm] getName]] [pin_y [$iterm getInst] [[$iterm getMTerm] getName]] $iterm]
+    }
+  }
+  if {$leaf eq "" || [llength $sinks] < 2} {
+    error "eco upsize: clock net [$leaf_net getName] has no leaf buffer to copy"
+  }
+  set leaf_x [pin_x $leaf X]
+  set far {}
+  foreach item $sinks {
+    lassign $item x y iterm
+    lappend far [list [expr {abs($x - $leaf_x)}] $x $y $iterm]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $far] 0 [expr {[llength $far] / 2 - 1}]]
+  set x [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 1}]] / [llength $far]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 2}]] / [llength $far]}]
+  set name "[$leaf getName]_split"
+  set copy [odb::dbInst_create [ord::get_db_block] [$leaf getMaster] $name]
+  $copy setLocation [dbu $x] [dbu $y]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  set copy_net [odb::dbNet_create [ord::get_db_block] $name]
+  $copy_net setSigType CLOCK
+  [$copy findITerm X] connect $copy_net
+  foreach item $far {
+    set iterm [lindex $item 3]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set wire [$leaf_net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco upsize: clock leaf [$leaf getName] split, [llength $far] of [llength $sinks] sinks to $name"
+  incr split
+}
+puts "eco upsize: $split clock leaves split"
+

@@ -122,6 +122,10 @@ set HOLD_SLACK_MARGIN 0.1
 set ECO_SETUP_MARGIN 0.1
 set ECO_ROUNDS 2
 set ECO_UPSIZE_ROUNDS 2
+# Sign-off holds register clock pins to 150 ps at the typical corner, which reads about
+# 1.6 times higher at the slow one (0.246 ns for 0.152 ns in run 14), so the sizing
+# rounds split a clock leaf whose pins pass 0.22 ns there.
+set ECO_CLOCK_PIN_SLEW 0.22
 # Sign-off's max RC extraction put a net at 387 fF that the flow's own extraction had
 # under its 361 fF limit, so the ECO keeps 10% of each load limit in hand.
 set ECO_CAP_MARGIN 10
