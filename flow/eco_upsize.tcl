@@ -82,6 +82,8 @@ puts "eco upsize: $resized drivers resized, $rerouted nets routed again"
 # Split each clock leaf whose sinks are over the clock pin slew limit
 # A leaf already drives with the largest clock buffer. A copy of it on the same parent
 # net takes the half of the sinks farther from it, so no level is added to the tree.
+# The copy's net is named after the leaf's net, because sign-off found no parasitics
+# for a net that shared its name with an instance.
 set split 0
 foreach net [clock_leaves_over_limit] {
   set leaf_net [sta::sta_to_db_net $net]
@@ -111,7 +113,7 @@ foreach net [clock_leaves_over_limit] {
   $copy setLocation [dbu $x] [dbu $y]
   $copy setPlacementStatus PLACED
   [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-  set copy_net [odb::dbNet_create [ord::get_db_block] $name]
+  set copy_net [odb::dbNet_create [ord::get_db_block] "[$leaf_net getName]_split"]
   $copy_net setSigType CLOCK
   [$copy findITerm X] connect $copy_net
   foreach item $far {
@@ -123,7 +125,7 @@ foreach net [clock_leaves_over_limit] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  puts "eco upsize: clock leaf [$leaf getName] split, [llength $far] of [llength $sinks] sinks to $name"
+  puts "eco upsize: clock leaf [$leaf getName] split, [llength $far] of [llength $sinks] sinks to $name on [$copy_net getName]"
   incr split
 }
 puts "eco upsize: $split clock leaves split"
