@@ -129,13 +129,13 @@ named only where a row rests on them.
      - One parent buffer per macro for ``clk1`` and its read registers,
        with leaves of 16 to 17 sinks.
      - Sign-off clocks (worst clock-pin slew 118 ps at the typical corner,
-       passed in run 7) and ``scripts/clock_report.tcl``
+       passed in run 16) and ``scripts/clock_report.tcl``
    * - R11
      - medium
      - With ``scan_en`` held by case analysis in both modes, the scan enable
        tree across the die was never timed.
      - In ``shift`` only ``scan_mode`` is held, and ``scan_en`` is free.
-     - Sign-off timing in mode ``shift`` (passed in run 7) and
+     - Sign-off timing in mode ``shift`` (passed in run 16) and
        ``scripts/scan_shift`` (all 16 chains shift). Capture with
        ``scan_en`` low is not simulated.
    * - R12
@@ -155,8 +155,8 @@ named only where a row rests on them.
        every flop and macro clock pin.
      - ``scripts/clock_report.tcl`` (``make check-clock``) measures over
        every flop and macro clock pin. Skew is 0.304 ns, and the insertion of
-       4.513 ns (run 13) misses the 3.5 ns target, so the check fails and the
-       row is open. Sign-off clocks passed in run 7 on its own register figures.
+       4.513 ns (run 16) misses the 3.5 ns target, so the check fails and the
+       row is open. Sign-off clocks passed in run 16 on its own register figures.
    * - S1
      - high
      - Disabling a stream in the middle of a payload dropped the rest of it,

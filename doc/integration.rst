@@ -60,7 +60,7 @@ sides, so the chip must deliver ``clk_core`` to the block's pin and to the
 controller's clock root with equal latency. Inside the block the insertion
 delay from the pin is specified as at most 3.5 ns at the slow corner, and the
 controller must be built to the same figure. The tree as built reaches
-4.513 ns (see Not yet signed off).
+4.513 ns (see Open targets).
 
 In ``shift`` mode, drive all three clock ports with the 20 MHz test clock.
 
@@ -186,12 +186,14 @@ typical timing view. No macro arc reaches a port, so the block's port timing
 does not depend on it, but the internal slack at both corners rests on that
 model and is an estimate.
 
-Not yet signed off
-------------------
+Open targets
+------------
 
-The first whole sign-off (run 7) passed DRC, LVS, routing, antenna, grid, IR
-drop and timing in both modes at every corner. It judged the layout of run 4,
-whose netlist predates the current RTL. These items are still open:
+The whole sign-off of run 16 passed every check of the sign-off command on
+the layout of the frozen RTL (``SIGNOFF PASS``): DRC, LVS, routing, antenna,
+grid, IR drop, timing in both modes at every corner, electrical limits,
+crossings, equivalence, gate-level simulation, the RTL comparison, bench,
+coverage and mutants. Two of the project's own targets stay open:
 
 .. list-table::
    :header-rows: 1
@@ -199,34 +201,16 @@ whose netlist predates the current RTL. These items are still open:
 
    * - Item
      - State
-   * - Mutants
-     - 21 of 30 caught (70%) against at least 85%. Better bench checks have
-       since caught six more in a copy of the RTL, not yet measured by
-       sign-off.
-   * - Electrical
-     - 215 pins over the 1.5 ns slew limit and 22 over capacitance at
-       ``ss_100C_1v60``, all on buffers that the routed ECO sized before
-       their nets were routed. The ECO now repairs on extracted parasitics.
-   * - Crossings
-     - One scan chain ended on the middle stage of a FIFO pointer
-       synchronizer. Stitching now keeps synchronizer flops off chain ends,
-       which has not been rerun.
-   * - Gate-level simulation and RTL comparison
-     - The judged netlist predates the RTL and bench. A layout of the
-       current RTL is needed.
-   * - Record
-     - Sign-off has recorded no figures, and waits for a whole run on a
-       layout of the current RTL.
    * - Clock insertion
-     - 4.33 ns at ``ss_100C_1v60`` against 3.5 ns, with 0.26 ns of skew.
-       Trees from the tree builder ranged from 3.83 to 5.6 ns, so a
-       hand-built trunk is needed. Until then, build the controller's clock
+     - 4.513 ns at ``ss_100C_1v60`` against 3.5 ns, with 0.304 ns of skew.
+       Twelve trees on the same placement ranged from 3.942 to 7.2 ns
+       (run 11), because the read parents and the configuration gates need
+       two levels below them. Until it is met, build the controller's clock
        to the measured insertion.
    * - RC correlation
-     - 59.6% (nom), 64.6% (max) and 62.6% (min) of nets over 100 um are
-       within 10% of OpenRCX, against 90%. Per-layer constants fitted to
-       OpenRCX reach only 62 to 71%, so the estimate must follow each net's
-       surroundings.
+     - 62.7% (nom), 64.8% (max) and 65.7% (min) of nets over 100 um are
+       within 10% of OpenRCX, against 90%. No per-layer RC reaches the
+       target on this layout (at most 68.8, 67.6 and 73.5%, run 10),
+       because a layer constant follows only a narrow band of neighbour
+       occupancy. The flow's ECO and final timing use OpenRCX itself.
 
-The outline was sized from a netlist of an earlier RTL (44,849 cells) and
-can still change at RTL freeze.

@@ -926,7 +926,7 @@ limit is missed. The tree as built misses the insertion target:
 
    * - Figure at ``ss_100C_1v60``
      - Target
-     - Built (run 9)
+     - Built (run 16)
      - Result
    * - Insertion delay
      - 3.5 ns
@@ -984,8 +984,12 @@ Buffers that the repair adds in the crowded middle read channel come out on
 long detours (a 340 um connection routed 2.7 mm), so two last rounds only
 size up. Each swaps the driver of a net that is still over a limit for the
 largest usable cell of its family, and routes a net again when its driver
-can't grow. In run 13 the repair rounds left 39 slew and 12 load misses, and
-one sizing round left none.
+can't grow. A clock leaf whose register pins pass 0.22 ns at the slow
+corner (about 135 ps at the typical corner, where sign-off holds them to
+150 ps) is split instead: a copy of the leaf buffer on the same parent net
+takes the farther half of its sinks, so the tree gains no level. In run 16
+the repair rounds left 45 slew and 17 load misses and one leaf over the
+limit, and one sizing round left none.
 
 Hand-off views
 --------------
@@ -1269,7 +1273,7 @@ The header lag is checked exactly. The packetizer carries the source time
 sampled at the grant into the header, so the bench reads the grant cycle from
 it and requires the first header word on the link within six cycles.
 
-The figures below are from run 7, the first whole sign-off:
+The figures below are from run 16, the whole sign-off of the final layout:
 
 .. list-table::
    :header-rows: 1
@@ -1288,33 +1292,30 @@ The figures below are from run 7, the first whole sign-off:
      - 4 cycles
      - 6 cycles
    * - Line coverage
-     - 98.8%
+     - 99.3%
      -
    * - Branch coverage
-     - 97.8%
+     - 98.3%
      -
    * - Mutants caught, all
-     - 70% (21 of 30)
+     - 96.7% (29 of 30)
      - at least 85%
    * - Mutants caught, control logic
-     - 75% (15 of 20)
+     - 100% (20 of 20)
      -
    * - Static IR drop
      - 0.19% (3.4 mV)
      - 3%
    * - Power
-     - 129.6 mW, 75.5 mW in the macros
+     - 125.5 mW, 75.5 mW in the macros
      -
 
-The mutant figures predate the latest bench checks, which catch six more
-survivors (a host that holds ``reg_req`` after ``reg_ack``, ``usb_sof``
-around the core reset's release, a disable beside another stream's open
-payload, shares with quanta below the payload size, and a merged PTS above
-bit 15). Each was seen to catch its mutant in a copy of the RTL, but sign-off
-has not measured them yet. The IR drop is fed over every met5 strap pin, as
-the chip's grid will feed the block, so a feed at fewer points reads higher.
-The power is about 30% above the 100 mW of the grid estimate, which scales the
-first-order strap drop to about 31 mV, still inside the 48 mV budget.
+The one surviving mutant clocks receiver 3's overflow counter gate on the
+wrong edge, which the ports can't show (run 12). The IR drop is fed over
+every met5 strap pin, as the chip's grid will feed the block, so a feed at
+fewer points reads higher. The power is about 25% above the 100 mW of the grid
+estimate, which scales the first-order strap drop to about 30 mV, still
+inside the 48 mV budget.
 
 Some behaviour is not observable at the ports or does not fit a run.
 Counter saturation at 0xFFFF needs 65,535 events, and the runs reach bit 10

@@ -126,3 +126,39 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 
      - 
      - 
+   * - 13
+     - ECO on the kit's extraction, whole sign-off
+     - sign-off
+     - -0.046 (sign-off)
+     - -0.092
+     - +0.143 (sign-off)
+     - 7 before repair, 1,028 after
+     - 0
+     - 3,064,725 (cells and macros, flow)
+   * - 14
+     - ECO on OpenRCX, whole sign-off
+     - sign-off
+     - +0.235 (sign-off)
+     - 0
+     - +0.133 (sign-off)
+     - 7 before repair, 1,028 after
+     - 0
+     - 3,065,266 (cells and macros, flow)
+   * - 15
+     - Split clock leaf with a clashing name
+     - sign-off
+     - +0.223 (flow)
+     - 0
+     - +0.133 (flow)
+     - 7 before repair, 1,028 after
+     - 0
+     - 3,065,291 (cells and macros, flow)
+   * - 16
+     - Whole sign-off passes
+     - sign-off (SIGNOFF PASS)
+     - +0.224 (sign-off)
+     - 0
+     - +0.133 (sign-off)
+     - 7 before repair, 1,028 after
+     - 0
+     - 3,065,286 (cells and macros, flow)
