@@ -87,3 +87,8 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_link_permille"
 min = 995
+
+# Outline fixed at RTL freeze: core 3,024.04 x 2,159.68 um (1.40:1, 45% starting utilization), die 3,044.28 x 2,181.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 6641000
