@@ -69,7 +69,7 @@ clean-synth:
 # Content stamps
 # A stamp holds the hash of its inputs and is rewritten only when that hash changes, so a stage reruns on a change
 # of content and not of date.
-STAMP_INPUTS_tech = $(TECH_SCRIPTS) $(KIT_INPUTS)
+STAMP_INPUTS_tech = $(TECH_SCRIPTS) $(KIT_INPUTS) $(TECH_DIR)/.stamps/settings.txt
 STAMP_INPUTS_rtl = $(RTL_SOURCES)
 STAMP_WORDS_rtl = $(TOP)
 STAMP_INPUTS_sdc = $(SDC_FILES)
@@ -81,6 +81,15 @@ STAMP_INPUTS_sdc = $(SDC_FILES)
 
 .PHONY: FORCE
 FORCE:
+
+# Layout settings of the technology set-up
+# Only the values of the settings that the set-up reads go into its stamp, so any other setting leaves the
+# technology outputs, and synthesis after them, alone.
+$(TECH_DIR)/.stamps/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@$(TCLSH) flow/tech/read_settings.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+$(TECH_DIR)/.stamps/tech.sha256: $(TECH_DIR)/.stamps/settings.txt
 
 # Protocol models
 # The chunk protocol's Murphi models run outside CI; they need the Debian package rumur.

@@ -16,7 +16,7 @@ proc fanout_below_buffers {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+      if {[regexp $::BUFFER_PATTERN [[$inst getMaster] getName]]} {
         lappend buffers $inst
         lappend nets [[$inst findITerm X] getNet]
       } else {
@@ -80,7 +80,7 @@ proc build_fanout_tree {net leaf_size branch_size leaf_buffer branch_buffer} {
 set_thread_count [env_or NUM_CORES 4]
 load_corner_stage 6_detail
 set block [ord::get_db_block]
-set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES
+set_placement_padding -masters [get_lib_cells */$CONB_PADDING_CELL] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES
 
 # Judge the placement at both corners
 estimate_parasitics -placement
@@ -102,7 +102,7 @@ foreach inst [$block getInsts] {
           set driver [$other getInst]
         }
       }
-      if {$driver eq "" || ![regexp {__(buf|clkbuf)_\d+$} [[$driver getMaster] getName]]} {
+      if {$driver eq "" || ![regexp $BUFFER_PATTERN [[$driver getMaster] getName]]} {
         break
       }
       set net [[$driver findITerm A] getNet]
@@ -148,8 +148,8 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set cell [[[$iterm getInst] getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    set buffered [expr {[regexp {__(buf|clkbuf)_\d+$} $cell] && $pin in {A X}}]
-    set registered [expr {[regexp {__s?e?df} $cell] && $pin in {D Q}}]
+    set buffered [expr {[regexp $BUFFER_PATTERN $cell] && $pin in {A X}}]
+    set registered [expr {[regexp $REGISTER_PATTERN $cell] && $pin in {D Q}}]
     if {!($buffered || $registered) || ([$bterm getIoType] eq "OUTPUT" && [$iterm isInputSignal])} {
       set logic 1
     }
@@ -180,13 +180,13 @@ read_constraints
 # path sees only the skew below it. The fence groups of the floorplan name the registers.
 foreach inst [macro_instances] {
   set name [$inst getName]
-  set group [$block findGroup "read_$name"]
+  set group [$block findGroup "$READ_GROUP_PREFIX$name"]
   if {$group eq "NULL"} {
     error "no read register group for $name"
   }
-  set pins [list [get_pins [sta_pin_name $inst clk1]]]
-  set xs [list [pin_x $inst clk1]]
-  set ys [list [pin_y $inst clk1]]
+  set pins [list [get_pins [sta_pin_name $inst $MACRO_READ_CLOCK_PIN]]]
+  set xs [list [pin_x $inst $MACRO_READ_CLOCK_PIN]]
+  set ys [list [pin_y $inst $MACRO_READ_CLOCK_PIN]]
   foreach register [$group getInsts] {
     if {[$register findITerm CLK] eq "NULL"} {
       continue

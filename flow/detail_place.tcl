@@ -1,4 +1,4 @@
-# Detailed placement of csi_agg
+# Detailed placement
 
 source [file join [file dirname [info script]] lib.tcl]
 
@@ -23,8 +23,7 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
-# A conb_1 that abuts some cells breaks npc.2, so it gets a site of padding each side.
-set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES
+set_placement_padding -masters [get_lib_cells */$CONB_PADDING_CELL] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES
 detailed_placement
 optimize_mirroring
 improve_placement

@@ -1,4 +1,4 @@
-# Detailed route of csi_agg
+# Detailed route
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. scripts stage_margin.tcl]
@@ -8,8 +8,7 @@ load_corner_stage 8_grt
 set ::clock_tree_built 1
 read_constraints
 
-# Route on met1 to met4
-# met5 belongs to the grid straps and the chip above, so no signal may use it.
+# Route on the signal layers
 set drc_report [file join $PNR_DIR reports 9_route.drc.rpt]
 file mkdir [file dirname $drc_report]
 set time_limit [env_or DRT_TIME_LIMIT $DRT_TIME_LIMIT]
@@ -18,8 +17,7 @@ if {$time_limit > 0} {
   set limit_options [list -droute_time_limit $time_limit]
 }
 # Call the router again while violations remain
-set route_attempts 2
-for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
+for {set attempt 1} {$attempt <= $DRT_ROUTE_ATTEMPTS} {incr attempt} {
   detailed_route -output_drc $drc_report -droute_end_iter $DRT_END_ITERATION {*}$limit_options \
     -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
   set violations [route_violations $drc_report]

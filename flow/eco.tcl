@@ -1,4 +1,4 @@
-# ECO rounds on the routed csi_agg
+# ECO rounds on the routed block
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. scripts stage_margin.tcl]
@@ -80,8 +80,8 @@ proc eco_round {round edits} {
 proc route_changes {round} {
   global PNR_DIR eco_name
   set drc_report [file join $PNR_DIR reports $eco_name.drc.rpt]
-  set limit_options [list -droute_time_limit $::eco_route_time_limit]
-  for {set attempt 1} {$attempt <= $::eco_route_attempts} {incr attempt} {
+  set limit_options [list -droute_time_limit $::ECO_ROUTE_TIME_LIMIT]
+  for {set attempt 1} {$attempt <= $::ECO_ROUTE_ATTEMPTS} {incr attempt} {
     detailed_route -output_drc $drc_report -droute_end_iter $::DRT_END_ITERATION {*}$limit_options \
       -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1
     set violations [route_violations $drc_report]
@@ -128,7 +128,7 @@ set eco_name [env_or ECO_NAME 9_eco]
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
-set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES
+set_placement_padding -masters [get_lib_cells */$CONB_PADDING_CELL] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES
 
 # Take out any fill
 set fillers 0
@@ -138,10 +138,6 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
-
-# Stop a stalled route after 8 minutes and start it afresh, at most three times a round
-set eco_route_time_limit 480
-set eco_route_attempts 3
 
 # Run the rounds
 # New nets are priced without wires until they are routed, and in the crowded strips they
@@ -173,8 +169,8 @@ puts "$eco_name: routing violations $violations, antenna violations $antennas"
 # Fill again where the database came filled
 if {$fillers > 0} {
   filler_placement $FILL_CELLS
-  add_global_connection -net $VDD_NET -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-  add_global_connection -net $VSS_NET -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+  add_global_connection -net $VDD_NET -pin_pattern $PDN_POWER_PINS -power
+  add_global_connection -net $VSS_NET -pin_pattern $PDN_GROUND_PINS -ground
   global_connect
 }
 check_placement -verbose

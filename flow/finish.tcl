@@ -1,4 +1,4 @@
-# Fill and final views of csi_agg
+# Fill and final views
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. scripts stage_margin.tcl]
@@ -10,8 +10,8 @@ read_constraints
 
 # Fill the rows and tie the new cells to the grid
 filler_placement $FILL_CELLS
-add_global_connection -net $VDD_NET -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net $VSS_NET -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+add_global_connection -net $VDD_NET -pin_pattern $PDN_POWER_PINS -power
+add_global_connection -net $VSS_NET -pin_pattern $PDN_GROUND_PINS -ground
 global_connect
 check_placement -verbose
 

@@ -7,7 +7,7 @@ read_lef $TECH_LEF
 read_lef $SC_LEF
 read_lef $SRAM_LEF
 read_libraries
-read_verilog [env_or NETLIST build/synth/csi_agg.v]
+read_verilog [env_or NETLIST build/synth/$DESIGN_NAME.v]
 link_design $DESIGN_NAME
 read_sdc $SDC_FILE
 set_dont_use_cells
@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^sky130_fd_sc_hd__(e?)(df[a-z]+_[0-9]+)$} [$master getName] -> enable base]} {
-    set twin [$db findMaster sky130_fd_sc_hd__s${enable}${base}]
+  if {[regexp $SCAN_TWIN_PATTERN [$master getName]]} {
+    set twin [$db findMaster [regsub $SCAN_TWIN_PATTERN [$master getName] $SCAN_TWIN_MASTER]]
     if {$twin ne "NULL"} {
       set twin_area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
       set scan_growth [expr {$scan_growth + $twin_area - $area}]
@@ -45,8 +45,17 @@ set tap_master [$db findMaster $TAP_CELL_NAME]
 set tap_share [expr {[microns [$tap_master getWidth]] / (2.0 * $TAP_DISTANCE)}]
 set utilization [expr {$CORE_UTILIZATION / 100.0}]
 set core_area [expr {($cell_area + $scan_growth + (1.0 - $tap_share) * $macro_area) / ($utilization - $tap_share)}]
-set site_width 0.46
-set row_height 2.72
+foreach lib [$db getLibs] {
+  set site [$lib findSite $PLACE_SITE]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+if {$site eq "NULL"} {
+  error "no site $PLACE_SITE in the kit's LEF"
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
 set core_width [expr {$site_width * round(sqrt($CORE_ASPECT_RATIO * $core_area) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 
@@ -186,7 +195,7 @@ foreach inst $macros {
     lappend pin_ys [$pin_box yMin]
     foreach load [$net getITerms] {
       set load_inst [$load getInst]
-      if {[[$load getMTerm] getName] eq "D" && [string match sky130_fd_sc_hd__*df* [[$load_inst getMaster] getName]]} {
+      if {[[$load getMTerm] getName] eq "D" && [regexp $REGISTER_PATTERN [[$load_inst getMaster] getName]]} {
         lappend registers $load_inst
       }
     }
@@ -204,10 +213,10 @@ foreach inst $macros {
     set y1 [expr {[$box yMax] + [dbu $halo_y]}]
     set y2 [expr {$y1 + $depth}]
   }
-  set region [odb::dbRegion_create $block "read_[$inst getName]"]
+  set region [odb::dbRegion_create $block "$READ_GROUP_PREFIX[$inst getName]"]
   odb::dbBox_create $region [tcl::mathfunc::min {*}$pin_xs] $y1 [tcl::mathfunc::max {*}$pin_xs] $y2
   $region setRegionType EXCLUSIVE
-  set group [odb::dbGroup_create $region "read_[$inst getName]"]
+  set group [odb::dbGroup_create $region "$READ_GROUP_PREFIX[$inst getName]"]
   foreach register $registers {
     $group addInst $register
   }
@@ -255,8 +264,8 @@ for {set chain 0} {$chain < $SCAN_CHAIN_COUNT} {incr chain} {
   if {abs($x - $center_x) < 10 * $south_pitch} {
     set x [expr {$center_x + ($x < $center_x ? -10 : 10) * $south_pitch}]
   }
-  place_pin -pin_name "scan_in\[$chain\]" -layer $IO_PLACER_V -location [list $x 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $IO_PLACER_V -location [list [expr {$x + $south_pitch}] 0] -force_to_die_boundary
+  place_pin -pin_name "$SCAN_IN_PORT\[$chain\]" -layer $IO_PLACER_V -location [list $x 0] -force_to_die_boundary
+  place_pin -pin_name "$SCAN_OUT_PORT\[$chain\]" -layer $IO_PLACER_V -location [list [expr {$x + $south_pitch}] 0] -force_to_die_boundary
 }
 
 # Place the link and register ports on their edges

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stream csi_agg to GDS."""
+"""Stream a routed DEF to GDS."""
 
 import argparse
 import os
@@ -14,7 +14,7 @@ def parse_arguments():
     parser.add_argument("--lyt", required=True, help="KLayout technology with the LEF/DEF layer map")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--gds", action="append", required=True, help="cell layouts, standard cells and macros")
-    parser.add_argument("--top", default="csi_agg")
+    parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 

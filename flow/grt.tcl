@@ -37,7 +37,7 @@ stop_on_overflow $overflow $congestion_report
 # Repair timing on the routed estimate
 estimate_parasitics -global_routing
 global_route -start_incremental
-set_placement_padding -masters [get_lib_cells */sky130_fd_sc_hd__conb_1] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES
+set_placement_padding -masters [get_lib_cells */$CONB_PADDING_CELL] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN

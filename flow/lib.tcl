@@ -11,7 +11,7 @@ proc env_or {name default} {
 
 set PNR_DIR [env_or PNR_DIR build/pnr]
 set TECH_DIR [env_or TECH_DIR build/tech]
-set SRAM_LIB [env_or SRAM_LIB $TECH_DIR/${MACRO_MASTER}_TT_1p8V_25C.lib]
+set SRAM_LIB [env_or SRAM_LIB $TECH_DIR/${MACRO_MASTER}_$MACRO_CORNER.lib]
 set SRAM_LEF [env_or SRAM_LEF $TECH_DIR/${MACRO_MASTER}.lef]
 set SDC_FILE [env_or SDC_FILE constraints/func.sdc]
 
@@ -88,7 +88,7 @@ proc report_setup {stage} {
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
     set from [get_full_name [$path_end startpoint]]
     set to [get_full_name [$path_end endpoint]]
-    if {[string match scan_* $from] || [string match scan_* $to]} {
+    if {[string match $::SCAN_PORT_PATTERN $from] || [string match $::SCAN_PORT_PATTERN $to]} {
       continue
     }
     set slack [expr {[$path_end slack] * 1e9}]

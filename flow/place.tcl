@@ -1,4 +1,4 @@
-# Global placement of csi_agg
+# Global placement
 
 source [file join [file dirname [info script]] lib.tcl]
 
@@ -28,6 +28,7 @@ if {[string trim $setup_log] ne ""} {
 
 # Stop on an illegal macro
 set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set macros [macro_instances]
 lassign $MACRO_PLACE_HALO halo_x halo_y
 foreach inst $macros {
@@ -39,7 +40,7 @@ foreach inst $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     error "macro $name lies outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % [dbu 0.46] != 0} {
+  if {([$box xMin] - [$core xMin]) % $site_width != 0} {
     error "macro $name is off the site grid"
   }
   foreach other $macros {

@@ -18,10 +18,10 @@ set swapped 0
 set missing {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^sky130_fd_sc_hd__(e?)(df[a-z]+_[0-9]+)$} $master_name -> enable base]} {
+  if {![regexp $SCAN_TWIN_PATTERN $master_name]} {
     continue
   }
-  set twin [$db findMaster sky130_fd_sc_hd__s${enable}${base}]
+  set twin [$db findMaster [regsub $SCAN_TWIN_PATTERN $master_name $SCAN_TWIN_MASTER]]
   if {$twin eq "NULL"} {
     lappend missing $master_name
     continue
@@ -59,7 +59,7 @@ puts "scan insertion: $swapped flops replaced by scan flops"
 # flops still during shift, so its test enable moves to scan enable and the tie goes.
 set rewired 0
 foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+  if {![string match $SCAN_CLOCK_GATE_PATTERN [[$inst getMaster] getName]]} {
     continue
   }
   set test_pin [$inst findITerm SCE]
@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
   set tied 0
   if {$test_net ne "NULL"} {
     foreach driver [$test_net getITerms] {
-      if {[$driver isOutputSignal] && [string match sky130_fd_sc_hd__conb_* [[[$driver getInst] getMaster] getName]]} {
+      if {[$driver isOutputSignal] && [string match $TIE_CELL_PATTERN [[[$driver getInst] getMaster] getName]]} {
         set tied 1
       }
     }
@@ -85,7 +85,7 @@ puts "scan insertion: $rewired clock gate test enables moved to scan enable"
 
 # Remove ties left without a load
 foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} {
+  if {![string match $TIE_CELL_PATTERN [[$inst getMaster] getName]]} {
     continue
   }
   set loads 0
@@ -113,16 +113,16 @@ foreach inst [$block getInsts] {
 set closed {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match sky130_fd_sc_hd__dlclkp_* $master_name]} {
+  if {[string match $CLOCK_GATE_PATTERN $master_name]} {
     lappend closed [$inst getName]
-  } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $master_name]} {
+  } elseif {[string match $SCAN_CLOCK_GATE_PATTERN $master_name]} {
     set test_net [[$inst findITerm SCE] getNet]
     if {$test_net eq "NULL"} {
       lappend closed [$inst getName]
       continue
     }
     foreach driver [$test_net getITerms] {
-      if {[$driver isOutputSignal] && [string match sky130_fd_sc_hd__conb_* [[[$driver getInst] getMaster] getName]]} {
+      if {[$driver isOutputSignal] && [string match $TIE_CELL_PATTERN [[[$driver getInst] getMaster] getName]]} {
         lappend closed [$inst getName]
       }
     }

@@ -26,7 +26,7 @@ proc clock_port {iterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {__(s?dlclkp|clkdlybuf|clkbuf|clkinv|buf|inv)[a-z0-9]*_[0-9]+$} $master -> kind]} {
+    if {[regexp $::CLOCK_PATH_CELL_PATTERN $master -> kind]} {
       set input [$inst findITerm [expr {[string match *dlclkp $kind] ? "CLK" : "A"}]]
       set net [$input getNet]
     } else {
@@ -77,7 +77,7 @@ proc compare_band {a b} {
 array set domain_flops {}
 set unknown 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL" || ![string match sky130_fd_sc_hd__s*df* [[$inst getMaster] getName]]} {
+  if {[$inst findITerm SCD] eq "NULL" || ![regexp $REGISTER_PATTERN [[$inst getMaster] getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
@@ -116,7 +116,7 @@ foreach port [array names domain_flops] {
 }
 
 # Cut each domain into vertical stripes, one chain each
-set band [dbu 50.0]
+set band [dbu $SCAN_ORDER_BAND]
 set chains {}
 foreach {port planned} $SCAN_CHAIN_PLAN {
   set keyed {}
@@ -195,8 +195,8 @@ set handle [open $report w]
 set index 0
 foreach chain $chains {
   lassign $chain port members
-  set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set scan_in [$block findBTerm "$SCAN_IN_PORT\[$index\]"]
+  set scan_out [$block findBTerm "$SCAN_OUT_PORT\[$index\]"]
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in_net_$index"]
@@ -226,7 +226,7 @@ close $handle
 
 # Remove tie cells left without loads
 foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__conb_* [[$inst getMaster] getName]]} {
+  if {![string match $TIE_CELL_PATTERN [[$inst getMaster] getName]]} {
     continue
   }
   set loads 0

@@ -8,9 +8,51 @@ set TECH_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd.tlef
 set SC_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd_merged.lef
 set SLOW_LIB_FILES [list $KIT_LIBS/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib]
 set MACRO_MASTER sky130_sram_2kbyte_1rw1r_32x512_8
+set MACRO_KIT_DIR $KIT_LIBS/sky130_sram_macros
+set MACRO_CORNER TT_1p8V_25C
 set PLACE_SITE unithd
 set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
 set ENDCAP_CELL_NAME sky130_fd_sc_hd__decap_3
+set REGISTER_PATTERN {__s?e?df}
+
+# Technology set-up
+# Cells that the block bars beside the platform's own list, each with its reason
+set DONT_USE_PATTERNS {
+  sky130_fd_sc_hd__*_0
+  {The _0 drives are too weak for nets that run around eight macros, and o21ai_0 beside conb_1 breaks npc.2.}
+  sky130_fd_sc_hd__a2111o*
+  {Five inputs on one small cell crowd pin access in the write channels, the most congested part of the block.}
+  sky130_fd_sc_hd__o2111a*
+  {Five inputs on one small cell crowd pin access in the write channels, the most congested part of the block.}
+  sky130_fd_sc_hd__a222oi_1
+  {Six inputs crowd one met1 track, and the router slows down where many of them stand together.}
+  sky130_fd_sc_hd__ebufn_*
+  {The block has no three-state net.}
+  sky130_fd_sc_hd__einv*
+  {The block has no three-state net.}
+  sky130_fd_sc_hd__macro_sparecell
+  {A spare-cell cluster, not logic.}
+  sky130_fd_sc_hd__probe*
+  {Probe cells draw metal up to met5, which belongs to the chip.}
+}
+# Cells that synthesis, the constraints and the flow name, so the list must leave them usable
+set REQUIRED_CELLS {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_8}
+# Each neighbour track of a wire is taken as half full, and the layer above as half present, which is typical of
+# routing at the block's utilization. The layer below is taken as a full plane. These two shares are what an RC
+# correlation against OpenRCX should tune.
+set RC_NEIGHBOUR_SHARE 0.5
+set RC_ABOVE_SHARE 0.5
+set RC_SIGNAL_LAYERS {met2 met3}
+set RC_CLOCK_LAYERS {met3 met4}
+# No cell of the library drives the macro's 0.04 ns slew limit on the address and mask buses at the slow corner,
+# so repair stops on it. The copy of the Liberty drops it, and the SDC holds these pins to the design's own max
+# transition instead.
+set MACRO_DROPPED_SLEW 0.04
+set MACRO_DROPPED_SLEW_COUNT 3
+# The kit's LEF has no antenna values, so the copy gives every input pin this gate area (um2) and the router
+# protects long nets into the macro.
+set MACRO_INPUT_GATE_AREA 0.06
+set MACRO_MIN_INPUT_PINS 50
 
 # Floorplan
 set CORE_UTILIZATION 45
@@ -32,13 +74,30 @@ set READ_REGISTER_DEPTH 20.0
 set IO_PLACER_H met3
 set IO_PLACER_V met2
 set IO_PIN_CORNER_AVOIDANCE 40
+# Each macro's read registers are fenced in a group named by this prefix and the macro's instance name.
+set READ_GROUP_PREFIX read_
 
 # Power grid
 set VDD_NET VDD
 set VSS_NET VSS
+set PDN_POWER_PINS {^(VPWR|VPB|vccd1)$}
+set PDN_GROUND_PINS {^(VGND|VNB|vssd1)$}
+# The rail budget is 3% of 1.60 V at the slow corner, 48 mV. The load is 8 x 5 mW in the
+# macros plus about 60 mW of logic, 100 mW or 62 mA over the 6.5 mm2 core, so the mean
+# current density J is 9.7 nA/um2. The met5 straps dominate if the block is fed only at
+# its east and west edges. A strap of width w and same-net pitch Q over the core width L
+# of 3,000 um then drops J * Q * (Rs / w) * L^2 / 8, with Rs of met5 0.039 ohm/sq at the
+# max RC corner. Q = 180 um and w = 3.2 um give 24 mV, half the budget, which leaves room
+# for denser regions. The met4 straps (120 um pitch, 1.6 um, 0.070 ohm/sq) span 180 um
+# between met5 straps and drop 0.2 mV, and the met1 rails between met4 straps drop under
+# 0.1 mV. Each macro draws 3.1 mA into its met4 ring through the via4 arrays of two or
+# three met5 straps.
+set PDN_RAIL_LAYER met1
 set PDN_RAIL_WIDTH 0.48
+set PDN_LOWER_STRAP_LAYER met4
 set PDN_MET4_WIDTH 1.6
 set PDN_MET4_PITCH 120.0
+set PDN_UPPER_STRAP_LAYER met5
 set PDN_MET5_WIDTH 3.2
 set PDN_MET5_PITCH 180.0
 set PDN_MACRO_HALO 2.0
@@ -57,9 +116,22 @@ set SCAN_SYNC_STAGES {
 set SCAN_ENABLE_PORT scan_en
 set SCAN_ENABLE_FANOUT 24
 set SCAN_ENABLE_BUFFER sky130_fd_sc_hd__buf_4
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+# Placement reports its slack also without the paths to and from ports of this pattern.
+set SCAN_PORT_PATTERN scan_*
+set SCAN_TWIN_PATTERN {^sky130_fd_sc_hd__(e?)(df[a-z]+_[0-9]+)$}
+set SCAN_TWIN_MASTER {sky130_fd_sc_hd__s\1\2}
+set CLOCK_GATE_PATTERN sky130_fd_sc_hd__dlclkp_*
+set SCAN_CLOCK_GATE_PATTERN sky130_fd_sc_hd__sdlclkp_*
+set TIE_CELL_PATTERN sky130_fd_sc_hd__conb_*
+# Stitching traces each flop's clock to its port through these cells.
+set CLOCK_PATH_CELL_PATTERN {__(s?dlclkp|clkdlybuf|clkbuf|clkinv|buf|inv)[a-z0-9]*_[0-9]+$}
+set SCAN_ORDER_BAND 50.0
 
 # Routing layers
 set MIN_ROUTING_LAYER met1
+# met5 belongs to the grid straps and the chip above, so no signal may use it.
 set MAX_ROUTING_LAYER met4
 set MIN_CLK_ROUTING_LAYER met3
 
@@ -69,6 +141,8 @@ set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 
 # Detailed placement
+# A conb_1 that abuts some cells breaks npc.2, so it gets a site of padding each side.
+set CONB_PADDING_CELL sky130_fd_sc_hd__conb_1
 set CONB_PADDING_SITES 1
 
 # Placement targets
@@ -101,6 +175,7 @@ set RESET_TREE_BRANCH_SIZE 8
 set RESET_TREE_LEAF_BUFFER sky130_fd_sc_hd__buf_8
 set RESET_TREE_BRANCH_BUFFER sky130_fd_sc_hd__buf_16
 set PORT_BUFFER sky130_fd_sc_hd__buf_4
+set BUFFER_PATTERN {__(buf|clkbuf)_\d+$}
 
 # Clock tree
 set CTS_ROOT_BUFFER sky130_fd_sc_hd__clkbuf_16
@@ -112,6 +187,7 @@ set CTS_BUFFER_DISTANCE 1200
 set CTS_MAX_SKEW 0.4
 # Each macro's clk1 and its read registers share this buffer.
 set READ_CLOCK_BUFFER sky130_fd_sc_hd__clkbuf_8
+set MACRO_READ_CLOCK_PIN clk1
 set CORE_CLOCK clk_core
 set CLOCK_INSERTION_LIMIT 3.5
 set CLOCK_SKEW_LIMIT 0.6
@@ -129,6 +205,9 @@ set ECO_CLOCK_PIN_SLEW 0.22
 # Sign-off's max RC extraction put a net at 387 fF that the flow's own extraction had
 # under its 361 fF limit, so the ECO keeps 10% of each load limit in hand.
 set ECO_CAP_MARGIN 10
+# A stalled route stops after 8 minutes and starts afresh, at most three times a round.
+set ECO_ROUTE_TIME_LIMIT 480
+set ECO_ROUTE_ATTEMPTS 3
 
 # Global route
 # East-west traffic between the east strip and the center channel crosses the east
@@ -143,8 +222,12 @@ set ANTENNA_RATIO_MARGIN 30
 
 # Detailed route
 set DRT_END_ITERATION 64
+set DRT_ROUTE_ATTEMPTS 2
 # Wall-clock limit on detailed routing in seconds, 0 for none
 set DRT_TIME_LIMIT 0
 
 # Finish
 set FILL_CELLS {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Pictures
+set PICTURE_HIDDEN_LAYERS {li1 met1 met2 met3}

@@ -1,13 +1,16 @@
 # Clock tree cells
 
+source [file join [file dirname [info script]] read_settings.tcl]
 set out_dir [lindex $argv 0]
-set liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set liberty [lindex $SLOW_LIB_FILES 0]
+set buffer_pattern {^sky130_fd_sc_hd__clkbuf_(\d+)$}
+set inverter_pattern {^sky130_fd_sc_hd__clkinv_(\d+)$}
 
 # Read the cell names
 set cells {}
 set file [open $liberty]
 while {[gets $file line] >= 0} {
-    if {[regexp {^\s*cell\s*\(\s*"?(sky130_fd_sc_hd__\w+)"?\s*\)} $line -> name]} { lappend cells $name }
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} { lappend cells $name }
 }
 close $file
 
@@ -23,8 +26,8 @@ set buffers {}
 set inverters {}
 foreach name $cells {
     if {$name in $barred} continue
-    if {[regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} $name -> drive]} { lappend buffers [list $drive $name] }
-    if {[regexp {^sky130_fd_sc_hd__clkinv_(\d+)$} $name -> drive]} { lappend inverters [list $drive $name] }
+    if {[regexp $buffer_pattern $name -> drive]} { lappend buffers [list $drive $name] }
+    if {[regexp $inverter_pattern $name -> drive]} { lappend inverters [list $drive $name] }
 }
 if {[llength $buffers] < 3 || [llength $inverters] < 3} {
     puts stderr "clock_cells: too few clock cells in [file tail $liberty]"

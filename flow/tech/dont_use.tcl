@@ -1,14 +1,14 @@
 # Don't-use list
 
+source [file join [file dirname [info script]] read_settings.tcl]
 set out_dir [lindex $argv 0]
-set platform $::env(FLOW_HOME)/platforms/sky130hd
-set liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set liberty [lindex $SLOW_LIB_FILES 0]
 
 # Read the cell names from the slow corner
 set cells {}
 set file [open $liberty]
 while {[gets $file line] >= 0} {
-    if {[regexp {^\s*cell\s*\(\s*"?(sky130_fd_sc_hd__\w+)"?\s*\)} $line -> name]} {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
         lappend cells $name
     }
 }
@@ -16,7 +16,7 @@ close $file
 puts "dont_use: [llength $cells] cells in [file tail $liberty]"
 
 # Take the platform's own list
-set file [open $platform/config.mk]
+set file [open $PLATFORM_DIR/config.mk]
 set text [read $file]
 close $file
 regsub -all {\\\n} $text { } text
@@ -27,29 +27,15 @@ foreach line [split $text \n] {
     }
 }
 if {![llength $platform_cells]} {
-    puts stderr "dont_use: no DONT_USE_CELLS found in $platform/config.mk"
+    puts stderr "dont_use: no DONT_USE_CELLS found in $PLATFORM_DIR/config.mk"
     exit 1
 }
-set patterns [lmap name $platform_cells {list $name "barred by the sky130hd platform"}]
+set patterns [lmap name $platform_cells {list $name "barred by the [file tail $PLATFORM_DIR] platform"}]
 
 # Add the block's own bars
-lappend patterns \
-    [list {sky130_fd_sc_hd__*_0} \
-        "The _0 drives are too weak for nets that run around eight macros, and o21ai_0 beside conb_1 breaks npc.2."] \
-    [list {sky130_fd_sc_hd__a2111o*} \
-        "Five inputs on one small cell crowd pin access in the write channels, the most congested part of the block."] \
-    [list {sky130_fd_sc_hd__o2111a*} \
-        "Five inputs on one small cell crowd pin access in the write channels, the most congested part of the block."] \
-    [list {sky130_fd_sc_hd__a222oi_1} \
-        "Six inputs crowd one met1 track, and the router slows down where many of them stand together."] \
-    [list {sky130_fd_sc_hd__ebufn_*} \
-        "The block has no three-state net."] \
-    [list {sky130_fd_sc_hd__einv*} \
-        "The block has no three-state net."] \
-    [list {sky130_fd_sc_hd__macro_sparecell} \
-        "A spare-cell cluster, not logic."] \
-    [list {sky130_fd_sc_hd__probe*} \
-        "Probe cells draw metal up to met5, which belongs to the chip."]
+foreach {pattern reason} $DONT_USE_PATTERNS {
+    lappend patterns [list $pattern $reason]
+}
 
 # Expand every pattern against the library
 set barred {}
@@ -69,7 +55,7 @@ foreach entry $patterns {
 if {$status} { exit 1 }
 
 # Keep the cells the flow depends on
-foreach needed {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_8} {
+foreach needed $REQUIRED_CELLS {
     if {[dict exists $barred $needed]} {
         puts stderr "dont_use: $needed is needed by the flow but was barred"
         exit 1

@@ -1,17 +1,10 @@
 # Layer RC from the kit's extraction rules
 
+source [file join [file dirname [info script]] read_settings.tcl]
 set out_dir [lindex $argv 0]
-set kit $::env(PDK_ROOT)/sky130A
+set kit_tech_lefs $KIT_LIBS/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__RC.tlef
+set metal_pattern met*
 file mkdir $out_dir
-
-# Routing assumptions
-# Each neighbour track of a wire is taken as half full, and the layer above as half present, which is typical of
-# routing at the block's utilization. The layer below is taken as a full plane. These two shares are what an RC
-# correlation against OpenRCX should tune.
-set neighbour_share 0.5
-set above_share 0.5
-set signal_layers {met2 met3}
-set clock_layers {met3 met4}
 
 # Read the technology LEF of one corner: routing layers in order, with width and pitch, and cut resistances
 proc read_tech_lef {path} {
@@ -82,8 +75,8 @@ set report [open $out_dir/layer_rc.tsv.new w]
 puts $report "corner\tlayer\twidth_um\tspacing_um\tresistance_kohm_per_um\tcapacitance_pf_per_um\tcontext"
 
 foreach {corner rc} {max max nom nom min min} {
-    lassign [read_tech_lef $kit/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__$rc.tlef] routing cuts
-    set tables [read_rules $kit/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre]
+    lassign [read_tech_lef [string map [list RC $rc] $kit_tech_lefs]] routing cuts
+    set tables [read_rules [string map [list RC $rc] $KIT_RCX_RULES]]
     set script [open $out_dir/rc_$corner.tcl.new w]
     puts $script "# Layer RC at the $corner corner, written by flow/tech/layer_rc.tcl from the kit's extraction rules"
 
@@ -93,7 +86,7 @@ foreach {corner rc} {max max nom nom min min} {
     set index 0
     foreach layer $names {
         incr index
-        if {![string match met* $layer]} continue
+        if {![string match $metal_pattern $layer]} continue
         set width [dict get $routing $layer width]
         set spacing [expr {[dict get $routing $layer pitch] - $width}]
         set below [expr {$index - 1}]
@@ -104,11 +97,11 @@ foreach {corner rc} {max max nom nom min min} {
             puts stderr "layer_rc: no table '$open_key' in the $rc rules"
             exit 1
         }
-        set open_side [side_capacitance [dict get $tables $open_key] $spacing $neighbour_share]
+        set open_side [side_capacitance [dict get $tables $open_key] $spacing $RC_NEIGHBOUR_SHARE]
         if {[dict exists $tables $covered_key]} {
-            set covered_side [side_capacitance [dict get $tables $covered_key] $spacing $neighbour_share]
-            set side [expr {$above_share * $covered_side + (1.0 - $above_share) * $open_side}]
-            set context "over [lindex $names $below-1], [lindex $names $above-1] at $above_share"
+            set covered_side [side_capacitance [dict get $tables $covered_key] $spacing $RC_NEIGHBOUR_SHARE]
+            set side [expr {$RC_ABOVE_SHARE * $covered_side + (1.0 - $RC_ABOVE_SHARE) * $open_side}]
+            set context "over [lindex $names $below-1], [lindex $names $above-1] at $RC_ABOVE_SHARE"
         } else {
             set side $open_side
             set context "over [lindex $names $below-1]"
@@ -125,8 +118,8 @@ foreach {corner rc} {max max nom nom min min} {
         puts $report [format "%s\t%s\t-\t-\t%.5e\t-\tone cut" $corner $cut [expr {$ohms / 1000.0}]]
     }
 
-    puts $script "set_wire_rc -signal -layers {$signal_layers}"
-    puts $script "set_wire_rc -clock -layers {$clock_layers}"
+    puts $script "set_wire_rc -signal -layers {$RC_SIGNAL_LAYERS}"
+    puts $script "set_wire_rc -clock -layers {$RC_CLOCK_LAYERS}"
     close $script
     file rename -force $out_dir/rc_$corner.tcl.new $out_dir/rc_$corner.tcl
     puts "layer_rc: $out_dir/rc_$corner.tcl"
