@@ -2,88 +2,196 @@ Skien-CSIAGG integration notes
 ==============================
 
 ``csi_agg`` is one hard block on sky130hd with eight SRAM macros inside. Its
-core is 3,006.56 x 2,146.08 um and its die 3,026.80 x 2,167.84 um, sized from
-the 44,849-cell netlist. The outline can still change until it is frozen at
-RTL freeze. The block sits between the D-PHY front end, the USB device
-controller and the register bus. The behaviour at its ports is defined in
-*Skien-CSIAGG interface*, and its construction in *Skien-CSIAGG
-specification*. These notes give what you need to place it in the chip. The
-tools that build it are described in *Tools*, in the ``tools/`` folder.
+core is 3,024.04 x 2,159.68 um and its die 3,044.28 x 2,181.44 um
+(6.641 mm2), frozen at RTL freeze. The block sits between the D-PHY front
+end, the USB device controller and the register bus. The behaviour at its
+ports is defined in *Skien-CSIAGG interface*, and its construction in
+*Skien-CSIAGG specification*. These notes give what you need to place the
+block in the chip, connect it and close the chip's timing around it. The
+figures are from run 16, the layout that passed the whole sign-off, unless
+another run is named. The tools that build the block are listed in *Tools*,
+in the ``tools/`` folder.
 
-Ports and edges
----------------
+Pins
+----
+
+Pins are on met3 on the west and east edges and on met2 on the north and
+south edges. Coordinates are those of the pin centres in the die, from its
+lower left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 14 58
+   :widths: 10 16 74
 
-   * - Interface
-     - Edge
-     - Clock
-     - Ports
-   * - Lanes
-     - west
-     - ``clk_rx``
-     - ``lane_data[127:0]``, ``lane_valid[7:0]`` in the front end's lane
-       order, lane 0 at the north end, each lane in its own band of one
-       eighth of the edge. ``clk_rx`` and ``rst_rx_n`` at mid height,
-       between receivers 1 and 2.
-   * - USB link
-     - east
-     - ``clk_core``
-     - ``usb_data[31:0]``, ``usb_keep[3:0]``, ``usb_ep[3:0]``,
-       ``usb_last``, ``usb_valid``, ``usb_ready``, ``usb_sof``
-   * - Register port
-     - north
-     - ``clk_reg``
-     - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
-       ``reg_ack``, ``reg_rdata[31:0]``, ``clk_reg``, ``rst_reg_n``
-   * - Core clock and test
-     - south
-     - ``clk_core``, each chain's clock
-     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_mode`` below the
-       center of the block, ``scan_in[15:0]`` and ``scan_out[15:0]`` in
-       pairs along the edge
+   * - Edge
+     - Pins
+     - Order
+   * - West
+     - 138, met3
+     - Eight bands of one eighth of the core height (269.96 um), lane 0 at the
+       north. Each band holds ``lane_valid[L]`` and then ``lane_data[16L+15]``
+       down to ``lane_data[16L]``, 2.72 um apart from north to south, from
+       ``lane_valid[0]`` at y = 2,057.34 um to ``lane_data[112]`` at
+       y = 124.10 um. ``clk_rx`` (y = 1,091.06 um) and ``rst_rx_n``
+       (y = 1,080.18 um) lie between lanes 3 and 4, that is between
+       receivers 1 and 2.
+   * - East
+     - 44, met3
+     - ``usb_*``, in the pin placer's order between y = 1,135.94 and
+       1,304.58 um, with ``usb_sof`` alone at y = 1,562.98 um.
+   * - North
+     - 77, met2
+     - ``reg_*``, ``clk_reg`` and ``rst_reg_n``, in the pin placer's order
+       between x = 940.47 and 1,669.11 um. ``rst_reg_n`` is at
+       x = 1,400.47 um and ``clk_reg`` at x = 1,411.51 um.
+   * - South
+     - 36, met2
+     - From west to east: ``scan_in[N]`` with ``scan_out[N]`` 4.6 um east of
+       it, for chains 0 to 7 from x = 141.91 um in steps of 184 um, then
+       ``scan_mode`` (1,535.71), ``scan_en`` (1,544.91), ``clk_core``
+       (1,554.11) and ``rst_core_n`` (1,563.31) below the centre channel,
+       then chains 8 to 15 from x = 1,614.37 um in steps of 184 um.
 
-Pins are on met3 on the west and east edges and on met2 on the north and
-south edges. The port budgets, drive and load are given in the
-specification, Timing budgets. The link outputs come straight from the link
-output register.
+The west and south pins are fixed by the floorplan script. The east and north
+pins keep their edge but may change order in a new layout, so take their
+shapes from the abstract LEF of the layout that you receive.
 
 Clocks
 ------
 
 The three clocks are asynchronous to one another, and the block needs no
-phase relation between them. ``clk_core`` is shared with the USB controller.
-The link budgets count from the mean clock arrival at the registers on both
-sides, so the chip must deliver ``clk_core`` to the block's pin and to the
-controller's clock root with equal latency. Inside the block the insertion
-delay from the pin is specified as at most 3.5 ns at the slow corner, and the
-controller must be built to the same figure. The tree as built reaches
-4.513 ns (see Open targets).
+phase relation between them. In ``shift`` mode all three clock ports carry
+the 20 MHz test clock.
 
-In ``shift`` mode, drive all three clock ports with the 20 MHz test clock.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 16 14 14
+
+   * - Clock
+     - Period, ``func``
+     - Period, ``shift``
+     - Sinks
+     - Insertion at ``ss_100C_1v60``
+     - Earliest sink
+     - Skew
+   * - ``clk_core``
+     - 12.5 ns
+     - 50 ns
+     - 7,536
+     - 4.513 ns
+     - 4.209 ns
+     - 0.304 ns
+   * - ``clk_rx``
+     - 20 ns
+     - 50 ns
+     - 3,696
+     - 2.409 ns
+     - 2.277 ns
+     - 0.132 ns
+   * - ``clk_reg``
+     - 40 ns
+     - 50 ns
+     - 83
+     - 2.066 ns
+     - 2.047 ns
+     - 0.019 ns
+
+The project's clock check measured these figures after the clock tree stage
+of run 16, over all flip-flops and macro clock pins. The specification
+limits the core clock to 3.5 ns of insertion and 0.6 ns of skew at
+``ss_100C_1v60``, so the insertion is 1.013 ns over its target (see Open
+targets).
+
+Core clock and the USB controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` is shared with the USB controller. The constraints of mode
+``func`` time the link ports against the mean clock arrival at the block's
+registers. Each direction leaves 5 ns of the 12.5 ns period outside the
+block, with a minimum delay of 0 ns, and the block keeps 7.125 ns inside after
+0.375 ns of setup uncertainty. The block's budget therefore holds no
+allowance for a difference between its tree and the controller's, so the
+whole difference falls on the controller's side of each path.
+
+Let D be the controller's mean register clock arrival less the block's, both
+measured from the common clock source. The controller's side must then meet
+these conditions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Path
+     - Setup
+     - Hold
+   * - Block to controller (``usb_data``, ``usb_keep``, ``usb_ep``,
+       ``usb_last``, ``usb_valid``)
+     - Wire and controller setup within 5 ns + D
+     - Shortest wire at least D plus the controller's hold time
+   * - Controller to block (``usb_ready``, ``usb_sof``)
+     - Controller clock to output, logic and wire within 5 ns - D
+     - Shortest clock to output, logic and wire at least -D
+
+A controller clock that arrives later than the block's (D above 0) takes its
+difference from the setup of the block's inputs and from the hold of its
+outputs. An earlier one takes it from the setup of the outputs and the hold
+of the inputs. Note that the hold side has no margin in the block's budget,
+because the minimum delay outside is 0 ns.
+
+The block's registers see ``clk_core`` between 4.209 and 4.513 ns after its
+pin at ``ss_100C_1v60``, so their mean lies in that range. If the chip feeds
+both clock roots with equal latency and the controller is built to 3.5 ns,
+D is about -0.7 to -1.0 ns. The block's outputs then leave the controller
+only 4.0 to 4.3 ns of its 5 ns, and the controller's paths into ``usb_ready``
+and ``usb_sof`` need 0.7 to 1.0 ns of minimum delay to hold at the block.
+Until the block meets its target, build the controller's tree to the block's
+measured insertion (4.513 ns with 0.304 ns of skew at run 16), or delay the
+controller's clock root at the chip by the difference, and keep what remains
+of D within the controller's 5 ns.
+
+The lanes and the register port follow the same rule with their own
+budgets. The specification gives the port budgets, the input drive and the
+output load under Timing budgets.
 
 Resets
 ------
 
-The three resets may be asserted and released in any order, and each may be
-asserted alone. Each must stay low for at least 400 ns. The synchronizers are
-inside the block, so you can drive the reset pins straight from the chip's
-reset controller.
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. The three resets may be asserted and released in any order,
+and each may be asserted alone. You can drive the reset pins straight from
+the chip's reset controller.
 
-``rst_core_n`` is also the link reset of the USB controller. Drive both from
-the same net, so that a payload cut by a core reset is discarded at both ends.
-After a core reset every stream is disabled and every quota is 0, so software
-must program the streams again before any line is stored. A register write
-that is in flight when the core reset arrives is held and sent again after
-it, so it takes effect on the freshly reset registers even if it had already
-run before the reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 54
 
-Keep ``lane_valid`` low while ``rst_rx_n`` is low and for three ``clk_rx``
-cycles after it rises. A burst that is still running when the receive reset
-releases can be taken as a new packet. A lane that is stuck high stops its
-receiver until both lanes of that receiver are low together.
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Note
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 400 ns
+     - Also the link reset of the USB controller. Drive both from the same
+       net, so that a payload cut by a core reset is discarded at both ends.
+   * - ``rst_rx_n``
+     - ``clk_rx``
+     - 400 ns
+     - Keep ``lane_valid`` low while the reset is low and for three
+       ``clk_rx`` cycles after it rises.
+   * - ``rst_reg_n``
+     - ``clk_reg``
+     - 400 ns
+     - A request in flight is abandoned.
+
+The longest clearing inside the block takes 160 ns (a core reset seen by the
+register port), and four periods of the 20 MHz test clock take 200 ns, so
+400 ns covers both. After a core reset all streams are disabled and all
+quotas are 0, so software must program the streams again before any line is
+stored. A register write that is in flight when the core reset arrives is
+held and sent again after it. A burst that is still running when the receive
+reset releases can be taken as a new packet, and a lane that is stuck high
+stops its receiver until both lanes of that receiver are low together.
 
 USB controller
 --------------
@@ -98,6 +206,7 @@ The controller must keep these rules, which the block relies on:
   different endpoints never interleave.
 - It discards a payload cut by ``rst_core_n``.
 - It gives ``usb_sof`` as a one-cycle pulse on ``clk_core``.
+- Its clock tree meets the conditions of Core clock and the USB controller.
 
 The block's maximum payload size is set per stream in ``STREAM_MAXPAYLOAD``
 and includes the 12-byte header. Set it to the endpoint's transfer size.
@@ -105,95 +214,177 @@ and includes the 12-byte header. Set it to the endpoint's transfer size.
 Scan
 ----
 
-The block has 16 scan chains, ``scan_in[N]`` to ``scan_out[N]``, each with at
-most 1,000 flops and each in one clock domain. ``scan_out`` is tied low until
-the chains are stitched in the layout. Connect the chains to the chip's test
-controller as independent chains, each shifted by its own domain's clock.
+The block has 16 scan chains, ``scan_in[N]`` to ``scan_out[N]``, each in one
+clock domain, so no lockup latch is needed. Connect them to the chip's test
+controller as independent chains, each shifted by the clock port of its
+domain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 16 20 20 22 22
 
    * - Chains
      - Domain
      - Shift clock port
-   * - 0 to 4
+     - Flops per chain
+     - Flops in all
+   * - 0 to 3
      - receive
      - ``clk_rx``
+     - 739
+     - 2,956
+   * - 4
+     - receive
+     - ``clk_rx``
+     - 740
+     - 740
    * - 5 to 14
      - core
      - ``clk_core``
+     - 752
+     - 7,520
    * - 15
      - register port
      - ``clk_reg``
+     - 83
+     - 83
 
-Each scan port is timed on its own chain's clock with 40% of that clock's
-period outside the block, in functional and in shift mode. Hold
-``scan_mode`` high for the whole test, so that the reset synchronizers pass
-the reset pins straight through and the macros stay deselected. ``scan_en``
-selects shift and opens every clock gate. Hold both low in functional
-operation. The scan enable has its own buffer tree inside the block and is
-timed at 20 MHz.
+The chain lengths are those of run 16's stitching, which orders the flops by
+place, so a new layout can move a few flops between the chains of one domain.
+No chain holds more than 1,000 flops. The scan shift simulation of run 16
+shifted a pattern through all 16 chains.
+
+Hold ``scan_mode`` high for the whole test, so that the reset synchronizers
+pass the reset pins straight through and the macros stay deselected.
+``scan_en`` selects shift and opens all clock gates. Hold both low in
+functional operation. Each scan port is timed on the clock of its chain with
+40% of that clock's period outside the block, in both modes. ``scan_en`` is
+buffered as a tree inside the block and is timed at 20 MHz.
 
 Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``, one domain at 1.8 V. The block's
-pins for them are its met5 straps, 3.2 um wide, which run east to west across
-the whole block at 180 um per net. Connect the chip's grid to those straps.
-The block routes signals on met1 to met4 and uses met4 for its own straps, so
-the chip must route nothing over the block below met5. On met5 the chip may
-use everything except the block's straps and their spacing.
+supply pins are its met5 straps. Connect the chip's grid to them.
 
-The block's static drop is held within 3% of the supply (48 mV at 1.60 V),
-with 5 mW in each macro, measured from its met5 straps. The chip's own drop up
-to those straps comes on top, so the chip's budget must leave the block its
-3%.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 18 36
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch, same net
+     - Use
+   * - met5
+     - east to west
+     - 3.2 um
+     - 180 um
+     - Straps across the whole core, the block's supply pins
+   * - met4
+     - north to south
+     - 1.6 um
+     - 120 um
+     - Straps in the strips and channels, joined to the macros' own met4
+       rings through met5
+   * - met1
+     - east to west
+     - 0.48 um
+     - every row
+     - Rails of the cell rows
+
+The full-width met5 straps run from x = 10.12 to 3,034.16 um. Their centre
+lines lie at y = 190.88 um and every 180 um up to 1,990.88 um for ``VDD``
+(11 straps), and at y = 100.88 um and every 180 um up to 2,080.88 um for
+``VSS`` (12 straps). Seven shorter straps of the same width run from
+x = 669.32 to 2,470.92 um below, between and above the macro rows: ``VDD`` at
+y = 45.90 and 2,133.50 um, and ``VSS`` at y = 52.70, 572.90, 1,076.10,
+1,613.30 and 2,140.30 um. They are pins as well.
+
+The block routes signals on met1 to met4 and obstructs those layers over its
+whole area. It places nothing on met5 but the straps, so the rest of met5
+over the block belongs to the chip. You may route over the block on met5,
+keeping clear of the straps by the met5 spacing rule.
+
+The block holds its static drop within 3% of the supply, 48 mV at the slow
+corner's 1.60 V, from its met5 pins to the cells, with 5 mW assumed in each
+macro. Run 16 measured 3.4 mV (0.19%) with all straps fed at their pins. A chip
+grid that fed the straps only at the east and west edges would raise the
+first-order drop of the met5 straps to about 30 mV at run 16's 125.5 mW. The
+chip's drop up to the straps comes on top of the block's, so the chip's
+budget must leave the block its 3%.
 
 Hand-off views
 --------------
 
-You write the views with ``make views`` from the final layout. The target
-reads the database as it stands and never rebuilds the layout. It fails if
-an input is missing or if any view is empty, and writes them all to
-``build/views/``:
+``make views`` writes the views from the final database into
+``build/views/``. It never rebuilds the layout, and it fails if an input is
+missing or if any view is empty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 18 24 24 34
 
    * - View
-     - Contents
-   * - LEF (``csi_agg.lef``)
-     - Abstract with pins and obstructions on met1 to met4. On met5 only the
-       supply straps appear, as the ``VDD`` and ``VSS`` pins.
-   * - Liberty (``csi_agg_<corner>.lib``)
-     - One timing model for each of ``ss_100C_1v60``, ``tt_025C_1v80`` and
-       ``ff_n40C_1v95``, each written in a session of its own from an SDC
-       without the slow library's driving cells
-   * - SPEF (``csi_agg_<corner>.spef``)
-     - Parasitics at each of the same three corners
-   * - Netlist (``csi_agg.v``)
-     - The routed Verilog netlist without fill, tap and end cap cells
-   * - SDC (``csi_agg.sdc``)
-     - The constraints of modes ``func`` and ``shift``
-   * - GDS (``csi_agg.gds``)
-     - The final layout with the cells and macros merged
+     - File
+     - Corners
+     - Rests on the SRAM's typical view
+   * - GDS
+     - ``csi_agg.gds``
+     -
+     - no
+   * - Abstract LEF
+     - ``csi_agg.lef``
+     -
+     - no
+   * - Liberty
+     - ``csi_agg_<corner>.lib``
+     - ``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``
+     - The port arcs pass no macro. The internal timing that the models take
+       as met rests on it at all corners, so treat the closure behind the
+       ``ss`` and ``ff`` models as an estimate.
+   * - Netlist without physical-only cells
+     - ``csi_agg.v``
+     -
+     - no
+   * - Netlist with physical-only cells
+     - not written yet
+     -
+     - no
+   * - SPEF
+     - ``csi_agg_<corner>.spef``
+     - the same three, with max, nom and min RC
+     - no
+   * - SDC
+     - ``csi_agg.sdc`` for mode ``func``. The file of mode ``shift`` is not
+       written yet.
+     -
+     - Derates the macros' delays by 10%, because the view is typical
 
-Timing is closed at two corners, slow (``ss_100C_1v60`` with max RC) for
-setup and fast (``ff_n40C_1v95`` with min RC) for hold. The macros have only a
-typical timing view. No macro arc reaches a port, so the block's port timing
-does not depend on it, but the internal slack at both corners rests on that
-model and is an estimate.
+The abstract shows met1 to met4 as obstructions and, on met5, only the
+supply straps as the ``VDD`` and ``VSS`` pins. Each corner's timing model is
+written in a session of its own from an SDC without the driving cells of the
+slow library, so the chip's drivers take their place. The netlist without
+physical-only cells keeps the antenna diodes, which the SPEF connects.
+
+The flow closes setup at ``ss_100C_1v60`` with max RC and hold at
+``ff_n40C_1v95`` with min RC. The sign-off of run 16 passed timing in both
+modes at all three corners, with a worst setup slack of +0.224 ns and a worst
+hold slack of +0.133 ns, on the SRAM's typical view derated by 10% at all
+corners. The power figure of run 16 (125.5 mW, 75.5 mW of it in the macros)
+and the IR drop rest on the assumed 5 mW a macro, and are estimates too.
+
+The views of run 16's layout have not been written in a recorded run. Until
+the target writes the two missing views, the routed DEF with its fill, tap and
+end cap cells is in ``build/pnr/final.def``, and the constraints of mode
+``shift`` are ``constraints/shift.sdc``.
 
 Open targets
 ------------
 
-The whole sign-off of run 16 passed every check of the sign-off command on
-the layout of the frozen RTL (``SIGNOFF PASS``): DRC, LVS, routing, antenna,
-grid, IR drop, timing in both modes at every corner, electrical limits,
-crossings, equivalence, gate-level simulation, the RTL comparison, bench,
-coverage and mutants. Two of the project's own targets stay open:
+The whole sign-off of run 16 passed all checks of the sign-off command on
+the layout of the frozen RTL (``SIGNOFF PASS``). Two of the project's
+targets stay open:
 
 .. list-table::
    :header-rows: 1
@@ -202,15 +393,17 @@ coverage and mutants. Two of the project's own targets stay open:
    * - Item
      - State
    * - Clock insertion
-     - 4.513 ns at ``ss_100C_1v60`` against 3.5 ns, with 0.304 ns of skew.
-       Twelve trees on the same placement ranged from 3.942 to 7.2 ns
-       (run 11), because the read parents and the configuration gates need
-       two levels below them. Until it is met, build the controller's clock
-       to the measured insertion.
+     - 4.513 ns at ``ss_100C_1v60`` against 3.5 ns, with 0.304 ns of skew
+       (run 16). Twelve trees on the same placement ranged from 3.942 to
+       7.2 ns (run 11). The nearest breaks the 0.15 ns clock pin slew at the
+       read registers, because the read parents and the configuration gates
+       need two levels below them and the builder balances every branch to
+       those. Build the controller's clock as given in Core clock and the USB
+       controller.
    * - RC correlation
-     - 62.7% (nom), 64.8% (max) and 65.7% (min) of nets over 100 um are
-       within 10% of OpenRCX, against 90%. No per-layer RC reaches the
-       target on this layout (at most 68.8, 67.6 and 73.5%, run 10),
-       because a layer constant follows only a narrow band of neighbour
-       occupancy. The flow's ECO and final timing use OpenRCX itself.
-
+     - 62.7% (nom), 64.8% (max) and 65.7% (min) of the signal nets over
+       100 um are within 10% of OpenRCX, against 90% (run 16). No per-layer
+       RC reaches the target (at most 68.8%, 67.6% and 73.5%, run 10),
+       because a layer constant holds 10% only over a narrow band of
+       neighbour occupancy. The flow's ECO and final timing use OpenRCX
+       itself, and *Skien-CSIAGG layer RC correlation* gives the details.

@@ -4,10 +4,11 @@ Skien-CSIAGG specification
 ``csi_agg`` collects the video of four two-lane CSI-2 cameras and sends it to
 the USB device controller as UVC payloads. It is one flat block on sky130hd
 with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and a core clock of
-80 MHz. It was planned at about 36,000 instances, and the netlist that the
-floorplan was sized from has 44,849. This document describes how the block is
-built. What can be seen at its ports and registers is defined in
-*Skien-CSIAGG interface*, which you should read first.
+80 MHz. It is planned at about 52,000 cells besides the macros, which
+replaces a first estimate of 36,000 instances (Pool, Planned size). This
+document describes how the block is built. What can be seen at its ports and
+registers is defined in *Skien-CSIAGG interface*, which you should read
+first.
 
 Data flow
 ---------
@@ -422,8 +423,12 @@ The pool is 16 KiB, eight banks of 512 words of 32 bits, divided into
 in bank W mod 8 at row C x (512 / ``POOL_CHUNKS``) + W / 8 (integer division).
 Every line starts at word 0 of a new chunk.
 
-``POOL_CHUNKS`` is 32. It was chosen by trial synthesis, as the value whose
-instance count comes nearest the planned 36,000:
+``POOL_CHUNKS`` is 32, the lowest of the values 32, 64 and 128 that the
+design accepts. It was chosen by trial synthesis (run 1), as the value whose
+instance count came nearest the first estimate of 36,000. The count rises with
+the chunk count, so 32 also gives the smallest block. The counts below are
+run 1's, from the RTL before the testbench's findings were fixed, and include
+the eight macros:
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +438,7 @@ instance count comes nearest the planned 36,000:
      - Chunk size
      - Rows per bank
      - Chunks for a 2,560-byte line
-     - Instances
+     - Instances (run 1)
    * - 32
      - 512 bytes
      - 16
@@ -452,6 +457,113 @@ instance count comes nearest the planned 36,000:
 
 A 720p YUV422 line of 2,560 bytes fills five chunks exactly. The link load
 does not depend on the chunk size, because a payload spans chunks.
+
+Planned size
+~~~~~~~~~~~~
+
+The block is planned at 52,000 cells, the macros not counted. That is the
+synthesized count of the frozen RTL at 32 chunks (51,915 cells, run 16's
+netlist) rounded up, and it replaces the first estimate of 36,000
+instances, which every synthesis has exceeded. The estimate fell short mostly
+on the storage that the units keep in flip-flops, because only the line pool
+sits in macros (run 1). Synthesis flattens the design, so the count by unit is
+available for the flip-flops alone, from the register record of the
+synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 54
+
+   * - Unit
+     - Copies
+     - Flip-flops
+     - Largest store
+   * - ``csi_rx``
+     - 4
+     - 3,940
+     - CDC FIFOs, 16 entries of 36 bits in each: 2,304
+   * - ``stream_writer``
+     - 4
+     - 664
+     -
+   * - ``write_xbar``
+     - 1
+     - 352
+     - Registered bank commands
+   * - ``pool_bank``
+     - 8
+     - 264
+     - Read registers, 32 bits in each: 256
+   * - ``pool_mgr``
+     - 1
+     - 3,165
+     - Stream queues, four 65-bit entries for each of eight streams: 2,080.
+       Presentation times, two of 32 bits for each stream: 512
+   * - ``sched_dwrr``
+     - 1
+     - 290
+     -
+   * - ``pool_reader``
+     - 1
+     - 741
+     -
+   * - ``bank_mux``
+     - 1
+     - 32
+     -
+   * - ``packetizer``
+     - 1
+     - 495
+     -
+   * - ``reg_if``
+     - 1
+     - 117
+     -
+   * - ``reg_file``
+     - 1
+     - 1,225
+     - Counters of 16 bits: 768
+   * - Reset synchronizers
+     - 7
+     - 14
+     -
+   * - Total
+     -
+     - 11,299
+     -
+
+The cell count of the same netlist gives the rest by kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Kind
+     - Cells
+   * - Flip-flops
+     - 11,299
+   * - Clock gates
+     - 155
+   * - Inverters
+     - 4,256
+   * - Buffers
+     - 741
+   * - Tie cells
+     - 2
+   * - Other logic
+     - 35,462
+   * - Total
+     - 51,915
+
+The receive FIFOs and the pool manager's queues and presentation times hold
+4,896 flip-flops, 43% of all, and each of these stores needs its own write
+selection and read multiplexer. Two more items raise the count. Synthesis
+keeps every register as written and with its own polarity for the
+equivalence check, which costs about 5% of cells. The count also grew by
+5,212 cells (11%) between the trial synthesis of run 1 (46,703 cells at
+32 chunks) and the freeze, while the testbench's findings were fixed. The
+sign-off limit of 72,000 cells was set at twice the first estimate and is not
+changed, so it leaves 20,000 cells of room above the plan.
 
 Quotas
 ~~~~~~

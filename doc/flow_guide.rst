@@ -1,0 +1,302 @@
+Skien-CSIAGG flow guide
+=======================
+
+The flow takes a block from RTL to GDS and hand-off views on sky130hd. Synthesis
+writes a flat netlist, and the router then runs one Tcl script per stage, from
+the floorplan to the final database. Each stage reopens the database that the
+stage before it saved, and each saves its own in ``build/pnr/``. Every value
+of the layout that belongs to one design sits in two files, the layout
+settings (``flow/settings.tcl``) and the floorplan script
+(``flow/floorplan.tcl``). The stage scripts, the technology set-up and the
+checks read their values from there, so you can start the next block by
+replacing the design's files and keeping the rest. The tools that run each
+step, and their versions, are given in *Tools* (``tools/README.rst``).
+
+What a new block supplies
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Files
+     - Contents
+   * - RTL
+     - ``rtl/*.sv``, ``design.json``
+     - One module per file. Macros, clock gates and synchronizers sit behind
+       wrappers, so the rest of the RTL names no kit cell. ``design.json``
+       lists the files, clocks, resets, testbench and macros for the
+       sign-off command.
+   * - Constraints by mode
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``, with
+       ``common.sdc`` and ``crossings.sdc``
+     - Clocks, port budgets counted from the mean clock arrival at the
+       registers, drive and load, derates, and the bounds of each crossing
+       and reset. Each mode file sources the shared ones.
+   * - Settings
+     - ``flow/settings.tcl``
+     - The values of the design and its kit, by stage of the flow (see
+       Settings)
+   * - Floorplan script
+     - ``flow/floorplan.tcl``
+     - The outline from the netlist's area, the macro places, halos and
+       channel blockages, the fences, the taps and the pin places
+   * - Fences
+     - in ``flow/floorplan.tcl``
+     - One exclusive region per macro for its read registers, with a group
+       of the same name. The clock tree stage finds the group by the prefix
+       in the settings and the macro's instance name, and it stops on a macro
+       without one.
+   * - Sign-off configuration
+     - ``signoff/``
+     - The sign-off command's configuration and the specification's limits
+   * - Testbench and reference model
+     - ``tb/``, ``model/``
+     - The runs that the simulation targets and the sign-off's bench check
+       use
+   * - Build names
+     - ``Makefile``, ``tools/*.mk``
+     - The top module (``TOP``), the sign-off configuration, the macro's kit
+       files and simulation model, the testbench top and its runs, and the
+       clock period that the margin check breaks on purpose
+
+What it reuses unchanged
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Part
+     - Files
+     - Notes
+   * - Stage scripts
+     - ``scan_insert.tcl``, ``pdn.tcl``, ``place.tcl``,
+       ``scan_stitch.tcl``, ``detail_place.tcl``, ``cts.tcl``, ``grt.tcl``,
+       ``drt.tcl``, ``eco.tcl``, ``eco_upsize.tcl``, ``finish.tcl``,
+       ``views.tcl``, ``gds.py`` and ``picture.tcl`` in ``flow/``
+     - Plain router commands in order. They take names, cells, layers and
+       limits from the settings.
+   * - Shared procedures
+     - ``flow/lib.tcl``, ``flow/corners.tcl``, ``flow/rcx.tcl``
+     - Loading and saving a stage, the two timing corners, and the
+       extraction of each corner with OpenRCX and the kit's rules
+   * - Technology set-up
+     - ``flow/tech/*.tcl``
+     - Run by ``make tech`` into ``build/tech/``
+   * - Don't-use and clock-cell lists
+     - ``build/tech/dont_use.txt`` with its reasons,
+       ``clock_buffers.txt``, ``clock_inverters.txt``
+     - The platform's own list, and the bars of the settings, each with its
+       reason. Review the bars for the new block, because some of them come
+       from this block's congestion.
+   * - Layer RC
+     - ``build/tech/rc_max.tcl``, ``rc_nom.tcl``, ``rc_min.tcl``
+     - Written from the kit's extraction rules. They miss the correlation
+       target on this block (*Skien-CSIAGG layer RC correlation*).
+   * - Checks
+     - ``scripts/check_floorplan.py``, ``scripts/stage_margin.tcl``,
+       ``scripts/clock_report.tcl``, ``scripts/scan_shift``,
+       ``scripts/rc_correlation.*``
+     - Each check also runs on a broken input that must fail. Some still
+       hold this block's values in their own code: the floorplan check its
+       macro master and pin sides, the scan shift test its chain plan, and
+       the clock check the macro's clock pins and the group prefix. Set
+       those for the new block.
+   * - Make rules
+     - ``Makefile``, ``tools/*.mk``
+     - The rules of each stage and check, with their stamps and thread
+       counts, apart from the build names above
+
+Settings
+--------
+
+``flow/settings.tcl`` is arranged by stage of the flow. Its groups are the
+design and kit, the technology set-up, the floorplan, the power grid, scan,
+routing layers, global and detailed placement, the placement targets, the
+timing corners, the stage margins, the reset, scan enable and port buffers,
+the clock tree, the timing repair after the tree, global and detailed route,
+finish and pictures. The values that a new block sets first are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Use
+   * - ``DESIGN_NAME``, ``MACRO_MASTER``
+     - The top module and the macro's master, which the stages find by
+       query
+   * - ``CORE_UTILIZATION``, ``CORE_ASPECT_RATIO``
+     - The starting utilization and aspect from which the floorplan sizes the
+       core
+   * - ``CORE_SIZE``
+     - Empty while the outline is on trial, so the core is computed at each
+       floorplan. Set it to the core's width and height at RTL freeze.
+   * - ``SCAN_CHAIN_COUNT``, ``SCAN_CHAIN_PLAN``
+     - The chain count, and the number of chains that each clock port owns, in
+       scan port order. The constraints time each scan port on the clock
+       of its chain, so the plan and the SDC must agree.
+   * - ``TIMING_CORNERS``, ``CORNER_LIB_FILES``, ``CORNER_RC``
+     - Setup is judged at the first corner and hold at the last.
+   * - ``PLACE_WNS_STOP``, ``STAGE_SETUP_MARGINS``
+     - The setup slack at which each stage stops, with a looser target for
+       placement while the outline is on trial
+   * - ``CLOCK_INSERTION_LIMIT``, ``CLOCK_SKEW_LIMIT``
+     - The limits of the clock check
+
+Stages
+------
+
+The stages run in this order. Each saves its database under ``build/pnr/``,
+and the DEF and Verilog where a later step or a check reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 24 51
+
+   * - No.
+     - Stage
+     - Script
+     - Saves
+   * - 1
+     - Technology set-up
+     - ``flow/tech/*.tcl``
+     - ``build/tech/``: the don't-use and clock-cell lists, the layer RC of
+       each corner, and the macro's Liberty and LEF copies
+   * - 2
+     - Synthesis
+     - the synthesis script in ``tools/``
+     - ``build/synth/<top>.v`` and its reports
+   * - 3
+     - Floorplan
+     - ``flow/floorplan.tcl``
+     - ``1_floorplan.odb``
+   * - 4
+     - Scan flop insertion
+     - ``flow/scan_insert.tcl``
+     - ``2_scan.odb``
+   * - 5
+     - Power grid
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+   * - 6
+     - Global placement
+     - ``flow/place.tcl``
+     - ``4_place.odb``, ``4_place.def``
+   * - 7
+     - Scan stitching by place
+     - ``flow/scan_stitch.tcl``
+     - ``5_stitch.odb``, ``.def``, ``.v``, and ``reports/scan_chains.rpt``
+   * - 8
+     - Detailed placement
+     - ``flow/detail_place.tcl``
+     - ``6_detail.odb``, ``.def``, ``.v``
+   * - 9
+     - Clock trees
+     - ``flow/cts.tcl``
+     - ``7_cts.odb``, ``.def``
+   * - 10
+     - Global route
+     - ``flow/grt.tcl``
+     - ``8_grt.odb``, ``.def``
+   * - 11
+     - Detailed route
+     - ``flow/drt.tcl``
+     - ``9_route.odb``, ``.def``, and the SPEF of each corner
+   * - 12
+     - Timing ECO on the extracted routes
+     - ``flow/eco.tcl``, ``flow/eco_upsize.tcl``
+     - ``9_eco.odb``, ``.def``, ``.v``
+   * - 13
+     - Fill and final database
+     - ``flow/finish.tcl``
+     - ``final.odb``, ``.def``, ``.v``, ``.sdc``, and the SPEF of each corner
+   * - 14
+     - GDS merge
+     - ``flow/gds.py``
+     - ``final.gds``
+   * - 15
+     - Hand-off views
+     - ``flow/views.tcl``
+     - ``build/views/``
+
+Each stage stops with an error when it misses its margin or leaves a fault
+behind it: an unconstrained endpoint, a macro off its place, an unconnected
+supply pin, a closed clock gate, or a routing violation. Global route may hand
+its overflow to detailed routing, which then stops on any violation. From
+detailed routing on, timing uses OpenRCX's extraction of each corner, not the
+layer RC.
+
+Make targets
+------------
+
+A stage target reruns its stage only when the content of its inputs changes.
+The stamps in each build folder hold a hash of the scripts, settings,
+constraints and kit files that the stage reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Target
+     - Result
+   * - ``make tech``
+     - The technology set-up in ``build/tech/``
+   * - ``make synth cells``
+     - The netlist and its cell count in ``build/synth/``
+   * - ``make equiv``
+     - Equivalence of the synthesized netlist with the RTL. Give
+       ``EQUIV_NETLIST`` for a placed netlist.
+   * - ``make floorplan``
+     - Stages 3 to 5
+   * - ``make place``, ``make detail-place``
+     - Stages 6 and 7, then stage 8 with the floorplan check on its DEF
+   * - ``make cts``, ``make global-route``, ``make route``
+     - Stages 9, 10 and 11
+   * - ``make eco``, ``make finish``, ``make gds``
+     - Stages 12, 13 and 14
+   * - ``make views``
+     - Stage 15, on the final database as it stands
+   * - ``make check-floorplan``, ``make check-margin``, ``make check-clock``
+     - The floorplan and scan check on the stitched DEF, the placement
+       margin, and the clock tree's insertion, skew and read parents
+   * - ``make scan-shift``
+     - A pattern through each scan chain of a netlist in simulation
+   * - ``make rc-correlation``
+     - The layer RC against OpenRCX on a routed DEF
+   * - ``make clock-trials``
+     - Trees of other settings on the detailed placement
+   * - ``make layout-picture``, ``make route-picture``
+     - Pictures of the placed and routed layout
+   * - ``make ci``
+     - The checks that CI runs, through the placed DEF
+   * - ``make signoff``
+     - The layout to GDS, all project checks, then the whole sign-off
+   * - ``make layout-clean``
+     - Removes the layout stages' databases and reports
+
+``build/`` is a link to a folder outside the checkout, so that a build can
+start empty. Give a thread count on the command line (``LAYOUT_THREADS``,
+which is 4 by default) so that a run repeats exactly, and use another
+``PNR_DIR`` or ``TECH_DIR`` to keep a trial apart from the main build.
+
+Starting the next block
+-----------------------
+
+#. Replace the RTL, the testbench, ``design.json``, the constraints, the
+   sign-off configuration and the build names, and write the new block's
+   settings and floorplan script. Leave ``CORE_SIZE`` empty.
+#. Run ``make tech synth cells`` and review the don't-use bars and the cell
+   count against the specification's planned size.
+#. Run ``make place check-floorplan`` and ``make detail-place`` until the
+   outline, the pins and the fences hold, with placement stopping at the
+   trial target.
+#. At RTL freeze, set ``CORE_SIZE`` and the placement target to the stage
+   margin, then take the layout to GDS and run ``make signoff``.
+
+The clock tree stage expects each macro to have a read clock pin and a fenced
+group of read registers, as the pool macros of this block do. A block whose
+macros differ needs those names in its settings, and a group for every
+macro.
