@@ -5,7 +5,8 @@
 TRIAL_DIR ?= $(BUILD)/clock_trials
 TRIAL_SEED ?= $(BUILD)/pnr/6_detail.odb
 TRIALS := stock clone_gates clone_gates_icg4 clone_no_insertion_delay clone_skew_600ps clone_skew_600ps_no_insertion \
-    strong_read_parents clone_strong_read_parents gate_leaves gate_leaves_wide hand_tree hand_trunk
+    strong_read_parents clone_strong_read_parents gate_leaves gate_leaves_wide hand_tree hand_trunk \
+    no_read_parents drop_root gate_fences
 
 trial_stock :=
 trial_clone_gates := CTS_EXTRA=-clone_clock_gates
@@ -17,7 +18,23 @@ trial_strong_read_parents := READ_CELL=sky130_fd_sc_hd__clkbuf_16 READ_DONT_TOUC
 trial_clone_strong_read_parents := CTS_EXTRA=-clone_clock_gates READ_CELL=sky130_fd_sc_hd__clkbuf_16 READ_DONT_TOUCH=1
 trial_gate_leaves := READ_CELL=sky130_fd_sc_hd__clkbuf_16 READ_DONT_TOUCH=1 GATE_PREBUILD=1
 trial_gate_leaves_wide := READ_CELL=sky130_fd_sc_hd__clkbuf_16 READ_DONT_TOUCH=1 GATE_PREBUILD=1 GATE_SPAN=300 GATE_LEAF_SIZE=24
+trial_no_read_parents := READ_PARENTS=0
+trial_drop_root := DROP_ROOT=1
+trial_gate_fences := CLOCK_GATE_FENCE_SPAN=150
 trial_script = $(if $(filter hand_tree,$(1)),hand_tree,$(if $(filter hand_trunk,$(1)),trunk,builder))
+
+# The fence trial places again from the power grid stage, with the flow's own stage scripts
+$(TRIAL_DIR)/gate_fences/cts.log: $(BUILD)/pnr/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl scripts/clock_trials/builder.tcl
+	@mkdir -p $(TRIAL_DIR)/gate_fences/reports
+	cp $(BUILD)/pnr/3_pdn.odb $(TRIAL_DIR)/gate_fences/3_pdn.odb
+	for stage in place scan_stitch detail_place; do \
+	    env $(trial_gate_fences) PNR_DIR=$(TRIAL_DIR)/gate_fences SDC_FILE=$(SDC_FUNC) TECH_DIR=$(TECH_DIR) NUM_CORES=$(LAYOUT_THREADS) \
+	        $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit flow/$$stage.tcl > $(TRIAL_DIR)/gate_fences/$$stage.log 2>&1 || exit 1; \
+	done
+	-env $(trial_gate_fences) PNR_DIR=$(TRIAL_DIR)/gate_fences SDC_FILE=$(SDC_FUNC) TECH_DIR=$(TECH_DIR) NUM_CORES=$(LAYOUT_THREADS) \
+	    $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit scripts/clock_trials/builder.tcl > $@.part 2>&1
+	mv $@.part $@
+	@grep -h '^7_cts: clk_core' $@ || { echo "trial gate_fences: no clock report"; exit 1; }
 
 $(TRIAL_DIR)/%/cts.log: $(TRIAL_SEED) scripts/clock_trials/builder.tcl scripts/clock_trials/hand_tree.tcl scripts/clock_trials/trunk.tcl
 	@mkdir -p $(TRIAL_DIR)/$*/reports
