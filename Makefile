@@ -144,5 +144,7 @@ DOC_PICTURE_DEF ?= $(PNR_DIR)/final.def
 .PHONY: doc-picture
 doc-picture:
 	mkdir -p doc/images
-	PICTURE_DEF=$(DOC_PICTURE_DEF) PICTURE_PNG=doc/images/csi_agg_layout.png PICTURE_WIDTH=640 \
+	PICTURE_DEF=$(DOC_PICTURE_DEF) PICTURE_PNG=doc/images/csi_agg_layout.png PICTURE_WIDTH=640 PICTURE_VIEW=overview \
+	    TECH_DIR=$(TECH_DIR) PNR_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit flow/picture.tcl
+	PICTURE_DEF=$(DOC_PICTURE_DEF) PICTURE_PNG=doc/images/csi_agg_clock.png PICTURE_WIDTH=960 PICTURE_VIEW=clock \
 	    TECH_DIR=$(TECH_DIR) PNR_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit flow/picture.tcl

@@ -224,10 +224,11 @@ and the DEF and Verilog where a later step or a check reads them.
 
 Each stage stops with an error when it misses its margin or leaves a fault
 behind it: an unconstrained endpoint, a macro off its place, an unconnected
-supply pin, a closed clock gate, or a routing violation. Global route may hand
-its overflow to detailed routing, which then stops on any violation. From
-detailed routing on, timing uses OpenRCX's extraction of each corner, not the
-layer RC.
+supply pin, a closed clock gate, global-route overflow or a routing
+violation. Global route repairs load, hold and antennas but not setup, because
+its estimate reads long nets worse than the router builds them. From detailed
+routing on, timing uses OpenRCX's extraction of each corner, not the layer
+RC.
 
 Make targets
 ------------

@@ -16,14 +16,9 @@ foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
 
 # Route and stop on overflow
 proc stop_on_overflow {overflow report} {
-  if {$overflow == 0} {
-    return
+  if {$overflow > 0} {
+    error "global route leaves $overflow overflow, see $report"
   }
-  if {[env_or GRT_ALLOW_OVERFLOW $::GRT_ALLOW_OVERFLOW]} {
-    puts "warning: global route leaves $overflow overflow for detailed routing to clear, see $report"
-    return
-  }
-  error "global route leaves $overflow overflow, see $report"
 }
 
 set congestion_report [file join $PNR_DIR reports 8_grt.congestion.rpt]
@@ -34,12 +29,15 @@ set overflow [route_overflow $congestion_report]
 puts "8_grt: global route overflow $overflow"
 stop_on_overflow $overflow $congestion_report
 
-# Repair timing on the routed estimate
+# Repair load and hold on the routed estimate
+# Setup is left to the ECO on extracted routes. Global routes run longer than the router's
+# wires and put detours on met1 and met2, so their estimate gave about twice the extracted
+# resistance and read setup 1.3 ns worse than the routed design, and the repair of those
+# paths added 2,000 buffers into the congested channels (run 17).
 estimate_parasitics -global_routing
 global_route -start_incremental
 set_placement_padding -masters [get_lib_cells */$CONB_PADDING_CELL] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES
 repair_design
-repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement
 file delete $congestion_report
@@ -65,8 +63,19 @@ check_placement -verbose
 set antennas [check_antennas -report_file [file join $PNR_DIR reports 8_grt.antenna.rpt]]
 puts "8_grt: antenna violations left on global routes $antennas"
 
+# Route every net again where the incremental routes overflow
+# Each incremental route reroutes only the nets that the repairs touched and those
+# beside the overflow, which left a few tracks over at the south strip's mouth (run 17).
 set overflow [route_overflow $congestion_report]
 puts "8_grt: global route overflow after repair $overflow"
+if {$overflow > 0} {
+  file delete $congestion_report
+  global_route -congestion_report_file $congestion_report -allow_congestion
+  set overflow [route_overflow $congestion_report]
+  puts "8_grt: global route overflow after a full route $overflow"
+  set antennas [check_antennas -report_file [file join $PNR_DIR reports 8_grt.antenna.rpt]]
+  puts "8_grt: antenna violations left on global routes $antennas"
+}
 stop_on_overflow $overflow $congestion_report
 
 report_design_area

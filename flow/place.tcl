@@ -91,6 +91,131 @@ if {$GPL_ROUTABILITY_DRIVEN} {
 global_placement {*}$timing_options -density $PLACE_DENSITY
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
+# Find the nearest square of a size that is clear of obstacles and inside the core
+proc free_square {x y side obstacles} {
+  set core [[ord::get_db_block] getCoreArea]
+  set step [dbu 10.0]
+  set best {}
+  for {set dx [expr {-60 * $step}]} {$dx <= 60 * $step} {incr dx $step} {
+    for {set dy [expr {-60 * $step}]} {$dy <= 60 * $step} {incr dy $step} {
+      set distance [expr {abs($dx) + abs($dy)}]
+      if {$best ne {} && $distance >= [lindex $best 0]} {
+        continue
+      }
+      set x1 [expr {$x - $side / 2 + $dx}]
+      set y1 [expr {$y - $side / 2 + $dy}]
+      if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x1 + $side > [$core xMax] || $y1 + $side > [$core yMax]} {
+        continue
+      }
+      set clear 1
+      foreach obstacle $obstacles {
+        lassign $obstacle ox1 oy1 ox2 oy2
+        if {$x1 < $ox2 && $x1 + $side > $ox1 && $y1 < $oy2 && $y1 + $side > $oy1} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set best [list $distance $x1 $y1]
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Fence each wide clock gate of the core clock with its registers, then place again
+# The tree builder needs two to four levels below a gate whose registers spread over a
+# millimetre, and pads every other branch to match. In a square beside their centroid,
+# the gate drives them through one leaf. A span of 0 fences nothing.
+set obstacles {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set margin [dbu [expr {$halo_x + $CLOCK_GATE_FENCE_CLEARANCE}]]
+  lappend obstacles [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    set margin [dbu $CLOCK_GATE_FENCE_CLEARANCE]
+    lappend obstacles [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+set fenced 0
+set fence_span [env_or CLOCK_GATE_FENCE_SPAN $CLOCK_GATE_FENCE_SPAN]
+foreach gate [$block getInsts] {
+  if {$fence_span <= 0 || ![string match $SCAN_CLOCK_GATE_PATTERN [[$gate getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [get_pins [string map {[ \\[ ] \\]} "[$gate getName]/CLK"]]
+  if {$CORE_CLOCK ni [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+    continue
+  }
+  set members [list $gate]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend members [$iterm getInst]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$span <= [dbu $fence_span]} {
+    continue
+  }
+  set area 0.0
+  foreach inst $members {
+    if {[$inst getGroup] ne "NULL"} {
+      set area -1
+      break
+    }
+    set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+  }
+  if {$area < 0} {
+    puts "fence: [$gate getName] has registers in another group, left free"
+    continue
+  }
+  set side [dbu [expr {sqrt($area / $CLOCK_GATE_FENCE_DENSITY)}]]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set corner [free_square $x $y $side $obstacles]
+  if {$corner eq {}} {
+    error "fence: no free square near [$gate getName]"
+  }
+  lassign $corner x1 y1
+  set name "$CLOCK_GATE_FENCE_PREFIX[$gate getName]"
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x1 $y1 [expr {$x1 + $side}] [expr {$y1 + $side}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  set margin [dbu $CLOCK_GATE_FENCE_CLEARANCE]
+  lappend obstacles [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x1 + $side + $margin}] [expr {$y1 + $side + $margin}]]
+  incr fenced
+  puts [format "fence: %s, %d registers over %.0f um, in %.0f um at (%.0f, %.0f)" [$gate getName] \
+    [llength $xs] [microns $span] [microns $side] [microns [expr {$x1 + $side / 2}]] [microns [expr {$y1 + $side / 2}]]]
+}
+puts "fenced $fenced clock gates"
+if {$fenced > 0} {
+  set start [clock seconds]
+  global_placement {*}$timing_options -density $PLACE_DENSITY
+  puts "global placement with the gate fences: [expr {[clock seconds] - $start}] s"
+}
+
 # Check that everything is placed
 set unplaced 0
 foreach inst [$block getInsts] {

@@ -151,6 +151,18 @@ set PLACE_WNS_TRIAL -0.6
 set PLACE_WNS_MARGIN 1.0
 set PLACE_WNS_STOP $PLACE_WNS_TRIAL
 
+# Clock gate fences
+# A gate of the core clock whose registers spread wider than the span gets them fenced
+# in a square beside their centroid, clear of macros, blockages and other fences by the
+# clearance. One clock leaf reaches about 150 um at the clock pin slew limit. Fences at
+# that span took the core clock's insertion from 4.513 to 4.270 ns, but the registers
+# that they pull across the macro columns overflowed global route at the south strip's
+# mouth after repair, so this block fences none (run 17).
+set CLOCK_GATE_FENCE_SPAN 0
+set CLOCK_GATE_FENCE_DENSITY 0.3
+set CLOCK_GATE_FENCE_CLEARANCE 4.0
+set CLOCK_GATE_FENCE_PREFIX gate_
+
 # Timing corners
 # Setup is judged at the first corner and hold at the last.
 set TIMING_CORNERS {slow fast}
@@ -210,13 +222,9 @@ set ECO_ROUTE_TIME_LIMIT 480
 set ECO_ROUTE_ATTEMPTS 3
 
 # Global route
-# East-west traffic between the east strip and the center channel crosses the east
-# column's strips and read channel, which overflow even at full capacity, so no layer is held back.
-set GRT_LAYER_ADJUSTMENTS {met1 0.05 met2 0.05 met3 0.0 met4 0.0}
-# Global route leaves overflow in the east column's middle read channel, which most of
-# the east-west traffic crosses. A channel 48 um taller did not clear it, and detailed
-# routing does, so the flow goes on and the detailed route stops on any violation.
-set GRT_ALLOW_OVERFLOW 1
+# Every layer keeps its full capacity. With 5% held back on met1 and met2, global route
+# left seven gcell edges over the held-back capacity, each with free tracks (run 17).
+set GRT_LAYER_ADJUSTMENTS {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 set ANTENNA_DIODE sky130_fd_sc_hd__diode_2
 set ANTENNA_RATIO_MARGIN 30
 

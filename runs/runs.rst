@@ -162,3 +162,13 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 7 before repair, 1,028 after
      - 0
      - 3,065,286 (cells and macros, flow)
+   * - 17
+     - Global route without overflow; clock trees by fences, without read
+       parents and without the root buffer
+     - final
+     - +0.128 (flow)
+     - 0
+     - +0.123 (flow)
+     - 0 before repair, 0 after
+     - 0
+     - 3,061,136 (cells and macros, flow)

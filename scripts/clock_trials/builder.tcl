@@ -179,7 +179,8 @@ read_constraints
 # Give each macro's read side its own parent buffer
 # clk1 and the read registers beside dout1 share this buffer, so the half-period read
 # path sees only the skew below it. The fence groups of the floorplan name the registers.
-foreach inst [macro_instances] {
+# With READ_PARENTS=0 the builder clusters clk1 and the read registers like other sinks.
+foreach inst [expr {[env_or READ_PARENTS 1] ? [macro_instances] : {}}] {
   set name [$inst getName]
   set group [$block findGroup "read_$name"]
   if {$group eq "NULL"} {
@@ -272,6 +273,35 @@ if {[env_or ICG_UPSIZE ""] ne ""} {
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
   -distance_between_buffers $CTS_BUFFER_DISTANCE -max_skew $CTS_MAX_SKEW {*}[env_or CTS_EXTRA ""]
 detailed_placement
+
+# Take out a root buffer that drives one tree cell, with DROP_ROOT=1
+# The port's driver then drives the first level of the tree.
+if {[env_or DROP_ROOT 0]} {
+  foreach port_name [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}] {
+    set port_net [[$block findBTerm $port_name] getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    set root_name [$root getName]
+    set out_net [[$root findITerm X] getNet]
+    if {$out_net eq "NULL"} {
+      continue
+    }
+    set below [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $below] != 1} {
+      continue
+    }
+    set child [lindex $below 0]
+    $child disconnect
+    [$root findITerm A] disconnect
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $out_net
+    $child connect $port_net
+    puts "root: took out $root_name above [[$child getInst] getName] on $port_name"
+  }
+}
 
 # Let the port budgets follow the tree
 set ::clock_tree_built 1
