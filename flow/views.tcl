@@ -2,11 +2,18 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 
-set_thread_count [env_or NUM_CORES 2]
+set flow_dir [file dirname [info script]]
 set views_dir [env_or VIEWS_DIR build/views]
+set work_dir [file join $views_dir work]
 set views_odb [env_or VIEWS_ODB $PNR_DIR/final.odb]
 set views_step [env_or VIEWS_STEP physical]
-file mkdir $views_dir
+set_thread_count [env_or NUM_CORES 2]
+file mkdir $work_dir
+
+# Corners of the views, with the kit's RC of each
+set view_corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set corner_rc [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
+set view_modes {func shift}
 
 proc report_written {path} {
   if {![file exists $path] || [file size $path] == 0} {
@@ -15,33 +22,62 @@ proc report_written {path} {
   puts [format "views: wrote %s (%d bytes)" $path [file size $path]]
 }
 
-# Abstract and netlist
+proc read_lines {path} {
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  return $lines
+}
+
+proc write_lines {path lines} {
+  set handle [open $path w]
+  puts -nonewline $handle [join $lines \n]
+  close $handle
+}
+
+proc corner_library {corner} {
+  return $::KIT_LIBS/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+}
+
+proc corner_spef {corner} {
+  return [file join $::views_dir ${::DESIGN_NAME}_$corner.spef]
+}
+
+# Abstract, netlists and the layout for extraction
 if {$views_step eq "physical"} {
   read_db $views_odb
 
-  # Block every routing layer that the block uses, then give met5 back to the chip
-  # The power straps on met5 are the block's VDD and VSS pins, so the abstract keeps them
-  # as PIN shapes. Any met5 obstruction is dropped because the chip routes over the block there.
-  set lef_file [file join $views_dir $DESIGN_NAME.lef]
-  set raw_lef [file join $views_dir $DESIGN_NAME.raw.lef]
+  # Write the abstract and give met5 back to the chip
+  # The abstract blocks every layer that the block uses, met5 too. On met5 the block has
+  # nothing but its supply straps, which the abstract already gives as VDD and VSS pin
+  # shapes. The met5 obstruction is left out, so the chip may route there and connects
+  # its grid to the straps, while its router keeps other nets off them as it does for any pin.
+  set raw_lef [file join $work_dir $DESIGN_NAME.raw.lef]
   write_abstract_lef -bloat_occupied_layers $raw_lef
-
-  set handle [open $raw_lef]
-  set lines [split [read $handle] \n]
-  close $handle
   set kept {}
   set in_obs 0
   set skip_layer 0
   set dropped 0
-  foreach line $lines {
+  set pin {}
+  set supply_met5 [dict create $VDD_NET 0 $VSS_NET 0]
+  set layer {}
+  foreach line [read_lines $raw_lef] {
     set words [regexp -all -inline {\S+} $line]
-    if {[lindex $words 0] eq "OBS"} {
+    set first [lindex $words 0]
+    if {$first eq "PIN"} {
+      set pin [lindex $words 1]
+    } elseif {$first eq "OBS"} {
       set in_obs 1
-    } elseif {$in_obs && [lindex $words 0] eq "END"} {
+    } elseif {$in_obs && $first eq "END"} {
       set in_obs 0
       set skip_layer 0
-    } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
-      set skip_layer [expr {[lindex $words 1] eq "met5"}]
+    } elseif {$pin ne "" && $first eq "END" && [lindex $words 1] eq $pin} {
+      set pin {}
+    } elseif {$first eq "LAYER"} {
+      set layer [lindex $words 1]
+      set skip_layer [expr {$in_obs && $layer eq "met5"}]
+    } elseif {$first eq "RECT" && $layer eq "met5" && [dict exists $supply_met5 $pin]} {
+      dict incr supply_met5 $pin
     }
     if {$in_obs && $skip_layer} {
       incr dropped
@@ -49,23 +85,25 @@ if {$views_step eq "physical"} {
     }
     lappend kept $line
   }
-  set handle [open $lef_file w]
-  puts -nonewline $handle [join $kept \n]
-  close $handle
+  dict for {net count} $supply_met5 {
+    if {$count == 0} {
+      error "views: the abstract has no met5 pin shape of $net"
+    }
+    puts "views: $net has $count met5 pin shapes in the abstract"
+  }
+  set lef_file [file join $views_dir $DESIGN_NAME.lef]
+  write_lines $lef_file $kept
   file delete $raw_lef
-  puts "views: $dropped met5 obstruction lines left out of the abstract"
+  puts "views: $dropped lines of met5 obstruction left out of the abstract"
   report_written $lef_file
 
-  # Leave out cells without a signal pin
-  # Fill, tap and end cap cells have only supply pins. Antenna diodes stay, since the SPEF
-  # connects their pins.
-  set physical_only {}
+  # Find the physical-only cells
+  # A master without a signal pin is physical only: fill, tap and end cap cells here. The
+  # antenna diodes stay in the timing netlist, because their pins load signal nets and the
+  # SPEF names them.
+  set physical_only [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    set name [$master getName]
-    if {[lsearch -exact $physical_only $name] >= 0} {
-      continue
-    }
     set signal 0
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -74,70 +112,163 @@ if {$views_step eq "physical"} {
       }
     }
     if {!$signal} {
-      lappend physical_only $name
+      dict incr physical_only [$master getName]
     }
   }
-  puts "views: left out of the netlist: [lsort $physical_only]"
+  foreach name [lsort [dict keys $physical_only]] {
+    puts "views: left out of $DESIGN_NAME.v: [dict get $physical_only $name] x $name"
+  }
+
+  # Write both netlists
+  # The netlist with every cell carries the supply connections, since fill, tap and end cap
+  # cells have no other pins.
   set netlist [file join $views_dir $DESIGN_NAME.v]
-  write_verilog -remove_cells $physical_only $netlist
+  write_verilog -remove_cells [dict keys $physical_only] $netlist
   report_written $netlist
+  set full_netlist [file join $views_dir $DESIGN_NAME.pg.v]
+  write_verilog -include_pwr_gnd $full_netlist
+  report_written $full_netlist
+
+  # Write the layout for extraction
+  set def_file [file join $work_dir $DESIGN_NAME.def]
+  write_def $def_file
+  report_written $def_file
   exit
 }
 
-# Timing view of one corner
-set corner_rc [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
+# Extract one corner with OpenRCX as the flow does
+if {[regexp {^extract_(.+)$} $views_step -> corner]} {
+  if {![dict exists $corner_rc $corner]} {
+    error "views: no RC for corner $corner"
+  }
+  set ::env(RCX_DEF) [file join $work_dir $DESIGN_NAME.def]
+  set ::env(RCX_RULES) [string map [list RC [dict get $corner_rc $corner]] $KIT_RCX_RULES]
+  set ::env(RCX_SPEF) [corner_spef $corner]
+  puts "views: extracting $corner with $::env(RCX_RULES)"
+  source [file join $flow_dir rcx.tcl]
+  report_written $::env(RCX_SPEF)
+  exit
+}
+
+# Standalone constraints of one mode
+# All three corners are loaded with their parasitics, so that each clock's port budgets
+# count from the register nearest the mean clock arrival over every corner and one file
+# serves all three.
+if {$views_step in $view_modes} {
+  set mode $views_step
+  define_corners {*}$view_corners
+  foreach corner $view_corners {
+    read_liberty -corner $corner [corner_library $corner]
+    read_liberty -corner $corner $SRAM_LIB
+  }
+  read_db $views_odb
+  foreach corner $view_corners {
+    read_spef -corner $corner [corner_spef $corner]
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  set raw_sdc [file join $work_dir ${DESIGN_NAME}_$mode.raw.sdc]
+  write_sdc -digits 6 $raw_sdc
+
+  # Drop the library of the driving cells and repeated derates
+  # The writer names the first corner's library on every driving cell, which would hold
+  # the slow buf_2 at all corners. Without it each session takes its own corner's cell.
+  set kept [list "# $DESIGN_NAME constraints of mode $mode, with the clock tree built" \
+    "# Every value is resolved and nothing is sourced. Port budgets count from one register per clock."]
+  set seen {}
+  set dropped 0
+  foreach line [read_lines $raw_sdc] {
+    if {[regexp {^# (generated-by|libraries):} $line]} {
+      continue
+    }
+    if {[string match "set_driving_cell *" $line]} {
+      regsub { -library \S+} $line {} line
+    }
+    if {[string match "set_timing_derate *" $line]} {
+      if {$line in $seen} {
+        incr dropped
+        continue
+      }
+      lappend seen $line
+    }
+    lappend kept $line
+  }
+
+  # Refuse anything left unresolved
+  foreach line $kept {
+    set bare [regsub -all {\{[^\}]*\}} $line {}]
+    if {[regexp {^\s*source\s|\$|\mexpr\M|/opt/} $bare]} {
+      error "views: unresolved line in the $mode constraints: $line"
+    }
+  }
+  set sdc_file [file join $views_dir ${DESIGN_NAME}_$mode.sdc]
+  write_lines $sdc_file $kept
+  file delete $raw_sdc
+  puts "views: $dropped repeated derates left out of $sdc_file"
+
+  # Name the register behind each clock's port budgets
+  set references [dict create]
+  foreach line $kept {
+    if {[regexp {get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set references $clock $pin 1
+    }
+  }
+  dict for {clock pins} $references {
+    puts "views: $mode port budgets of $clock count from [join [dict keys $pins] {, }]"
+  }
+  report_written $sdc_file
+  exit
+}
+
+# Timing model of one corner
 if {![dict exists $corner_rc $views_step]} {
   error "views: unknown step $views_step"
 }
 set corner $views_step
-set rc [dict get $corner_rc $corner]
-
-read_liberty $KIT_LIBS/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_liberty [corner_library $corner]
 read_liberty $SRAM_LIB
 read_db $views_odb
+read_spef [corner_spef $corner]
 
-# Drop the port drivers of the slow library
-# A driving cell is counted into every arc of the model, and the slow one would also stand
-# in the fast and typical views. The chip's own drivers replace it at the top.
-set flow_sdc [env_or VIEWS_SDC [file rootname $views_odb].sdc]
-set model_sdc [file join $views_dir ${DESIGN_NAME}_model.sdc]
-set handle [open $flow_sdc]
-set lines [split [read $handle] \n]
-close $handle
+# Leave the port drivers out of the model's constraints
+# The chip times the model with its own drivers, so none may stand in its arcs. The model
+# is written for mode func.
+set model_sdc [file join $work_dir ${DESIGN_NAME}_model.sdc]
 set kept {}
 set dropped 0
-foreach line $lines {
-  if {[string match "set_driving_cell *sky130_fd_sc_hd__ss_100C_1v60*" $line]} {
+foreach line [read_lines [file join $views_dir ${DESIGN_NAME}_func.sdc]] {
+  if {[string match "set_driving_cell *" $line]} {
     incr dropped
     continue
   }
   lappend kept $line
 }
 if {$dropped == 0} {
-  error "views: no driving cell of the slow library in $flow_sdc"
+  error "views: no set_driving_cell line in the func constraints"
 }
-set handle [open $model_sdc w]
-puts -nonewline $handle [join $kept \n]
-close $handle
+write_lines $model_sdc $kept
 puts "views: $dropped set_driving_cell lines left out of $model_sdc"
 read_sdc $model_sdc
-
-# Extract at the corner's RC
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-puts "views: extracting $corner with $rc RC"
-extract_parasitics -ext_model_file $rules
-set spef [file join $views_dir ${DESIGN_NAME}_$corner.spef]
-write_spef $spef
-report_written $spef
-read_spef $spef
 
 # Report the worst paths of the corner
 report_checks -path_delay max -group_path_count 1
 report_checks -path_delay min -group_path_count 1
-puts [format "views: %s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+puts [format "views: %s setup WNS %.3f ns, hold WNS %.3f ns, with ideal port drivers" $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Write the timing model
 set model [file join $views_dir ${DESIGN_NAME}_$corner.lib]
 write_timing_model -library_name ${DESIGN_NAME}_$corner $model
+
+# Note the macro's view in the model
+# The macros have a typical view only, so the internal timing behind this model, the
+# clock pins' period and pulse width among it, is an estimate at the other corners.
+set note "$DESIGN_NAME at $corner, mode func. Port arcs pass no macro. Internal timing uses\
+  the SRAM's typical view ([file tail $SRAM_LIB]) derated by 10% at every corner."
+set lines [read_lines $model]
+set index [lsearch -regexp $lines {^\s*comment\s*:}]
+if {$index < 0} {
+  error "views: no comment attribute in $model"
+}
+lset lines $index "  comment : \"$note\";"
+write_lines $model $lines
 report_written $model

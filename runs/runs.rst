@@ -172,3 +172,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 0 before repair, 0 after
      - 0
      - 3,061,136 (cells and macros, flow)
+   * - 18
+     - Hand-off views of run 16's layout, each read back
+     - views
+     - +0.224 (views' SDC)
+     - 0
+     - +0.128 (views' SDC)
+     -
+     -
+     -
