@@ -145,7 +145,7 @@ D is about -0.7 to -1.0 ns. The block's outputs then leave the controller
 only 4.0 to 4.3 ns of its 5 ns, and the controller's paths into ``usb_ready``
 and ``usb_sof`` need 0.7 to 1.0 ns of minimum delay to hold at the block.
 Until the block meets its target, build the controller's tree to the block's
-measured insertion (4.513 ns with 0.304 ns of skew at run 16), or delay the
+measured insertion (4.513 ns with 0.304 ns of skew in runs 16 and 17), or delay the
 controller's clock root at the chip by the difference, and keep what remains
 of D within the controller's 5 ns.
 
@@ -317,9 +317,10 @@ budget must leave the block its 3%.
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database into
-``build/views/``. It never rebuilds the layout, and it fails if an input is
-missing or if any view is empty.
+``make views`` writes the hand-off views of the final layout into
+``build/views/``, and ``make views-check`` reads each one back (run 18). The
+target never rebuilds the layout, and it fails if an input is missing or if
+any view is empty.
 
 .. list-table::
    :header-rows: 1
@@ -338,17 +339,17 @@ missing or if any view is empty.
      -
      - no
    * - Liberty
-     - ``csi_agg_<corner>.lib``
+     - ``csi_agg_<corner>.lib``, mode ``func``
      - ``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``
-     - The port arcs pass no macro. The internal timing that the models take
-       as met rests on it at all corners, so treat the closure behind the
-       ``ss`` and ``ff`` models as an estimate.
+     - The port arcs pass no macro. The internal timing behind every model,
+       and the clock pins' minimum period and pulse width, rest on it, so
+       treat them as estimates at ``ss`` and ``ff``
    * - Netlist without physical-only cells
      - ``csi_agg.v``
      -
      - no
-   * - Netlist with physical-only cells
-     - not written yet
+   * - Netlist with physical-only cells and supplies
+     - ``csi_agg.pg.v``
      -
      - no
    * - SPEF
@@ -356,28 +357,31 @@ missing or if any view is empty.
      - the same three, with max, nom and min RC
      - no
    * - SDC
-     - ``csi_agg.sdc`` for mode ``func``. The file of mode ``shift`` is not
-       written yet.
-     -
-     - Derates the macros' delays by 10%, because the view is typical
+     - ``csi_agg_func.sdc``, ``csi_agg_shift.sdc``
+     - every corner
+     - The macros' delays are derated by 10%, because the view is typical
 
-The abstract shows met1 to met4 as obstructions and, on met5, only the
-supply straps as the ``VDD`` and ``VSS`` pins. Each corner's timing model is
-written in a session of its own from an SDC without the driving cells of the
-slow library, so the chip's drivers take their place. The netlist without
-physical-only cells keeps the antenna diodes, which the SPEF connects.
+The GDS is the merged layout with the block's pin shapes also drawn, since
+the routed wire stops short of each pin's outer end. The abstract is
+3,044.28 x 2,181.44 um, with met1 to met4 obstructed and, on met5, only the
+supply straps, given as the ``VDD`` and ``VSS`` pins so that the chip's grid
+can join them. The netlist without physical-only cells leaves out the fill,
+tap and end cap cells and keeps the antenna diodes, which the SPEF connects.
+Each corner's timing model is written in a session of its own, because with
+several corners loaded the fast model takes the slow clock-to-output. The SDC
+files stand alone, with every value resolved and the clocks propagated.
+
+The models' setup and hold arcs hold the block's 5% derates, but their
+clock-to-output arcs do not, so time them with the same 0.95 and 1.05 derate
+on cell delays. Read back, the netlist with the SPEF and the mode's SDC gives
+the sign-off's setup slack exactly and hold within 5 ps, and the models'
+port arcs agree with the block's own timing within 12 ps at ``ss``, 5 ps at
+``tt`` and 3 ps at ``ff`` (run 18, on run 16's layout).
 
 The flow closes setup at ``ss_100C_1v60`` with max RC and hold at
-``ff_n40C_1v95`` with min RC. The sign-off of run 16 passed timing in both
-modes at all three corners, with a worst setup slack of +0.224 ns and a worst
-hold slack of +0.133 ns, on the SRAM's typical view derated by 10% at all
-corners. The power figure of run 16 (125.5 mW, 75.5 mW of it in the macros)
-and the IR drop rest on the assumed 5 mW a macro, and are estimates too.
-
-The views of run 16's layout have not been written in a recorded run. Until
-the target writes the two missing views, the routed DEF with its fill, tap and
-end cap cells is in ``build/pnr/final.def``, and the constraints of mode
-``shift`` are ``constraints/shift.sdc``.
+``ff_n40C_1v95`` with min RC. The power figure of run 16 (125.5 mW, 75.5 mW of
+it in the macros) and the IR drop rest on the assumed 5 mW a macro, and are
+estimates too.
 
 Open targets
 ------------

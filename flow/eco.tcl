@@ -25,7 +25,7 @@ proc eco_round {round edits} {
     puts "eco round $round: repairing load and timing"
     # Keep the same share of the slew limit in hand, because the ECO buffers broke
     # sign-off's slew limit in the crowded strips as well.
-    repair_design -cap_margin $::ECO_CAP_MARGIN -slew_margin $::ECO_CAP_MARGIN
+    with_case_ports_free {repair_design -cap_margin $::ECO_CAP_MARGIN -slew_margin $::ECO_CAP_MARGIN}
     repair_timing -setup -skip_pin_swap -setup_margin $::ECO_SETUP_MARGIN
     repair_timing -hold -hold_margin $::HOLD_SLACK_MARGIN
   }
@@ -93,9 +93,21 @@ proc route_changes {round} {
   return $violations
 }
 
+# Run a script with the ports that the modes hold constant set free
+# Neither mode times the nets behind those ports, so no repair saw their slew, but
+# sign-off judges it: a scan_mode net reached 1.55 ns against 1.5 ns (run 17).
+proc with_case_ports_free {script} {
+  foreach port $::CASE_ANALYSIS_PORTS {
+    unset_case_analysis [get_ports $port]
+  }
+  set result [uplevel 1 $script]
+  read_constraints
+  return $result
+}
+
 # Count slew and load violations on the current parasitics
 proc electrical_violations {} {
-  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  return [with_case_ports_free {list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]}]
 }
 
 # List the clock nets that drive a register clock pin over the ECO's clock slew limit

@@ -2,7 +2,7 @@
 
 # List the pins over a slew or load limit on the extracted routes
 set upsize_report [file join $PNR_DIR reports ${eco_name}_upsize.rpt]
-report_check_types -max_slew -max_capacitance -violators > $upsize_report
+with_case_ports_free {report_check_types -max_slew -max_capacitance -violators > $upsize_report}
 set handle [open $upsize_report]
 set pins {}
 foreach line [split [read $handle] \n] {

@@ -217,6 +217,8 @@ set ECO_CLOCK_PIN_SLEW 0.22
 # Sign-off's max RC extraction put a net at 387 fF that the flow's own extraction had
 # under its 361 fF limit, so the ECO keeps 10% of each load limit in hand.
 set ECO_CAP_MARGIN 10
+# The modes hold these ports constant, and the ECO repairs the nets behind them as well.
+set CASE_ANALYSIS_PORTS {scan_mode scan_en}
 # A stalled route stops after 8 minutes and starts afresh, at most three times a round.
 set ECO_ROUTE_TIME_LIMIT 480
 set ECO_ROUTE_ATTEMPTS 3

@@ -256,3 +256,22 @@ Not run
 * The fenced layout was not routed in detail, so its effect on setup after
   routing is unknown.
 * The trials were judged on placement parasitics, as run 11's were.
+
+Sign-off's electrical check
+---------------------------
+
+``signoff run --only timing,electrical,clocks`` on this layout passed slack
+(45 of 45 items) and the corners, and failed electrical on two pins:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 2 pins over; worst _049681_/B 1.553 ns (at most 1.5), _049683_/B 1.551 ns (at most 1.5)
+
+Both lie on ``net11``, from an ``inv_8`` in the centre channel to two
+``nand2_1`` in the east strip, routed across the middle read channel with
+413 fF of wire. The net carries ``scan_mode``, which both modes hold constant
+by case analysis, so the flow's timer propagated no slew into it (0.99 ns at
+the loads from the wire alone) and no repair saw it. The ECO now lifts the
+case analysis on ``scan_mode`` and ``scan_en`` while it repairs load and slew
+and while it counts violations, as the clock tree stage already did for
+``scan_en``. The layout with that change is run 19's.
