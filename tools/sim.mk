@@ -6,7 +6,8 @@ SIM_DIR ?= $(BUILD)/tb
 TB_TOP := csi_agg_tb
 TB_SOURCES := model/csi_agg_ref_pkg.sv tb/csi_agg_tb.sv
 TB_HEADERS := $(wildcard tb/*.svh)
-TB_RUNS ?= workload stagger errors samevc banks backpressure registers resets corereset disable frames models
+TB_RUNS ?= workload stagger errors samevc banks backpressure registers resets corereset disable frames models \
+    rxsweep coresweep firstcycle saturate
 SIM_PERIOD := +period_ns=12.5
 SIM_SEED ?= 1
 SIM_THREADS ?= 2
@@ -15,7 +16,9 @@ SIM_TIMEOUT ?= 300
 # Packages first, since both simulators read the files in order
 SIM_RTL ?= $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
 
-# The kit's SRAM model prints every access. A quiet copy is made for the runs and never committed.
+# The kit's SRAM model prints every access. A quiet copy is made for the runs and never committed. With
+# +random_memory the copy also draws each word at time zero, because Verilator's random start gives every word of
+# a memory the same value.
 SRAM_KIT_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SRAM_SIM_MODEL := $(SIM_DIR)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SIM_MODELS ?= $(SRAM_SIM_MODEL) $(wildcard tests/models/*.sv)
@@ -25,13 +28,21 @@ VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno
     --top-module $(TB_TOP) -Itb
 VERILATOR_BIN := $(SIM_DIR)/verilator/V$(TB_TOP)
 
-.PHONY: sim sim-poppy sim-verilator xcheck
+.PHONY: sim sim-poppy sim-verilator sim-random sim-random-poppy sim-random-verilator sim-resets ci-resets xcheck
 
-sim: sim-poppy sim-verilator
+sim: sim-poppy sim-verilator sim-random
 
 $(SRAM_SIM_MODEL): $(SRAM_KIT_MODEL)
 	@mkdir -p $(@D)
-	sed -e 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+	sed -e 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
+	    -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/a\
+	integer random_word;\
+	initial if ($$test$$plusargs("random_memory"))\
+	  for (random_word = 0; random_word < RAM_DEPTH; random_word = random_word + 1)\
+	    mem[random_word] = $$random;' \
+	    $< > $@.new
+	grep -q 'random_memory' $@.new
+	mv $@.new $@
 
 # Poppy, four-state, one compile per run
 sim-poppy: $(SRAM_SIM_MODEL)
@@ -74,6 +85,73 @@ sim-verilator: $(VERILATOR_BIN)
 	done; \
 	echo "verilator: $$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+# Random start runs
+# Each run starts every flop and memory word of the design at a value drawn from its seed. Poppy runs the design
+# in two states for that. Verilator builds with --x-initial unique by default, so the bench binary draws its
+# start state at run time.
+RANDOM_RUNS ?= randomall randomcore randomrx randomreg
+RANDOM_SEEDS ?= 1 2 3
+POPPY_RANDOM = --two-state=random:$$seed --two-state-module $(TOP)
+VERILATOR_RANDOM = +verilator+rand+reset+2 +verilator+seed+$$seed +random_memory
+
+sim-random: sim-random-poppy sim-random-verilator
+
+sim-random-poppy: $(SRAM_SIM_MODEL)
+	@mkdir -p $(SIM_DIR)/poppy
+	@pass=0; fail=0; \
+	for run in $(RANDOM_RUNS); do \
+	    for seed in $(RANDOM_SEEDS); do \
+	        log=$(SIM_DIR)/poppy/$$run-$$seed.log; \
+	        echo "sim: poppy run $$run from random start $$seed"; \
+	        start=$$(date +%s.%N); \
+	        if timeout $(SIM_TIMEOUT) $(POPPY) sim --top $(TB_TOP) --timescale 1ns/1ps -Itb --seed $$seed \
+	            --threads $(SIM_THREADS) $(POPPY_RANDOM) $(SIM_MODELS) $(SIM_RTL) $(TB_SOURCES) \
+	            +test=$$run +seed=$$seed $(SIM_PERIOD) > $$log 2>&1 \
+	            && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	            pass=$$((pass + 1)); echo "sim: $$run $$seed passed in $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	        else \
+	            fail=$$((fail + 1)); echo "sim: $$run $$seed FAILED, see $$log"; \
+	            grep -m 5 'BENCH FAIL\|ERROR\|FATAL' $$log || true; \
+	        fi; \
+	    done; \
+	done; \
+	echo "poppy random start: $$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
+
+sim-random-verilator: $(VERILATOR_BIN)
+	@grep -q 'random_memory' $(SRAM_SIM_MODEL) || \
+	    { echo "sim: $(SRAM_SIM_MODEL) draws no memory words, remove it to have it made again"; exit 1; }
+	@pass=0; fail=0; \
+	for run in $(RANDOM_RUNS); do \
+	    for seed in $(RANDOM_SEEDS); do \
+	        log=$(SIM_DIR)/verilator/$$run-$$seed.log; \
+	        echo "sim: verilator run $$run from random start $$seed"; \
+	        start=$$(date +%s.%N); \
+	        if timeout $(SIM_TIMEOUT) $(VERILATOR_BIN) $(VERILATOR_RANDOM) +test=$$run +seed=$$seed $(SIM_PERIOD) \
+	            > $$log 2>&1 \
+	            && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	            pass=$$((pass + 1)); echo "sim: $$run $$seed passed in $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	        else \
+	            fail=$$((fail + 1)); echo "sim: $$run $$seed FAILED, see $$log"; \
+	            grep -m 5 'BENCH FAIL\|%Error\|%Fatal\|FATAL' $$log || true; \
+	        fi; \
+	    done; \
+	done; \
+	echo "verilator random start: $$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
+
+# Reset runs alone, in both simulators
+RESET_RUNS := rxsweep coresweep firstcycle saturate
+
+sim-resets:
+	$(MAKE) sim-poppy sim-verilator TB_RUNS="$(RESET_RUNS)"
+	$(MAKE) sim-random
+
+# Reset runs in the four-state simulator, for CI
+ci-resets:
+	$(MAKE) sim-poppy TB_RUNS="$(RESET_RUNS)"
+	$(MAKE) sim-random-poppy
 
 # Four-state check of the control outputs after reset
 XCHECK_SIM := $(POPPY) sim --top $(TB_TOP) --timescale 1ns/1ps -Itb --seed $(SIM_SEED) --threads $(SIM_THREADS)
