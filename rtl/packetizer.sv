@@ -215,7 +215,7 @@ module packetizer
     end
   end
 
-  ring_has_room: assert property (@(posedge clk) e3_info.valid |-> skid_count < SKID_BITS'(SKID_DEPTH));
+  ring_has_room: assert property (@(posedge clk) disable iff (!rst_n) e3_info.valid |-> skid_count < SKID_BITS'(SKID_DEPTH));
 
   // Step the ring pointers
   function automatic logic [SKID_BITS-1:0] skid_step(input logic [SKID_BITS-1:0] slot);

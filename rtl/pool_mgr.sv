@@ -598,11 +598,12 @@ module pool_mgr
     end
   end
 
-  grant_is_free: assert property (@(posedge clk) alloc_take |-> free_map[lowest_free]);
-  release_was_held: assert property (@(posedge clk) free_valid |-> !free_map[free_chunk]);
-  // Skip the check while the counts are unknown, which they are before the first reset. The linter would read the
-  // reset here as a synchronous use of an asynchronous one.
+  // The linter would read the reset in these checks as a synchronous use of an asynchronous one
   // verilator lint_off SYNCASYNCNET
+  grant_is_free: assert property (@(posedge clk) disable iff (!rst_n) alloc_take |-> free_map[lowest_free]);
+  release_was_held: assert property (@(posedge clk) disable iff (!rst_n) free_valid |-> !free_map[free_chunk]);
+
+  // Skip the check while the counts are unknown, which they are before the first reset
   chunks_conserved: assert property (@(posedge clk) disable iff (!rst_n || $isunknown(accounted)) accounted == (FREE_BITS+1)'(POOL_CHUNKS));
   // verilator lint_on SYNCASYNCNET
 

@@ -180,8 +180,8 @@ module pool_reader
   assign stream_fid = fid;
 
   // Check the PTS flag of the granted entry
-  start_has_pts: assert property (@(posedge clk) grant_start && apply_start |-> start_entry.pts_valid);
-  line_pts_with_start: assert property (@(posedge clk) grant_start && start_entry.is_line |-> start_entry.pts_valid == apply_start);
+  start_has_pts: assert property (@(posedge clk) disable iff (!rst_n) grant_start && apply_start |-> start_entry.pts_valid);
+  line_pts_with_start: assert property (@(posedge clk) disable iff (!rst_n) grant_start && start_entry.is_line |-> start_entry.pts_valid == apply_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
