@@ -109,6 +109,7 @@ ci: ci-function ci-layout ci-early
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
+	$(MAKE) ci-resets
 
 ci-layout: place check-floorplan
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_stitch.v EQUIV_DIR=$(BUILD)/ci/equiv_placed

@@ -798,6 +798,17 @@ The pool stays consistent after every reset alone. The free chunks and the
 chunks held by all streams add up to ``POOL_CHUNKS`` once the drop is done,
 which the testbench checks after each reset.
 
+After ``rst_core_n`` the receivers take a burst again only once
+``core_rst_rx`` has fallen and the lanes have been low for one ``clk_rx``
+edge. The core's own release takes three ``clk_core`` cycles (37.5 ns), and
+the level then passes the two ``clk_rx`` stages in at most three ``clk_rx``
+cycles (60 ns), so ``core_rst_rx`` falls at the fifth ``clk_rx`` edge after
+the pin rises at the latest. A burst whose first word is sampled at the sixth
+edge or later is received, and an earlier one may be dropped without a count.
+Every stream is disabled after a core reset, so such a burst can only be
+counted. The interface gives the first cycle only for each port's own reset,
+so this bound is the design's.
+
 Modes and scan
 --------------
 
@@ -860,13 +871,14 @@ obeys U x A = cells + scan growth + macros + f x (A - macros), so
   A = (cells + scan growth + (1 - f) x macros) / (U - f).
 
 Scan growth is the area that scan flops add over the plain flops. Each macro
-is 683.1 x 416.54 um, so the eight take 2.276 mm2. The 44,849-cell netlist has
-0.490 mm2 of cells and 0.071 mm2 of scan growth, which gives 6.456 mm2. At an
-aspect ratio of 1.4, rounded to 6,536 sites of 0.46 um and 789 rows of
-2.72 um, the core is 3,006.56 x 2,146.08 um (6.452 mm2). A margin of 10.12 um
-(22 sites) at the sides and 10.88 um (4 rows) at top and bottom makes a die of
-3,026.80 x 2,167.84 um. The outline is computed again at every floorplan until
-``CORE_SIZE`` freezes it at RTL freeze.
+is 683.1 x 416.54 um, so the eight take 2.276 mm2. The formula was first
+applied to a 44,849-cell netlist (0.490 mm2 of cells, 0.071 mm2 of scan
+growth), which gave a core of 3,006.56 x 2,146.08 um. At RTL freeze it was
+applied to the frozen netlist of 51,915 cells at an aspect ratio of 1.4,
+rounded to whole sites of 0.46 um and rows of 2.72 um, and gave the core of
+3,024.04 x 2,159.68 um (6.531 mm2) that ``CORE_SIZE`` now fixes. A margin of
+about 10 um at the sides and 11 um at top and bottom makes a die of
+3,044.28 x 2,181.44 um (6.641 mm2).
 
 Macros
 ~~~~~~
@@ -1058,9 +1070,17 @@ parent needs two levels to hold its leaves to 150 ps over the 450 um of its
 macro's ``dout1`` edge, and each configuration register gate needs two levels
 for sinks that span up to 200 by 290 um. The builder pads every other branch
 to match them. Meeting 3.5 ns therefore needs shallower local branches, which
-means packing those registers nearer their parent or gate. The target stays
-3.5 ns, because the USB controller is built to that figure and the link
-budgets assume equal latency at both ends, so the miss is open.
+means packing those registers nearer their parent or gate.
+
+Three attempts of other kinds followed (run 17). Fencing each wide gate's
+registers beside their centroid took the tree to 4.270 ns, but the fenced
+registers pull wires across the east column and global route overflowed at
+the south strip's mouth. Leaving out the read parents gave 4.196 ns, and
+taking out the root buffer 5.198 ns. The floor is the builder's tree of 11 to
+16 stages of 0.3 to 0.45 ns, whose first levels climb from the south edge to
+the centre of the core (1.09 ns). The target stays 3.5 ns, because the USB
+controller is built to that figure and the link budgets assume equal latency
+at both ends, so the miss is open.
 
 Routing and ECO
 ---------------
@@ -1071,12 +1091,15 @@ into the top read channel there, and the router stalled on shorts at that
 corner. The limit took the global-route overflow before repair from 2,262 to
 7 gcells and let detailed routing close in 207 s.
 
-Global route leaves overflow in the east column's middle read channel,
-which most of the east-west traffic crosses, and repair at global route adds
-to it (7 gcells before repair and 1,028 after in run 9). A channel 48 um
-taller moved the overflow rather than clearing it (166 and 907 gcells). The
-detailed router clears it on every run, so the flow hands the overflow on
-and the detailed route stops on any violation.
+Global route keeps every layer at its full capacity and stops on any
+overflow. It repairs load, hold and antennas on its estimate, but not setup.
+Global routes run longer than the router's wires and lay their detours on met1
+and met2, so the estimate gave about twice the extracted resistance on short
+and medium nets and read setup 1.3 ns worse than the routed design. Repairing
+those paths added 2,000 buffers into the crowded channels and left 1,028
+gcells of overflow for detailed routing (run 16). Without that repair the
+layout routes with no overflow before or after repair, and detailed routing
+reads +0.019 ns, against +0.067 ns with it (run 17).
 
 Timing is closed after routing by an ECO on the routed database. Each corner
 is extracted by OpenRCX with the kit's own rules, max RC for the slow corner
@@ -1365,13 +1388,37 @@ selected by a plusarg (``+test=NAME``).
    * - ``models``
      - T1 to T6 of the protocol models, quota, free list and queue limits
      - pass
+   * - ``randomall``
+     - Random start state, all three resets together at 400 ns, every
+       register's reset value, then lines on all four receivers
+     - pass
+   * - ``randomcore``, ``randomrx``, ``randomreg``
+     - Random start state, one reset alone at 400 ns after the other two
+       domains were reset, the same checks and lines
+     - pass
+   * - ``rxsweep``
+     - ``rst_rx_n`` at 81 offsets across one line's receive FIFO transfer,
+       three lines after each reset
+     - pass
+   * - ``coresweep``
+     - The same sweep with ``rst_core_n``
+     - pass
+   * - ``firstcycle``
+     - A burst, a register access and a SOF pulse in the first cycle that
+       each reset allows, a payload on the link across each reset
+     - pass
+   * - ``saturate``
+     - 65,588 header errors on every receiver at the shortest spacing,
+       ``RX_PACKETS`` and ``RX_ECC`` held at 0xFFFF, then cleared by writes
+     - pass
 
 The results are from the simulator at seed 1, and they are the same at
-``POOL_CHUNKS`` 32, 64 and 128. The reference model follows each stream's four
-queue entries from the ports. It lets empty frames merge only beside a queue
-that is surely full, and checks the merged payload's FID and PTS (with a PTS
-above bit 15). A copy of the model with a five-entry queue fails ``frames``
-and ``backpressure``.
+``POOL_CHUNKS`` 32, 64 and 128. The runs from ``randomall`` on also pass in
+Verilator, and the random-start runs at seeds 1, 2 and 3 in both simulators.
+The reference model follows each stream's four queue entries from the ports.
+It lets empty frames merge only beside a queue that is surely full, and checks
+the merged payload's FID and PTS (with a PTS above bit 15). A copy of the
+model with a five-entry queue fails ``frames`` and ``backpressure``.
 
 Each behaviour that the block holds once a stream or once a receiver is
 checked on every copy, because a check on one copy left the others' faults
@@ -1429,11 +1476,13 @@ fewer points reads higher. The power is about 25% above the 100 mW of the grid
 estimate, which scales the first-order strap drop to about 30 mV, still
 inside the 48 mV budget.
 
-Some behaviour is not observable at the ports or does not fit a run.
-Counter saturation at 0xFFFF needs 65,535 events, and the runs reach bit 10
-of each counter. A counter's clock gate that steps on the wrong edge moves the
-count by less than a cycle, which the ports can't tell apart (run 12, mutant
-3), because the interface gives no cycle-exact latency to the counters.
+Some behaviour is not observable at the ports or does not fit a run. Counter
+saturation at 0xFFFF needs 65,535 events, so only ``saturate`` reaches it, on
+``RX_PACKETS`` and both halves of ``RX_ECC``. The other counters reach bit 10
+and are copies of the same counter module. A counter's clock gate that steps
+on the wrong edge moves the count by less than a cycle, which the ports can't
+tell apart (run 12, mutant 3), because the interface gives no cycle-exact
+latency to the counters.
 
 Several limits are checked loosely. The fill check allows 22 cycles (16 of
 receive latency and 6), measured from the end of the line on the lanes, not
@@ -1454,3 +1503,122 @@ runs of the testbench and on sign-off's crossing check. The scan shift
 simulation (``make scan-shift``) covers the chains instead. It shifts a
 pseudo-random pattern through each of the 16 chains and requires it back after
 exactly the chain's length, and three broken copies of the netlist must fail.
+
+Reset runs
+~~~~~~~~~~
+
+The runs ``randomall``, ``randomcore``, ``randomrx`` and ``randomreg`` start
+every flop and every SRAM word of the block at a value drawn from a seed.
+``make sim-random`` runs each of them at seeds 1, 2 and 3 in both simulators,
+and the simulators' options for the drawing are kept in the make include in
+``tools/``. A run fails if the link and register outputs are unknown or all
+zero before the first reset, because then no start state was drawn.
+
+The reset pins stay high for the first 200 ns. A synchronized reset that starts
+low would fall with no edge in simulation, and the flops behind closed clock
+gates would keep their random values, which silicon clears by the level. The
+block runs from its random state in that time, and nothing is checked. The RTL
+assertions are switched off until the reset under test is asserted, because
+the core's synchronized reset can start high and then holds off no assertion.
+With the assertions on from time zero, ``chunks_conserved`` fails at the first
+``clk_core`` edge at one seed although it has a reset condition, and
+``release_was_held`` did so at another before it had one.
+
+A reset alone clears only its own domain and the other domains' sides of the
+crossings (Reset length). A domain that starts random and is never reset can
+hold any state, and no run could tell a fault from it. The runs for a reset
+alone therefore assume that the other two domains were reset before the reset
+under test. Their resets fall at 200 ns and rise 400 ns later, in the instant
+in which the reset under test falls, and the reset under test then lasts the
+minimum of 400 ns. The domain under test runs from its random state until its
+reset falls, while the other domains are held in reset, so none of its state
+crosses. ``randomall`` asserts all three resets together at 200 ns for
+400 ns.
+
+The check is the one that Reset length promises for the minimum length. After
+the last reset ends, every register except ``STC`` reads its reset value, the
+pool holds every chunk free, every stream is idle, and lines with frame
+markers on all four receivers arrive as the reference model expects. The other
+domains see the reset under test only after their own release, so the 400 ns
+must also cover that release. For a core reset seen by the register port this
+takes at most three ``clk_reg`` cycles of release, three to see the level and
+one to clear, 280 ns.
+
+``rxsweep`` and ``coresweep`` assert ``rst_rx_n`` and ``rst_core_n`` across the
+transfer of one line through a receive FIFO. Receiver 0 sends an 8-byte line,
+whose entries cross at about these times after the line's first word on the
+lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Time
+   * - HEADER entry written on ``clk_rx``
+     - 99 ns
+   * - Write pointer seen on the read side
+     - 134 ns
+   * - HEADER entry popped by the stream writer
+     - 159 ns
+   * - END entry written
+     - 179 ns
+   * - Read pointer of the HEADER entry seen on the write side
+     - 199 ns
+   * - END entry popped
+     - 234 ns
+   * - Read pointer of the END entry seen on the write side
+     - 279 ns
+
+Each run asserts its reset for 400 ns at 81 offsets from 80 ns to 280 ns, 2.5 ns
+apart, so every ``clk_rx`` cycle of that window is hit 8 times and every
+``clk_core`` cycle 5 times, each at another phase. After each reset, three
+lines on receivers 0 and 1 must arrive whole, the counters must match the
+model and the pool must be whole. The swept line itself arrives only when the
+writer popped its END entry before the reset reached the core, which
+``rxsweep`` shows for the last 30 of the 81 offsets. After a core reset it
+never arrives, because the reset clears its stream.
+
+``firstcycle`` releases each reset pin 2 ns after an edge of the clock that the
+access uses and counts the edges from there. The table gives the access that
+each run makes after each reset. A payload on the link across a reset alone
+must arrive whole, and the register port and the link monitors also check that
+``reg_ack`` stays low during ``rst_reg_n`` and ``usb_valid`` during
+``rst_core_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - Register access
+     - Lane burst
+     - Link
+   * - ``rst_reg_n``
+     - A read and a write raised for the fourth ``clk_reg`` edge
+       (``firstcycle``), a read after a reset inside a request
+       (``resets``)
+     - A line in the first ``clk_rx`` cycle (``firstcycle``)
+     - A payload across the reset (``firstcycle``)
+   * - ``rst_rx_n``
+     - A write in the first ``clk_reg`` cycle (``firstcycle``)
+     - A line whose first word is sampled at the fourth ``clk_rx`` edge
+       (``firstcycle``)
+     - A payload across the reset (``firstcycle``)
+   * - ``rst_core_n``
+     - A write in the first ``clk_reg`` cycle (``firstcycle``), a read held
+       over the reset (``resets``)
+     - A short packet sampled at the sixth ``clk_rx`` edge, at five phases of
+       ``clk_core`` (``firstcycle``)
+     - ``usb_ready`` and a ``usb_sof`` pulse at the fourth ``clk_core`` edge,
+       then a payload with that SOF count (``firstcycle``), ``usb_sof`` in
+       the second and fifth cycles (``registers``)
+
+``saturate`` sends short packets with header errors at the shortest legal
+spacing, a two-word burst and four idle cycles, which is one count per 120 ns
+on each receiver. Receivers 0 and 2 send uncorrectable headers and receivers 1
+and 3 single-bit errors, each after ten of the other kind, so that both halves
+of ``RX_ECC`` hold a count. The run reads ``RX_PACKETS`` and ``RX_ECC`` against
+the model after 65,530 errors, after 65,535, where the saturated halves read
+0xFFFF, and after 40 more, where they still do. A write to each register then
+clears both halves to zero, and three more errors count from there.

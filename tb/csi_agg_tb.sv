@@ -598,11 +598,16 @@ module csi_agg_tb;
   endtask
 
   // Configuration
+  // Write the enable last. Verilator copies a task's body into every caller and compiles each wait in it as a
+  // point of one large coroutine, so a task that many runs call reaches the register port from one place only.
   task automatic configure_stream(int stream, stream_config_t value);
-    reg_write(stream_addr(stream, ST_QUOTA), value.quota);
-    reg_write(stream_addr(stream, ST_QUANTUM), value.quantum);
-    reg_write(stream_addr(stream, ST_MAXPAYLOAD), value.max_payload);
-    reg_write(stream_addr(stream, ST_CFG), cfg_word(value));
+    int order[4] = '{ST_QUOTA, ST_QUANTUM, ST_MAXPAYLOAD, ST_CFG};
+    bit [31:0] fields[4] = '{value.quota, value.quantum, value.max_payload, 0};
+
+    // Set the enable word on its own line, since Verilator 5.046 reads a function call in an array pattern as 0
+    fields[3] = cfg_word(value);
+    foreach (order[i])
+      reg_write(stream_addr(stream, order[i]), fields[i]);
     model.config_table[stream] = value;
   endtask
 
@@ -652,24 +657,32 @@ module csi_agg_tb;
   task automatic check_counters(string where, bit clear = 1);
     bit [31:0] value;
     for (int r = 0; r < RECEIVERS; r++) begin
-      reg_read(rx_addr(r, RX_PACKETS), value);
-      check_range(rx_addr(r, RX_PACKETS), value, model.rx_count(r, RX_PACKETS, 0),
-                  $sformatf("%s: RX_PACKETS of receiver %0d", where, r));
-      if (value[31:16] != 0)
-        model.fail($sformatf("%s: RX_PACKETS of receiver %0d has upper bits 0x%08h", where, r, value));
-      reg_read(rx_addr(r, RX_ECC), value);
-      check_range(rx_addr(r, RX_ECC), value[15:0], model.rx_count(r, RX_ECC, 0),
-                  $sformatf("%s: RX_ECC corrected of receiver %0d", where, r));
-      check_range(rx_addr(r, RX_ECC), value[31:16], model.rx_count(r, RX_ECC, 1),
-                  $sformatf("%s: RX_ECC uncorrectable of receiver %0d", where, r));
-      reg_read(rx_addr(r, RX_CRC), value);
-      check_range(rx_addr(r, RX_CRC), value, model.rx_count(r, RX_CRC, 0),
-                  $sformatf("%s: RX_CRC of receiver %0d", where, r));
-      reg_read(rx_addr(r, RX_UNMATCHED), value);
-      check_range(rx_addr(r, RX_UNMATCHED), value[15:0], model.rx_count(r, RX_UNMATCHED, 0),
-                  $sformatf("%s: RX_UNMATCHED of receiver %0d", where, r));
-      check_range(rx_addr(r, RX_UNMATCHED), value[31:16], model.rx_count(r, RX_UNMATCHED, 1),
-                  $sformatf("%s: RX_UNMATCHED FIFO overflows of receiver %0d", where, r));
+      for (int k = RX_PACKETS; k <= RX_UNMATCHED; k++) begin
+        reg_read(rx_addr(r, k), value);
+        case (k)
+          RX_PACKETS: begin
+            check_range(rx_addr(r, RX_PACKETS), value, model.rx_count(r, RX_PACKETS, 0),
+                        $sformatf("%s: RX_PACKETS of receiver %0d", where, r));
+            if (value[31:16] != 0)
+              model.fail($sformatf("%s: RX_PACKETS of receiver %0d has upper bits 0x%08h", where, r, value));
+          end
+          RX_ECC: begin
+            check_range(rx_addr(r, RX_ECC), value[15:0], model.rx_count(r, RX_ECC, 0),
+                        $sformatf("%s: RX_ECC corrected of receiver %0d", where, r));
+            check_range(rx_addr(r, RX_ECC), value[31:16], model.rx_count(r, RX_ECC, 1),
+                        $sformatf("%s: RX_ECC uncorrectable of receiver %0d", where, r));
+          end
+          RX_CRC:
+            check_range(rx_addr(r, RX_CRC), value, model.rx_count(r, RX_CRC, 0),
+                        $sformatf("%s: RX_CRC of receiver %0d", where, r));
+          default: begin
+            check_range(rx_addr(r, RX_UNMATCHED), value[15:0], model.rx_count(r, RX_UNMATCHED, 0),
+                        $sformatf("%s: RX_UNMATCHED of receiver %0d", where, r));
+            check_range(rx_addr(r, RX_UNMATCHED), value[31:16], model.rx_count(r, RX_UNMATCHED, 1),
+                        $sformatf("%s: RX_UNMATCHED FIFO overflows of receiver %0d", where, r));
+          end
+        endcase
+      end
       if (clear) begin
         for (int k = 0; k < 4; k++)
           reg_write(rx_addr(r, k), 0);
@@ -706,8 +719,6 @@ module csi_agg_tb;
   // Bring-up after a full reset
   task automatic start_up();
     bit [31:0] value;
-    if (self_test() != 0)
-      model.fail("the model's CRC or ECC code disagrees with known values");
 
     // Let the reset synchronizers settle high first. Flops on gated clocks then see a real falling reset
     // edge, which a two-state start from zero would not give them.
@@ -755,6 +766,10 @@ module csi_agg_tb;
     model.run_name = test_name;
     model.trace = $test$plusargs("trace");
     $display("[tb] run %s seed %0d core period %.3f ns", test_name, seed, core_period);
+
+    // Check the model's own codes once here, since Verilator copies every call with its loops unrolled
+    if (self_test() != 0)
+      model.fail("the model's CRC or ECC code disagrees with known values");
     run_selected();
     $display("[tb] %0d payloads, %0d link words", payloads_seen, words_sent);
     $display("[tb] worst header lag %0d cycles, STC zero %0d to %0d cycles after the last core reset release",

@@ -1491,6 +1491,388 @@
     if (armed && rst_reg_n && $isunknown(reg_ack))
       model.fail($sformatf("reg_ack unknown at %0t", $realtime));
 
+  // Every register but STC reads its reset value
+  task automatic check_reset_values(string where);
+    bit [31:0] value;
+    for (int addr = 0; addr < 256; addr++)
+      if (addr != ADDR_STC) begin
+        reg_read(8'(addr), value);
+        if (value !== reset_value(addr))
+          model.fail($sformatf("%s: register 0x%02h reads 0x%08h, expected its reset value 0x%08h", where, addr, value,
+                               reset_value(addr)));
+      end
+  endtask
+
+  // Random start state, then the named reset
+  // The simulator draws every flop and SRAM word at time zero. The reset pins stay high for the first 200 ns, so
+  // that each synchronized reset falls with an edge that reaches the flops behind closed clock gates. The design
+  // runs from its random state until then and nothing is judged. The RTL assertions are switched off as well,
+  // because a synchronized reset that starts high leaves their reset conditions open.
+  task automatic test_random_start(string which);
+    bit core_named = which == "core" || which == "all";
+    bit rx_named = which == "rx" || which == "all";
+    bit reg_named = which == "reg" || which == "all";
+    bit [31:0] value;
+    bit [31:0] drawn = 0;
+    bit unknown = 0;
+    realtime start;
+    $assertoff;
+    sof_period = 1 << 30;
+
+    // Check that the start state was drawn
+    repeat (14) begin
+      @(posedge clk_core);
+      unknown |= $isunknown({usb_data, reg_rdata});
+      drawn |= usb_data | reg_rdata;
+    end
+    if (unknown)
+      model.fail("the outputs are unknown before the first reset, so the start state was not drawn");
+    else if (drawn == 0)
+      model.fail("the outputs stay zero before the first reset, so the start state was not drawn");
+    else
+      $display("[tb] random start state, outputs OR to 0x%08h before the first reset", drawn);
+    wait_until(200);
+
+    // Reset the other domains first, as if they had been reset before the start
+    if (which != "all") begin
+      $display("[tb] %s domain left random while the other domains reset", which);
+      rst_core_n = core_named;
+      rst_rx_n = rx_named;
+      rst_reg_n = reg_named;
+      #(RESET_MIN);
+    end
+
+    // Apply the named reset alone at the minimum length, with the other domains released in the same instant
+    $display("[tb] reset %s at the minimum length", which);
+    rst_core_n = !core_named;
+    rst_rx_n = !rx_named;
+    rst_reg_n = !reg_named;
+    mark_rx_release();
+    $asserton;
+    armed = 1;
+    #(RESET_MIN);
+    rst_core_n = 1;
+    rst_rx_n = 1;
+    rst_reg_n = 1;
+    mark_rx_release();
+
+    // Check the registers, the pool and the streams at reset
+    wait_core(8);
+    reg_read(ADDR_ID, value);
+    if (value != ID_VALUE)
+      model.fail($sformatf("ID reads 0x%08h after a random start", value));
+    reg_read(ADDR_POOL, value);
+    pool_chunks = value[23:16] + 1;
+    if (pool_chunks != 32 && pool_chunks != 64 && pool_chunks != 128)
+      model.fail($sformatf("POOL_CHUNKS %0d is not 32, 64 or 128 after a random start", pool_chunks));
+    pool_leak_check($sformatf("a random start and reset %s", which));
+    read_stc_zero();
+    check_reset_values($sformatf("random start, reset %s", which));
+    check_idle_status($sformatf("random start, reset %s", which));
+    sof_period = 2000;
+
+    // Send lines on every receiver
+    for (int cam = 0; cam < 4; cam++)
+      configure_stream(cam, camera(cam, cam, DT_YUV422, cam + 1, pool_chunks / 4, 1024));
+    frame_number = 50;
+    start = $realtime + 2000;
+    for (int cam = 0; cam < 4; cam++)
+      queue_frame(cam, cam, DT_YUV422, cam, 0, 3, 400 + 100 * cam, start, 10000);
+    settle($sformatf("traffic after a random start and reset %s", which));
+  endtask
+
+  // Receive FIFO crossing under a reset
+  // Receiver 0 sends an 8-byte line, and the reset falls at a later offset from its first lane word each time.
+  // The line's header entry is written 99 ns after that word and popped at about 159 ns, its read pointer is back
+  // on the write side at about 199 ns, and the END entry is popped at about 234 ns. Steps of 2.5 ns from 80 to
+  // 280 ns put every clk_rx and clk_core cycle of those transfers under the reset at several phases.
+  localparam realtime SWEEP_FIRST = 80.0;
+  localparam realtime SWEEP_STEP = 2.5;
+  localparam int SWEEP_STEPS = 81;
+
+  task automatic fifo_sweep(bit core);
+    string name = core ? "core" : "receive";
+    int kept = 0;
+    $display("[tb] %s reset at %0d offsets across a receive FIFO transfer", name, SWEEP_STEPS);
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      realtime offset = SWEEP_FIRST + step * SWEEP_STEP;
+      string where = $sformatf("%s reset %.1f ns after the first lane word", name, offset);
+      longint swept_words = endpoint_words[1];
+      sweep_streams();
+      send(make_line(0, 0, DT_YUV422, 0, step, 8));
+      wait (lane_valid[0] === 1'b1);
+      #(offset);
+
+      // Mark the line uncertain and measure no fill time for it, since the reset may lose it
+      mark_receiver_uncertain(0, core_cycle);
+      fill_armed = 0;
+      if (core)
+        rst_core_n = 0;
+      else
+        rst_rx_n = 0;
+      #(RESET_MIN);
+      rst_core_n = 1;
+      rst_rx_n = 1;
+      mark_rx_release();
+      wait_core(8);
+      if (core) begin
+        read_stc_zero();
+        sweep_streams();
+      end
+
+      // Send lines behind the reset on the same receiver and on another
+      send(make_line(0, 0, DT_EMBEDDED, 2, 1000 + step, 40 + step % 8));
+      send(make_line(0, 0, DT_EMBEDDED, 2, 2000 + step, 12));
+      send(make_line(1, 0, DT_YUV422, 1, 1000 + step, 64));
+      settle(where);
+      if (endpoint_words[1] != swept_words)
+        kept++;
+    end
+    $display("[tb] the swept line arrived after %0d of %0d %s resets", kept, SWEEP_STEPS, name);
+  endtask
+
+  // The swept line goes to endpoint 1 and the lines behind it to endpoint 3
+  task automatic sweep_streams();
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 4, 1024));
+    configure_stream(1, camera(1, 0, DT_YUV422, 2, pool_chunks / 4, 1024));
+    configure_stream(2, camera(0, 0, DT_EMBEDDED, 3, pool_chunks / 4, 1024));
+  endtask
+
+  task automatic test_fifo_sweep(bit core);
+
+    // Lengthen the watchdog before it starts at 1 ns, since 81 resets take up to 4 ms
+    watchdog_ns = 20_000_000;
+    start_up();
+    fifo_sweep(core);
+  endtask
+
+  // Accesses in the first cycle that each reset allows
+  // A pin is released 2 ns after an edge of the clock that the access uses, so the edges that follow are counted
+  // from there. The interface takes a burst, a request or a SOF pulse from the fourth edge after its own reset pin
+  // rises. After rst_core_n the receivers wait for the core's release to pass two clk_rx stages, which the
+  // specification bounds at the sixth clk_rx edge.
+  localparam int CORE_LANE_EDGE = 6;
+
+  task automatic test_first_cycle();
+    bit [31:0] value;
+    bit done;
+    start_up();
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 4, 1024));
+    configure_stream(1, camera(1, 0, DT_YUV422, 2, pool_chunks / 4, 1024));
+    configure_stream(2, camera(2, 0, DT_YUV422, 3, pool_chunks / 4, 4092));
+    reg_write(ADDR_SCRATCH, 32'h600D_F00D);
+
+    // Reset the receivers while a payload is on the link
+    $display("[tb] receive reset: burst at the fourth clk_rx edge, register write in the first clk_reg cycle");
+    send(make_line(2, 0, DT_YUV422, 2, 0, 2400));
+    wait_payload_word(3, 40);
+    @(posedge clk_rx);
+    #2;
+    rst_rx_n = 0;
+    #(RESET_MIN);
+    @(posedge clk_rx);
+    #2;
+    rst_rx_n = 1;
+    mark_rx_release();
+    fork
+      begin
+        repeat (2)
+          @(posedge clk_rx);
+        drive_packet(0, make_line(0, 0, DT_YUV422, 0, 1, 200));
+      end
+      begin
+        reg_access(1, ADDR_SCRATCH, 32'h1234_0001, value, done);
+        if (!done)
+          model.fail("a write in the first clk_reg cycle after a receive reset was abandoned");
+      end
+    join
+    expect_reg(ADDR_SCRATCH, 32'h1234_0001, "write in the first clk_reg cycle after a receive reset");
+    settle("first cycle after a receive reset");
+
+    // Reset the register port while a payload is on the link and a burst is on the lanes
+    $display("[tb] register reset: request at the fourth clk_reg edge, burst in the first clk_rx cycle");
+    for (int phase = 0; phase < 2; phase++) begin
+      send(make_line(2, 0, DT_YUV422, 2, 10 + phase, 2400));
+      wait_payload_word(3, 40);
+      @(posedge clk_reg);
+      #2;
+      rst_reg_n = 0;
+      #(RESET_MIN);
+      @(posedge clk_reg);
+      #2;
+      rst_reg_n = 1;
+      fork
+        begin
+          repeat (2)
+            @(posedge clk_reg);
+          reg_access(phase, ADDR_SCRATCH, 32'h1234_0010, value, done);
+          if (!done)
+            model.fail($sformatf("a %s at the fourth clk_reg edge after a register reset was abandoned",
+                                 phase ? "write" : "read"));
+          else if (phase == 0 && value != 32'h1234_0001)
+            model.fail($sformatf("a read at the fourth clk_reg edge after a register reset returned 0x%08h", value));
+        end
+        drive_packet(1, make_line(1, 0, DT_YUV422, 1, 1 + phase, 120));
+      join
+      expect_reg(ADDR_SCRATCH, phase ? 32'h1234_0010 : 32'h1234_0001, "SCRATCH after the register reset");
+      settle($sformatf("first cycle after a register reset, phase %0d", phase));
+    end
+
+    // Reset the core with usb_ready low, then raise ready and SOF at the fourth clk_core edge
+    $display("[tb] core reset: SOF and ready at the fourth clk_core edge, write in the first clk_reg cycle");
+    sof_manual = 1;
+    usb_sof = 0;
+    ready_hold_low = 1;
+    @(posedge clk_core);
+    #2;
+    rst_core_n = 0;
+    #(RESET_MIN);
+    @(posedge clk_core);
+    #2;
+    rst_core_n = 1;
+    fork
+      begin
+        repeat (3)
+          @(posedge clk_core);
+        #1;
+        ready_hold_low = 0;
+        usb_ready = 1;
+        usb_sof = 1;
+        @(posedge clk_core);
+        #1;
+        usb_sof = 0;
+        model.sof_pulse(core_cycle);
+      end
+      begin
+        reg_access(1, ADDR_SCRATCH, 32'h1234_0100, value, done);
+        if (!done)
+          model.fail("a write in the first clk_reg cycle after a core reset was abandoned");
+      end
+    join
+    sof_manual = 0;
+    sof_period = 1 << 30;
+    wait_core(8);
+    read_stc_zero();
+    expect_reg(ADDR_SCRATCH, 32'h1234_0100, "write in the first clk_reg cycle after a core reset");
+    expect_reg(ADDR_SOF, 1, "SOF pulse at the fourth clk_core edge after a core reset");
+
+    // Check that a line after the core reset carries that SOF count
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 4, 1024));
+    send(make_line(0, 0, DT_YUV422, 0, 20, 300));
+    settle("SOF after a core reset");
+
+    // Count bursts after a core reset in RX_PACKETS
+    // Five clk_rx edges span 100 ns, after which the two clocks' edges repeat, so releasing after each of five
+    // successive edges meets every phase of clk_core that the run can give.
+    $display("[tb] core reset: a short packet at clk_rx edge %0d after the release, at five core phases",
+             CORE_LANE_EDGE);
+    for (int phase = 0; phase < 5; phase++) begin
+      @(posedge clk_core);
+      #2;
+      rst_core_n = 0;
+      #(RESET_MIN);
+      do
+        @(posedge clk_rx);
+      while (rx_cycle % 5 != phase);
+      #2;
+      rst_core_n = 1;
+      repeat (CORE_LANE_EDGE - 2)
+        @(posedge clk_rx);
+      drive_packet(0, make_short(0, 0, 8, phase));
+      wait_core(RX_LATENCY + 8);
+      read_stc_zero();
+      reg_read(rx_addr(0, RX_PACKETS), value);
+      if (value != 1)
+        model.fail($sformatf("a short packet at clk_rx edge %0d after a core reset counted %0d times (phase %0d)",
+                             CORE_LANE_EDGE, value, phase));
+      for (int r = 0; r < RECEIVERS; r++)
+        model.clear_rx_counts(r);
+      reg_write(rx_addr(0, RX_PACKETS), 0);
+    end
+    configure_stream(0, camera(0, 0, DT_YUV422, 1, pool_chunks / 4, 1024));
+    send(make_line(0, 0, DT_YUV422, 0, 30, 200));
+    settle("first cycles after core resets");
+  endtask
+
+  // Error counters saturate at 0xFFFF
+  // Short packets arrive at the shortest legal spacing, a 2-word burst and four idle cycles, which is one count
+  // per 120 ns. Receivers 0 and 2 send uncorrectable headers and receivers 1 and 3 corrected ones, and each
+  // first sends ten of the other kind, so both halves of RX_ECC hold a count when the write clears them.
+  localparam int SATURATE_BELOW = 65530;
+
+  function automatic csi_packet header_error(int receiver, int serial, bit uncorrectable);
+    csi_packet packet = make_short(receiver, 0, 8, serial);
+    int first = serial % 24;
+    packet.header_flip = 32'h1 << first;
+    if (uncorrectable)
+      packet.header_flip |= 32'h1 << ((first + 1 + serial % 23) % 24);
+    packet.gap = 3;
+    packet.build();
+    return packet;
+  endfunction
+
+  // Send header errors on every receiver, then check the counters against the model, held at 0xFFFF
+  task automatic header_errors(int count, string where);
+    bit [31:0] value;
+    string ecc_values = "";
+    for (int i = 0; i < count; i++)
+      for (int r = 0; r < RECEIVERS; r++)
+        send(header_error(r, i, r % 2 == 0));
+    drain(where);
+    for (int r = 0; r < RECEIVERS; r++)
+      for (int offset = RX_PACKETS; offset <= RX_ECC; offset++) begin
+        reg_read(rx_addr(r, offset), value);
+        for (int half = 0; half < 2; half++) begin
+          count_range_t range = model.rx_count(r, offset, half);
+          int expected = range.low > 16'hFFFF ? 16'hFFFF : range.low;
+          int seen = half ? value[31:16] : value[15:0];
+          if (offset == RX_PACKETS && half)
+            expected = 0;
+          else if (range.low != range.high)
+            model.fail($sformatf("%s: receiver %0d register 0x%02h has an uncertain count", where, r,
+                                 rx_addr(r, offset)));
+          if (seen != expected)
+            model.fail($sformatf("%s: receiver %0d register 0x%02h bits %s read %0d, expected %0d", where, r,
+                                 rx_addr(r, offset), half ? "31:16" : "15:0", seen, expected));
+        end
+        if (offset == RX_ECC)
+          ecc_values = {ecc_values, $sformatf(" 0x%08h", value)};
+      end
+    $display("[tb] %s: RX_ECC of the receivers reads%s", where, ecc_values);
+  endtask
+
+  task automatic test_saturate();
+    bit [31:0] value;
+
+    // Lengthen the watchdog before it starts at 1 ns, since the errors take about 8 ms
+    watchdog_ns = 20_000_000;
+    start_up();
+    for (int r = 0; r < RECEIVERS; r++)
+      for (int i = 0; i < 10; i++)
+        send(header_error(r, i, r % 2 == 1));
+    header_errors(SATURATE_BELOW, $sformatf("ten and %0d header errors", SATURATE_BELOW));
+
+    // Reach 0xFFFF exactly, then hold it
+    header_errors(5, "five more header errors");
+    for (int r = 0; r < RECEIVERS; r++) begin
+      reg_read(rx_addr(r, RX_ECC), value);
+      if ((r % 2 == 0 ? value[31:16] : value[15:0]) != 16'hFFFF)
+        model.fail($sformatf("RX_ECC of receiver %0d reads 0x%08h after 65,535 errors", r, value));
+    end
+    header_errors(40, "40 header errors beyond saturation");
+
+    // Clear both halves of RX_ECC and RX_PACKETS with writes
+    for (int r = 0; r < RECEIVERS; r++) begin
+      reg_write(rx_addr(r, RX_ECC), 32'hFFFF_FFFF);
+      reg_write(rx_addr(r, RX_PACKETS), 0);
+      model.clear_rx_counts(r);
+    end
+    header_errors(0, "the clearing writes");
+    header_errors(3, "three header errors after the clearing writes");
+    check_counters("saturation");
+    pool_leak_check("saturation");
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload": test_workload();
@@ -1506,6 +1888,10 @@
       "frames": test_frames();
       "models": test_models();
       "xcheck": test_xcheck();
+      "randomall", "randomcore", "randomrx", "randomreg": test_random_start(test_name.substr(6, test_name.len() - 1));
+      "rxsweep", "coresweep": test_fifo_sweep(test_name == "coresweep");
+      "firstcycle": test_first_cycle();
+      "saturate": test_saturate();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         model.errors++;
