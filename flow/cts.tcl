@@ -1,4 +1,4 @@
-# Clock trees of csi_agg
+# Clock trees
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. scripts stage_margin.tcl]

@@ -1,4 +1,4 @@
-# Global route of csi_agg
+# Global route
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. scripts stage_margin.tcl]

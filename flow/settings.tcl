@@ -175,6 +175,13 @@ set CORNER_RC {slow rc_max fast rc_min}
 set KIT_RCX_RULES $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.RC.calibre
 set KIT_CUT_RESISTANCE {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
+# Hand-off views
+# Each view corner names the cell library by its corner and the kit's extraction RC.
+set VIEW_CORNER_RC {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set VIEW_LIB_FORMAT $KIT_LIBS/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__%s.lib
+set VIEW_MODES {func shift}
+set MODE_SDC_FORMAT constraints/%s.sdc
+
 # Stage margins
 # Global routes and the first detailed route are only reported. Routing ends with the
 # timing ECO, and from there setup must not be negative.
@@ -200,6 +207,9 @@ set CTS_MAX_SKEW 0.4
 # Each macro's clk1 and its read registers share this buffer.
 set READ_CLOCK_BUFFER sky130_fd_sc_hd__clkbuf_8
 set MACRO_READ_CLOCK_PIN clk1
+set MACRO_CLOCK_PINS {clk0 clk1}
+# The clock report counts these cells as the tree's own.
+set CLOCK_TREE_CELL_PATTERN {__(clkbuf|clkinv|buf|inv|clkdlybuf)}
 set CORE_CLOCK clk_core
 set CLOCK_INSERTION_LIMIT 3.5
 set CLOCK_SKEW_LIMIT 0.6

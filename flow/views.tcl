@@ -1,4 +1,4 @@
-# Hand-off views of csi_agg
+# Hand-off views
 
 source [file join [file dirname [info script]] lib.tcl]
 
@@ -11,9 +11,9 @@ set_thread_count [env_or NUM_CORES 2]
 file mkdir $work_dir
 
 # Corners of the views, with the kit's RC of each
-set view_corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
-set corner_rc [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
-set view_modes {func shift}
+set view_corners [dict keys $VIEW_CORNER_RC]
+set corner_rc $VIEW_CORNER_RC
+set view_modes $VIEW_MODES
 
 proc report_written {path} {
   if {![file exists $path] || [file size $path] == 0} {
@@ -36,7 +36,7 @@ proc write_lines {path lines} {
 }
 
 proc corner_library {corner} {
-  return $::KIT_LIBS/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+  return [format $::VIEW_LIB_FORMAT $corner]
 }
 
 proc corner_spef {corner} {
@@ -75,8 +75,8 @@ if {$views_step eq "physical"} {
       set pin {}
     } elseif {$first eq "LAYER"} {
       set layer [lindex $words 1]
-      set skip_layer [expr {$in_obs && $layer eq "met5"}]
-    } elseif {$first eq "RECT" && $layer eq "met5" && [dict exists $supply_met5 $pin]} {
+      set skip_layer [expr {$in_obs && $layer eq $PDN_UPPER_STRAP_LAYER}]
+    } elseif {$first eq "RECT" && $layer eq $PDN_UPPER_STRAP_LAYER && [dict exists $supply_met5 $pin]} {
       dict incr supply_met5 $pin
     }
     if {$in_obs && $skip_layer} {
@@ -166,7 +166,7 @@ if {$views_step in $view_modes} {
     read_spef -corner $corner [corner_spef $corner]
   }
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc [format $MODE_SDC_FORMAT $mode]
   set raw_sdc [file join $work_dir ${DESIGN_NAME}_$mode.raw.sdc]
   write_sdc -digits 6 $raw_sdc
 

@@ -61,7 +61,7 @@ proc clock_cone {inst} {
   set direct 0
   foreach load $loads {
     set master [[$load getInst] getMaster]
-    if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf)} [$master getName]]} {
+    if {[regexp $::CLOCK_TREE_CELL_PATTERN [$master getName]]} {
       lassign [clock_cone [$load getInst]] below below_leaf
       incr sinks $below
       set leaf [expr {max($leaf, $below_leaf)}]
@@ -80,7 +80,7 @@ proc clock_sink_latencies {clock corner} {
     dict set pins [get_full_name $pin] $pin
   }
   foreach inst [macro_instances] {
-    foreach name {clk0 clk1} {
+    foreach name $::MACRO_CLOCK_PINS {
       set pin [get_pins [sta_pin_name $inst $name]]
       if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
         dict set pins [get_full_name $pin] $pin
@@ -147,8 +147,8 @@ proc check_clock_tree {stage} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-      set pins {clk0 clk1}
-    } elseif {[$master findMTerm CLK] ne "NULL" && [regexp {__s?e?df} [$master getName]]} {
+      set pins $::MACRO_CLOCK_PINS
+    } elseif {[$master findMTerm CLK] ne "NULL" && [regexp $::REGISTER_PATTERN [$master getName]]} {
       set pins CLK
     } else {
       continue
@@ -164,12 +164,12 @@ proc check_clock_tree {stage} {
   set handle [open [file join [env_or REPORT_DIR [file join $::PNR_DIR reports]] $stage.clock.rpt] a]
   foreach inst [macro_instances] {
     set name [$inst getName]
-    set group [$block findGroup "read_$name"]
+    set group [$block findGroup "$::READ_GROUP_PREFIX$name"]
     if {$group eq "NULL"} {
       lappend faults "$name has no read register group"
       continue
     }
-    set sinks [list [$inst findITerm clk1]]
+    set sinks [list [$inst findITerm $::MACRO_READ_CLOCK_PIN]]
     foreach register [$group getInsts] {
       if {[$register findITerm CLK] ne "NULL"} {
         lappend sinks [$register findITerm CLK]
