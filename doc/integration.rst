@@ -138,16 +138,19 @@ outputs. An earlier one takes it from the setup of the outputs and the hold
 of the inputs. Note that the hold side has no margin in the block's budget,
 because the minimum delay outside is 0 ns.
 
-The block's registers see ``clk_core`` between 4.209 and 4.513 ns after its
-pin at ``ss_100C_1v60``, so their mean lies in that range. If the chip feeds
-both clock roots with equal latency and the controller is built to 3.5 ns,
-D is about -0.7 to -1.0 ns. The block's outputs then leave the controller
-only 4.0 to 4.3 ns of its 5 ns, and the controller's paths into ``usb_ready``
-and ``usb_sof`` need 0.7 to 1.0 ns of minimum delay to hold at the block.
-Until the block meets its target, build the controller's tree to the block's
-measured insertion (4.513 ns with 0.304 ns of skew in runs 16 and 17), or delay the
-controller's clock root at the chip by the difference, and keep what remains
-of D within the controller's 5 ns.
+On placement parasitics the project's clock check sees ``clk_core`` at the
+registers and macro clock pins between 4.209 and 4.513 ns after its pin at
+``ss_100C_1v60``. On the extracted routes the sign-off's timer gives a mean
+register arrival of 4.068 ns (run 19), the figure that the port budgets count
+from. If the chip feeds both clock roots with equal latency and
+the controller is built to 3.5 ns, D is about -0.6 ns. The block's outputs
+then leave the controller about 4.4 ns of its 5 ns, and the controller's
+paths into ``usb_ready`` and ``usb_sof`` need about 0.6 ns of minimum delay to
+hold at the block. Until the block meets its target, build the controller's
+tree to the block's measured mean arrival (4.068 ns at ``ss_100C_1v60``,
+2.308 ns at ``tt_025C_1v80`` and 1.563 ns at ``ff_n40C_1v95``, run 19), or
+delay the controller's clock root at the chip by the difference, and keep
+what remains of D within the controller's 5 ns.
 
 The lanes and the register port follow the same rule with their own
 budgets. The specification gives the port budgets, the input drive and the

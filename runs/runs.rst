@@ -181,3 +181,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      -
      -
      -
+   * - 19
+     - Whole sign-off from a clean checkout of c202ab8
+     - sign-off (SIGNOFF PASS)
+     - +0.113 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - 0 before repair, 0 after
+     - 0
+     - 2,977,699 (cells and macros, sign-off)
