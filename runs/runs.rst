@@ -190,3 +190,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 0 before repair, 0 after
      - 0
      - 2,977,699 (cells and macros, sign-off)
+   * - 20
+     - Release 1.0: release sign-off and hand-off views of run 19's build
+     - sign-off with release bars (SIGNOFF PASS)
+     - +0.113 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - 0 before repair, 0 after
+     - 0
+     - 2,977,699 (cells and macros, sign-off)
