@@ -142,9 +142,11 @@ named only where a row rests on them.
      - low
      - The cell limit of 72,000 with sign-off's allowance lets 108,000 cells
        pass the size check.
-     - None. The limit is twice the estimate by design, because synthesis
-       settings alone move the count by half. The planned size stays 36,000
-       and every synthesis is compared with it.
+     - None. The limit is twice the first estimate by design, because
+       synthesis settings alone move the count by half. The planned size
+       was corrected from 36,000 to 52,000 cells, the frozen netlist's
+       51,915 rounded up (specification, Planned size), and every synthesis
+       is compared with it.
      - ``make cells`` and the trial synthesis record (46,711 instances at
        32 chunks, 44,849 at the floorplan)
    * - R13
