@@ -81,7 +81,7 @@ same as runs 16 and 17 (``6_detail.def`` sha256 452163aa...).
    PASS  design, size, structure, equiv, bench, antenna, crossings, placement, coverage, grid,
          macros, parasitics, electrical, slack, corners, gatesim, power, mutants, rtl, ir,
          exceptions, clocks, constrained, sdc, routing, lvs, drc (1834 s), goals
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the clone has no locked files beside it to compare)
    figures: setup_slack_ns=0.113374 hold_slack_ns=0.115218 power_mw=125.43 ir_drop_pct=0.189
             clock_latency_ns=4.068 clock_skew_ns=0.500 clock_slew_ps=127.7 utilisation_pct=46.6
             mutants_percent=96.7 control_mutants_percent=100 lines_percent=99.3 branches_percent=98.3

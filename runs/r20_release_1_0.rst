@@ -15,7 +15,7 @@ on the release build (43 minutes, DRC 2,050 s of them):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the clone has no locked files beside it to compare)
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design, size, structure, equiv, bench, antenna, crossings, coverage, grid, macros,
