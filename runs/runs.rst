@@ -199,3 +199,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 0 before repair, 0 after
      - 0
      - 2,977,699 (cells and macros, sign-off)
+   * - 21
+     - Clock tree without read parents, carried through routing
+     - final (trial)
+     - +0.232 (flow)
+     - 0
+     - +0.147 (flow)
+     - 0 before repair, 0 after
+     - 0
+     - 3,055,789 (cells and macros, flow)
