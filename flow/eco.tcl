@@ -77,12 +77,13 @@ proc eco_round {round edits} {
 # Route the changes, again while violations remain
 # A route can stall on a few markers that a fresh call clears, and extraction refuses
 # a layout that still holds any, so the next round could not be priced.
+# The router gets no wall-clock limit. Its passes repeat exactly, but where a limit cut
+# them depended on the machine's load, and every later round followed that cut.
 proc route_changes {round} {
   global PNR_DIR eco_name
   set drc_report [file join $PNR_DIR reports $eco_name.drc.rpt]
-  set limit_options [list -droute_time_limit $::ECO_ROUTE_TIME_LIMIT]
   for {set attempt 1} {$attempt <= $::ECO_ROUTE_ATTEMPTS} {incr attempt} {
-    detailed_route -output_drc $drc_report -droute_end_iter $::DRT_END_ITERATION {*}$limit_options \
+    detailed_route -output_drc $drc_report -droute_end_iter $::DRT_END_ITERATION \
       -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1
     set violations [route_violations $drc_report]
     puts "$eco_name round $round, route $attempt: routing violations $violations"
@@ -137,6 +138,7 @@ proc eco_clean {round} {
 set_thread_count [env_or NUM_CORES 4]
 load_corner_stage [env_or ECO_FROM 9_route]
 set eco_name [env_or ECO_NAME 9_eco]
+file mkdir [file join $PNR_DIR reports]
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]

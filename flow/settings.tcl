@@ -229,8 +229,7 @@ set ECO_CLOCK_PIN_SLEW 0.22
 set ECO_CAP_MARGIN 10
 # The modes hold these ports constant, and the ECO repairs the nets behind them as well.
 set CASE_ANALYSIS_PORTS {scan_mode scan_en}
-# A stalled route stops after 8 minutes and starts afresh, at most three times a round.
-set ECO_ROUTE_TIME_LIMIT 480
+# A route that ends with violations is called again from its wires, at most three times a round.
 set ECO_ROUTE_ATTEMPTS 3
 
 # Global route
