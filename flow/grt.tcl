@@ -29,35 +29,17 @@ set overflow [route_overflow $congestion_report]
 puts "8_grt: global route overflow $overflow"
 stop_on_overflow $overflow $congestion_report
 
-# Repair load and hold on the routed estimate
-# Setup is left to the ECO on extracted routes. Global routes run longer than the router's
-# wires and put detours on met1 and met2, so their estimate gave about twice the extracted
-# resistance and read setup 1.3 ns worse than the routed design, and the repair of those
-# paths added 2,000 buffers into the congested channels (run 17).
-estimate_parasitics -global_routing
-global_route -start_incremental
-set_placement_padding -masters [get_lib_cells */$CONB_PADDING_CELL] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES
-repair_design
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
-detailed_placement
-file delete $congestion_report
-global_route -end_incremental -congestion_report_file $congestion_report
-check_placement -verbose
-
 # Protect long nets with diodes
 # The SRAM LEF copy states a gate area on every input, so nets into the macros are judged too.
+# Load, slew and hold are left to the ECO on extracted routes. Global routes run longer than
+# the router's wires and put detours on met1 and met2, so their estimate gave about twice
+# the extracted resistance (run 17), and the 170 cells that a load and hold repair added
+# here pushed the east column's middle read channel from 0 to over 90 gcells of overflow
+# (run 22).
+file delete $congestion_report
+global_route -start_incremental
 repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_RATIO_MARGIN
 detailed_placement
-check_placement -verbose
-
-# Repair slew and load again on the final routes
-# The diodes and the rerouted nets load some drivers past their limits. Timing is left to
-# the ECO on the extracted routes, because more repair here crowds the congested strips.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-detailed_placement
-file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose
 set antennas [check_antennas -report_file [file join $PNR_DIR reports 8_grt.antenna.rpt]]
