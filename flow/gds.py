@@ -7,6 +7,11 @@ import sys
 
 import klayout.db as db
 
+# sky130 metal layers and datatypes
+METAL_LAYERS = {"li1": 67, "met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
+PIN_DATATYPE = 16
+DRAWN_DATATYPE = 20
+
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -63,8 +68,29 @@ def main():
     if missing:
         sys.exit(f"gds: {len(missing)} placed cells have no drawn layout: {' '.join(missing[:20])}")
 
-    layout.write(args.out)
-    print(f"gds: wrote {args.out} with {len(replaced)} drawn cells")
+    # Draw the top cell's pins in metal
+    # The DEF's pins land on the pin datatype only, and the routed wire can stop short of a
+    # pin's outer end, so a chip wire that meets the pin at the edge would be open.
+    drawn_pins = 0
+    for name, number in METAL_LAYERS.items():
+        pin_layer = layout.find_layer(number, PIN_DATATYPE)
+        if pin_layer is None:
+            continue
+        drawn_layer = layout.layer(number, DRAWN_DATATYPE)
+        shapes = list(top.shapes(pin_layer).each())
+        for shape in shapes:
+            top.shapes(drawn_layer).insert(shape)
+        if shapes:
+            print(f"gds: {len(shapes)} pin shapes of {name} drawn on {number}/{DRAWN_DATATYPE}")
+        drawn_pins += len(shapes)
+    if drawn_pins == 0:
+        sys.exit(f"gds: no pin shape in the top cell of {args.def_file}")
+
+    # Write without time stamps, so that the file repeats
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
+    print(f"gds: wrote {args.out} with {len(replaced)} drawn cells and {drawn_pins} drawn pins")
 
 
 if __name__ == "__main__":
