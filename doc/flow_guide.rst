@@ -182,7 +182,7 @@ and the DEF and Verilog where a later step or a check reads them.
      - ``flow/pdn.tcl``
      - ``3_pdn.odb``
    * - 6
-     - Global placement
+     - Global placement, and copies of the wide clock gates
      - ``flow/place.tcl``
      - ``4_place.odb``, ``4_place.def``
    * - 7
@@ -225,10 +225,11 @@ and the DEF and Verilog where a later step or a check reads them.
 Each stage stops with an error when it misses its margin or leaves a fault
 behind it: an unconstrained endpoint, a macro off its place, an unconnected
 supply pin, a closed clock gate, global-route overflow or a routing
-violation. Global route repairs load, hold and antennas but not setup, because
-its estimate reads long nets worse than the router builds them. From detailed
-routing on, timing uses OpenRCX's extraction of each corner, not the layer
-RC.
+violation. Global route repairs only antennas, because its estimate reads
+long nets worse than the router builds them and a repair there crowds the
+narrow channels. From detailed routing on, timing uses OpenRCX's extraction
+of each corner, not the layer RC, and the ECO repairs load, slew, hold and
+setup on it.
 
 Make targets
 ------------
@@ -262,13 +263,17 @@ constraints and kit files that the stage reads.
      - Stage 15, on the final database as it stands
    * - ``make check-floorplan``, ``make check-margin``, ``make check-clock``
      - The floorplan and scan check on the stitched DEF, the placement
-       margin, and the clock tree's insertion, skew and read parents
+       margin, and the clock tree's insertion, skew and read skew
    * - ``make scan-shift``
      - A pattern through each scan chain of a netlist in simulation
    * - ``make rc-correlation``
      - The layer RC against OpenRCX on a routed DEF
-   * - ``make clock-trials``
-     - Trees of other settings on the detailed placement
+   * - ``make clock-floor``
+     - The lowest insertion that a buffered tree could reach on the
+       detailed placement, and the sinks that set it
+   * - ``make clock-trials``, ``make clock-trials-flow``
+     - Trees of other settings on the detailed placement (runs 11 and 17),
+       and trees placed again with other settings of the flow (run 22)
    * - ``make layout-picture``, ``make route-picture``
      - Pictures of the placed and routed layout
    * - ``make ci``

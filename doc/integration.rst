@@ -42,8 +42,9 @@ lower left corner.
    * - North
      - 77, met2
      - ``reg_*``, ``clk_reg`` and ``rst_reg_n``, in the pin placer's order
-       between x = 940.47 and 1,669.11 um. ``rst_reg_n`` is at
-       x = 1,400.47 um and ``clk_reg`` at x = 1,411.51 um.
+       within a band of 250 um above the centre channel, between
+       x = 1,432.67 and 1,669.11 um. ``rst_reg_n`` is at x = 1,451.07 um and
+       ``clk_reg`` at x = 1,466.71 um.
    * - South
      - 36, met2
      - From west to east: ``scan_in[N]`` with ``scan_out[N]`` 4.6 um east of
@@ -52,9 +53,10 @@ lower left corner.
        (1,554.11) and ``rst_core_n`` (1,563.31) below the centre channel,
        then chains 8 to 15 from x = 1,614.37 um in steps of 184 um.
 
-The west and south pins are fixed by the floorplan script. The east and north
-pins keep their edge but may change order in a new layout, so take their
-shapes from the abstract LEF of the layout that you receive.
+The west and south pins are fixed by the floorplan script, and the north
+pins by their band. The east pins keep their edge, and the east and north
+pins may change order in a new layout, so take their shapes from the
+abstract LEF of the layout that you receive.
 
 Clocks
 ------

@@ -957,7 +957,8 @@ south edges.
      - ``usb_*``
    * - North
      - 77
-     - ``reg_*``, ``clk_reg``, ``rst_reg_n``
+     - ``reg_*``, ``clk_reg``, ``rst_reg_n`` in one band of 250 um above the
+       center channel
    * - South
      - 36
      - ``clk_core``, ``rst_core_n``, ``scan_en`` and ``scan_mode`` below the
@@ -1025,18 +1026,30 @@ strips and channels. Insertion delay must be at most 3.5 ns and skew within
 0.1 ns.
 
 The farthest sinks lie at the north corners, about 2,150 um up and 1,500 um
-across from the clock pin. An inverter stage takes about 0.2 ns at the slow
-corner and a buffer 0.3 to 0.45 ns, so the tree is built mostly of inverters
-(``clkinv_4`` to ``clkinv_16``, with ``clkbuf_16`` at the root), and the tree
+across from the clock pin. A buffered clock wire on met3 and met4 costs 0.38
+to 0.43 ns/mm at the slow corner with ``clkinv_16`` every 650 to 750 um,
+against 0.60 to 0.67 with ``clkinv_8`` and 0.73 to 0.80 with ``clkbuf_16``, so
+the tree is built of ``clkinv_8`` and ``clkinv_16`` below a ``clkbuf_16``
+root. A ``clkinv_16`` leaf holds the clock pin slew over about 30 registers
+within 150 um, so each leaf drives up to 30 sinks within that span. The tree
 builder's own skew bound is 0.4 ns.
 
-Each macro's ``clk1`` and its 32 read registers hang from one parent
-``clkbuf_8``, placed at the centre of their clock pins. Sharing a parent keeps
-the skew on the half-period read path to what lies below it. The tree builder
-splits the 33 pins into leaves of 16 to 17 sinks. A single leaf for all 33
-pins would span about 511 um and 170 fF and reach 185 ps, over the 150 ps
-clock-pin slew limit at the typical corner. The leaves are judged by that
-limit, and the worst clock-pin slew in run 7 was 118 ps. ``clk0`` joins the
+A clock gate whose registers spread over several leaves needs tree levels
+below it, and the builder pads every other branch to match. The placement
+stage therefore copies each gate of ``clk_core`` whose registers span more
+than 150 um, once for each cluster of at most 24 of its registers within
+150 um, and places each copy at its cluster's centre. A copy takes the
+original's name with ``_copy_N`` added, and its enable and test enable come
+from the original's nets. The equivalence check of the placed netlist covers
+the copies, scan stitching traces the clock through them, and the clock check
+lists them with the other gates.
+
+Each macro's ``clk1`` and its 32 read registers are ordinary sinks of the
+tree, and the builder clusters them like any other sinks. The read path from
+``clk1`` to those registers has only half a period, so the clock check holds
+their skew within the limits derived in *SRAM read path*. It sets the fall
+latency of ``clk1`` (its falling-edge arrival less half a period) against the
+rise latency of each read register, at both corners. ``clk0`` joins the
 branch of its write channel.
 
 Sign-off counts only registers in its latency and skew figures, so the
@@ -1050,37 +1063,35 @@ limit is missed. The tree as built misses the insertion target:
 
    * - Figure at ``ss_100C_1v60``
      - Target
-     - Built (run 16)
+     - Built (run 22)
      - Result
    * - Insertion delay
      - 3.5 ns
-     - 4.513 ns
+     - 3.722 ns
      - missed, open
    * - Skew
      - 0.6 ns
-     - 0.304 ns
+     - 0.355 ns
      - met
 
-Twelve trees were tried on the same placement (run 11, ``make
-clock-trials``), from the tree builder's own options to trees built by hand.
-They ranged from 3.942 ns to 7.2 ns, and the nearest breaks the clock-pin
-slew limit at the read registers. The trunk reaches the distribution level
-in about 1.7 ns. The deepest branches lie below the local parents: each read
-parent needs two levels to hold its leaves to 150 ps over the 450 um of its
-macro's ``dout1`` edge, and each configuration register gate needs two levels
-for sinks that span up to 200 by 290 um. The builder pads every other branch
-to match them. Meeting 3.5 ns therefore needs shallower local branches, which
-means packing those registers nearer their parent or gate.
+A buffered tree could reach 2.349 ns on this placement (``make
+clock-floor``, run 22). That floor counts the wire from the clock pin to each
+sink at the best cost per millimetre, one gate and one leaf, and the latest
+sinks are the register port's and register file's at the north-west corner,
+about 3 mm from the pin. The built tree is deeper, because the builder's top
+levels take detours (the latest path runs 550 um west and back before it
+turns to a sink near the core's centre) and a gated sink takes a gate and a
+buffer below it (about 0.75 ns) where a free sink takes one leaf (about
+0.3 ns).
 
-Three attempts of other kinds followed (run 17). Fencing each wide gate's
-registers beside their centroid took the tree to 4.270 ns, but the fenced
-registers pull wires across the east column and global route overflowed at
-the south strip's mouth. Leaving out the read parents gave 4.196 ns, and
-taking out the root buffer 5.198 ns. The floor is the builder's tree of 11 to
-16 stages of 0.3 to 0.45 ns, whose first levels climb from the south edge to
-the centre of the core (1.09 ns). The target stays 3.5 ns, because the USB
-controller is built to that figure and the link budgets assume equal latency
-at both ends, so the miss is open.
+Run 11 tried twelve settings of the builder on one placement (3.942 to
+7.2 ns), and run 17 fenced the wide gates' registers (4.270 ns, global route
+overflows), left out the read parents (4.196 ns) and took out the root buffer
+(5.198 ns). Run 22 took the gate copies, the inverter-only tree with leaves
+of 30 sinks, the register port's pins in one band, and the tree without read
+parents into the flow, and the insertion fell from 4.513 ns to 3.722 ns. The
+target stays 3.5 ns, because the USB controller is built to that figure and
+the link budgets assume equal latency at both ends, so the miss is open.
 
 Routing and ECO
 ---------------
@@ -1092,14 +1103,17 @@ corner. The limit took the global-route overflow before repair from 2,262 to
 7 gcells and let detailed routing close in 207 s.
 
 Global route keeps every layer at its full capacity and stops on any
-overflow. It repairs load, hold and antennas on its estimate, but not setup.
-Global routes run longer than the router's wires and lay their detours on met1
-and met2, so the estimate gave about twice the extracted resistance on short
-and medium nets and read setup 1.3 ns worse than the routed design. Repairing
-those paths added 2,000 buffers into the crowded channels and left 1,028
-gcells of overflow for detailed routing (run 16). Without that repair the
-layout routes with no overflow before or after repair, and detailed routing
-reads +0.019 ns, against +0.067 ns with it (run 17).
+overflow. It repairs only antennas, and leaves load, slew, hold and setup to
+the ECO on the extracted routes. Global routes run longer than the router's
+wires and lay their detours on met1 and met2, so the estimate gave about
+twice the extracted resistance on short and medium nets and read setup
+1.3 ns worse than the routed design. Repairing those paths added 2,000
+buffers into the crowded channels and left 1,028 gcells of overflow for
+detailed routing (run 16). Without the setup repair the layout routed with no
+overflow (run 17). With the tree of run 22, a load and hold repair of 170
+cells still took the east column's middle read channel from 0 to 91 gcells of
+overflow, and a full second route to 179, so that repair moved to the ECO as
+well.
 
 Timing is closed after routing by an ECO on the routed database. Each corner
 is extracted by OpenRCX with the kit's own rules, max RC for the slow corner
@@ -1151,7 +1165,14 @@ rebuilds the layout, and it fails if an input is missing or a view is empty.
    * - SDC
      - The constraints of modes ``func`` and ``shift``
    * - GDS
-     - The final layout with the cells and macros merged
+     - The flow's final GDS as signed off, with the cells and macros merged
+       and the block's pins drawn in metal
+
+The flow draws each pin shape of the block on its metal layer as well as on
+the pin layer, because the routed wire can stop short of a pin's outer end
+and a chip wire that meets the pin at the edge would be open. Sign-off's DRC
+and LVS therefore run on the GDS that is handed off, and ``make views``
+copies it unchanged.
 
 Each corner's timing model is written in a session of its own, because a
 model written with several corners loaded takes the slow clock-to-output for
@@ -1229,33 +1250,72 @@ count, about 50 flops in the east strip.
 SRAM read path
 ~~~~~~~~~~~~~~
 
-The macro launches read data after the falling edge of ``clk1``, so the path
-from E1 to E2 has half a period. The macros have only a typical Liberty view,
-so the figures below are estimates.
+The macro launches read data after the falling edge of ``clk1``, and the read
+registers capture it on the next rising edge, so the path from E1 to E2 has
+half a period. Skew between ``clk1`` and the registers moves that edge.
+Registers that clock ahead of ``clk1`` take from setup, and registers that
+clock behind it take from hold, which has half a period of room on this path.
+The table gives what each side leaves for skew at both corners.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
-   * - Item
-     - ns
+   * - Item (ns)
+     - ``ss_100C_1v60``
+     - ``ff_n40C_1v95``
    * - Half period
+     - 6.25
      - 6.25
    * - Setup uncertainty
      - -0.375
-   * - ``clk1`` fall to ``dout1`` (0.529 typical at full load, plus 10%)
-     - -0.58
-   * - Read register setup at the slow corner
-     - -0.3
-   * - Skew between ``clk1`` and the read registers (one parent buffer)
+     - -0.375
+   * - ``clk1`` fall to ``dout1``, slowest
+     - -1.746
+     - -0.582
+   * - Read register setup
+     - -1.196
+     - -0.459
+   * - Wire from ``dout1`` to the register
      - -0.1
-   * - Wire from ``dout1`` to the register (under 100 um)
      - -0.1
-   * - Slack
-     - 4.8
+   * - Stage margin after the tree
+     - -0.5
+     - -0.5
+   * - **Registers ahead of** ``clk1``
+     - **2.333**
+     - **4.234**
+   * - Half period
+     - 6.25
+     - 6.25
+   * - ``clk1`` fall to ``dout1``, fastest
+     - 0.345
+     - 0.345
+   * - Read register hold (negative)
+     - 0.328
+     - 0.091
+   * - Hold uncertainty
+     - -0.05
+     - -0.05
+   * - Hold margin
+     - -0.1
+     - -0.1
+   * - **Registers behind** ``clk1``
+     - **6.773**
+     - **6.536**
 
-Even if the slow corner triples the macro's delay, the path keeps more than
-3 ns. The fences keep the read registers within about 200 um of their pins.
+The macros have only a typical Liberty view. The slowest ``clk1`` to
+``dout1`` delay is 0.529 ns at full load plus the constraints' 10% derate,
+and the slow corner is assumed to triple it. The fastest is 0.383 ns at the
+lightest load less 10%. The register figures are the worst of
+``sedfxtp_1``, ``sedfxtp_2`` and ``sedfxtp_4``, the cells of the read
+registers, in the kit's Liberty of each corner at clock and data slews up to
+0.75 ns. The worst data slew at a read register after the tree is 0.68 ns.
+
+The clock check takes the smallest figure of each side over the corners,
+rounded down to 0.1 ns. Every read register must clock at most 2.3 ns ahead
+of its macro's ``clk1`` and at most 6.5 ns behind it. The fences keep the
+read registers within about 200 um of their pins.
 
 Decisions from the protocol models
 ----------------------------------

@@ -175,40 +175,18 @@ unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
 repair_design
 read_constraints
 
-# Give each macro's read side its own parent buffer
-# clk1 and the read registers beside dout1 share this buffer, so the half-period read
-# path sees only the skew below it. The fence groups of the floorplan name the registers.
-foreach inst [macro_instances] {
-  set name [$inst getName]
-  set group [$block findGroup "$READ_GROUP_PREFIX$name"]
-  if {$group eq "NULL"} {
-    error "no read register group for $name"
-  }
-  set pins [list [get_pins [sta_pin_name $inst $MACRO_READ_CLOCK_PIN]]]
-  set xs [list [pin_x $inst $MACRO_READ_CLOCK_PIN]]
-  set ys [list [pin_y $inst $MACRO_READ_CLOCK_PIN]]
-  foreach register [$group getInsts] {
-    if {[$register findITerm CLK] eq "NULL"} {
-      continue
-    }
-    lappend pins [get_pins [sta_pin_name $register CLK]]
-    lappend xs [pin_x $register CLK]
-    lappend ys [pin_y $register CLK]
-  }
-  set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-  set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-  set bank [lindex [split $name .] 0]
-  set buffer [insert_buffer -buffer_cell $READ_CLOCK_BUFFER -load_pins $pins -location [list $x $y] \
-    -buffer_name "${bank}_read_clock" -net_name "${bank}_read_clock"]
-  puts "read clock parent of $name: [llength $pins] pins at ([format %.1f $x], [format %.1f $y])"
-}
-detailed_placement
-
 # Build the trees
-# The read parents split their nets off clk_core, so the tree builder clusters their
-# sinks apart and balances them against the rest of the core tree.
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS \
-  -distance_between_buffers $CTS_BUFFER_DISTANCE -max_skew $CTS_MAX_SKEW
+# The clock trials set other cells and leaves through the environment, and a leaf size of 0
+# leaves the builder's own.
+set leaf_options {}
+foreach {option name} {-sink_clustering_size CTS_CLUSTER_SIZE -sink_clustering_max_diameter CTS_CLUSTER_DIAMETER} {
+  set value [env_or $name [set $name]]
+  if {$value > 0} {
+    lappend leaf_options $option $value
+  }
+}
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list [env_or CTS_BUFFERS $CTS_BUFFERS] \
+  -distance_between_buffers $CTS_BUFFER_DISTANCE -max_skew $CTS_MAX_SKEW {*}$leaf_options
 detailed_placement
 
 # Let the port budgets follow the tree

@@ -268,9 +268,13 @@ for {set chain 0} {$chain < $SCAN_CHAIN_COUNT} {incr chain} {
   place_pin -pin_name "$SCAN_OUT_PORT\[$chain\]" -layer $IO_PLACER_V -location [list [expr {$x + $south_pitch}] 0] -force_to_die_boundary
 }
 
-# Place the link and register ports on their edges
+# Place the link ports on the east edge, and the register port in one band above the center channel
+# Spread along the north edge, the register port drew the register file's read data
+# registers along a millimetre of it, and their clock gate then needed four tree levels.
 set_io_pin_constraint -pin_names [get_ports {usb_*}] -region right:*
-set_io_pin_constraint -pin_names [get_ports {reg_* clk_reg rst_reg_n}] -region top:*
+set band_x1 [expr {$center_x - $REGISTER_PIN_BAND / 2.0}]
+set band_x2 [expr {$center_x + $REGISTER_PIN_BAND / 2.0}]
+set_io_pin_constraint -pin_names [get_ports {reg_* clk_reg rst_reg_n}] -region top:$band_x1-$band_x2
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance $IO_PIN_CORNER_AVOIDANCE
 
 report_design_area

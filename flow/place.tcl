@@ -216,6 +216,91 @@ if {$fenced > 0} {
   puts "global placement with the gate fences: [expr {[clock seconds] - $start}] s"
 }
 
+# Split {x y iterm} items by place until each group spans at most the given size and count
+proc split_by_span {items span count} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] < 2 || (max($width, $height) <= $span && [llength $items] <= $count)} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_span [lrange $sorted 0 $half-1] $span $count] [split_by_span [lrange $sorted $half end] $span $count]]
+}
+
+# Clone each wide clock gate of the core clock
+# A gate whose registers spread over a millimetre needs two to four tree levels below
+# it, and the tree builder pads every other branch to match. Each copy drives one
+# cluster of registers from the cluster's centre, with the original's enable and test
+# enable, so the gate becomes a leaf driver.
+set clone_span [env_or CLOCK_GATE_CLONE_SPAN $CLOCK_GATE_CLONE_SPAN]
+set gates {}
+foreach gate [$block getInsts] {
+  if {$clone_span > 0 && [string match $SCAN_CLOCK_GATE_PATTERN [[$gate getMaster] getName]]} {
+    set clock_pin [get_pins [string map {[ \\[ ] \\]} "[$gate getName]/CLK"]]
+    if {$CORE_CLOCK in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+      lappend gates $gate
+    }
+  }
+}
+set cloned 0
+set copies 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  if {[llength $items] < 2} {
+    continue
+  }
+  set master [$gate getMaster]
+  set groups [split_by_span $items [dbu $clone_span] [env_or CLOCK_GATE_CLONE_MAX_SINKS $CLOCK_GATE_CLONE_MAX_SINKS]]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set index 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set name "[$gate getName]$CLOCK_GATE_CLONE_SUFFIX$index"
+      set copy [odb::dbInst_create $block $master $name]
+      foreach pin {CLK GATE SCE} {
+        set source [[$gate findITerm $pin] getNet]
+        set held [$source isDoNotTouch]
+        $source setDoNotTouch 0
+        [$copy findITerm $pin] connect $source
+        $source setDoNotTouch $held
+      }
+      set net [odb::dbNet_create $block $name]
+      [$copy findITerm GCLK] connect $net
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  incr cloned
+  puts [format "clone: %s, %d registers in %d clusters" [$gate getName] [llength $items] [llength $groups]]
+}
+add_global_connection -net $VDD_NET -pin_pattern $PDN_POWER_PINS -power
+add_global_connection -net $VSS_NET -pin_pattern $PDN_GROUND_PINS -ground
+global_connect
+puts "cloned $cloned of [llength $gates] core clock gates into $copies copies"
+
 # Check that everything is placed
 set unplaced 0
 foreach inst [$block getInsts] {

@@ -74,6 +74,7 @@ set READ_REGISTER_DEPTH 20.0
 set IO_PLACER_H met3
 set IO_PLACER_V met2
 set IO_PIN_CORNER_AVOIDANCE 40
+set REGISTER_PIN_BAND 250.0
 # Each macro's read registers are fenced in a group named by this prefix and the macro's instance name.
 set READ_GROUP_PREFIX read_
 
@@ -163,6 +164,13 @@ set CLOCK_GATE_FENCE_DENSITY 0.3
 set CLOCK_GATE_FENCE_CLEARANCE 4.0
 set CLOCK_GATE_FENCE_PREFIX gate_
 
+# Clock gate copies
+# A gate of the core clock whose registers spread wider than the span is copied once for
+# each cluster of its registers within the span, about one clock leaf's reach.
+set CLOCK_GATE_CLONE_SPAN 150
+set CLOCK_GATE_CLONE_MAX_SINKS 24
+set CLOCK_GATE_CLONE_SUFFIX _copy_
+
 # Timing corners
 # Setup is judged at the first corner and hold at the last.
 set TIMING_CORNERS {slow fast}
@@ -198,14 +206,17 @@ set BUFFER_PATTERN {__(buf|clkbuf)_\d+$}
 
 # Clock tree
 set CTS_ROOT_BUFFER sky130_fd_sc_hd__clkbuf_16
-# Inverters take about 0.2 ns a stage at the slow corner, buffers 0.3 to 0.45 ns, so
-# the tree is built mostly of inverters.
-set CTS_BUFFERS {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+# A buffered clock wire at the slow corner costs 0.38 to 0.43 ns/mm with clkinv_16 every
+# 650 to 750 um, 0.60 to 0.67 with clkinv_8, 0.73 to 0.80 with clkbuf_16 and over 1.0 with
+# clkinv_4, so the tree is built of the two larger inverters.
+set CTS_BUFFERS {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 # Stages cost more than wire at the slow corner, so the trunk gets as few as the slew allows.
 set CTS_BUFFER_DISTANCE 1200
 set CTS_MAX_SKEW 0.4
-# Each macro's clk1 and its read registers share this buffer.
-set READ_CLOCK_BUFFER sky130_fd_sc_hd__clkbuf_8
+# A clkinv_16 leaf holds the clock pin slew over about 30 registers within 150 um at the slow
+# corner, and the builder's own leaves were smaller, which cost a level.
+set CTS_CLUSTER_SIZE 30
+set CTS_CLUSTER_DIAMETER 150
 set MACRO_READ_CLOCK_PIN clk1
 set MACRO_CLOCK_PINS {clk0 clk1}
 # The clock report counts these cells as the tree's own.
@@ -213,6 +224,10 @@ set CLOCK_TREE_CELL_PATTERN {__(clkbuf|clkinv|buf|inv|clkdlybuf)}
 set CORE_CLOCK clk_core
 set CLOCK_INSERTION_LIMIT 3.5
 set CLOCK_SKEW_LIMIT 0.6
+# The half-period read path leaves 2.33 ns for read registers ahead of clk1 (setup, slow
+# corner) and 6.54 ns for registers behind it (hold, fast corner), rounded down here.
+set READ_SKEW_EARLY_LIMIT 2.3
+set READ_SKEW_LATE_LIMIT 6.5
 
 # Timing repair after the tree
 set HOLD_SLACK_MARGIN 0.1

@@ -42,35 +42,43 @@ proc clock_path {iterm} {
   return [list $path $driver]
 }
 
-# Count the sinks below a tree cell, and the largest fanout of a net that drives sinks
-proc clock_cone {inst} {
-  set sinks 0
-  set leaf 0
-  set output NULL
+# Collect the sinks below a clock cell and count the tree cell levels to the deepest
+proc clock_fanout {inst} {
+  set sinks {}
+  set depth 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output $iterm
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set below [$load getInst]
+      if {[regexp $::CLOCK_TREE_CELL_PATTERN [[$below getMaster] getName]]} {
+        lassign [clock_fanout $below] more level
+        set sinks [concat $sinks $more]
+        set depth [expr {max($depth, $level + 1)}]
+      } else {
+        lappend sinks $load
+      }
     }
   }
-  set loads {}
-  foreach load [[$output getNet] getITerms] {
-    if {$load ne $output && [$load isInputSignal]} {
-      lappend loads $load
-    }
+  return [list $sinks $depth]
+}
+
+# Late arrival of one edge of a clock at a pin, at one corner
+proc clock_edge_arrival {pin clock edge corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {$edge eq "rise"} {
+    set pattern "\\($clock \\^\\) r (\\S+):(\\S+)"
+  } else {
+    set pattern "\\($clock v\\) r \\S+ f (\\S+):(\\S+)"
   }
-  set direct 0
-  foreach load $loads {
-    set master [[$load getInst] getMaster]
-    if {[regexp $::CLOCK_TREE_CELL_PATTERN [$master getName]]} {
-      lassign [clock_cone [$load getInst]] below below_leaf
-      incr sinks $below
-      set leaf [expr {max($leaf, $below_leaf)}]
-    } else {
-      incr sinks
-      incr direct
-    }
+  if {![regexp $pattern $text -> early late] || ![string is double -strict $late]} {
+    error "clock_report: no $clock $edge arrival at [get_full_name $pin] at $corner"
   }
-  return [list $sinks [expr {max($leaf, $direct)}]]
+  return $late
 }
 
 # Late rise latency of every sink of a clock, registers and macro clock pins, at one corner
@@ -89,13 +97,53 @@ proc clock_sink_latencies {clock corner} {
   }
   set latencies {}
   dict for {name pin} $pins {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $late]} {
-      error "clock_report: no $clock arrival at $name"
-    }
-    dict set latencies $name $late
+    dict set latencies $name [clock_edge_arrival $pin $clock rise $corner]
   }
   return $latencies
+}
+
+# List the core clock's gates with their sinks, the tree levels below them and their spread
+proc report_clock_gates {stage handle} {
+  set rows {}
+  set levels {0 0 0 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match $::CLOCK_GATE_PATTERN $master] && ![string match $::SCAN_CLOCK_GATE_PATTERN $master]} {
+      continue
+    }
+    set clocks [get_property [get_pins [sta_pin_name $inst CLK]] clocks]
+    if {$::CORE_CLOCK ni [lmap found $clocks {get_name $found}]} {
+      continue
+    }
+    lassign [clock_fanout $inst] sinks depth
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      set box [$sink getBBox]
+      lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set spread 0.0
+    if {[llength $sinks] > 0} {
+      set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    }
+    set slot [expr {min($depth, 3)}]
+    lset levels $slot [expr {[lindex $levels $slot] + 1}]
+    lappend rows [list [$inst getName] $master [llength $sinks] $depth $spread]
+  }
+  if {[llength $rows] == 0} {
+    error "clock_report: no clock gate of $::CORE_CLOCK matches $::CLOCK_GATE_PATTERN or $::SCAN_CLOCK_GATE_PATTERN"
+  }
+
+  set line [format "%s: %d %s clock gates, %s with 0 / 1 / 2 / 3+ tree levels below" \
+    $stage [llength $rows] $::CORE_CLOCK [join $levels " / "]]
+  puts $line
+  puts $handle $line
+  puts $handle [format "  %-56s %-28s %6s %7s %9s" gate cell sinks levels "spread um"]
+  foreach row [lsort -index 0 $rows] {
+    puts $handle [format "  %-56s %-28s %6d %7d %9.1f" {*}$row]
+  }
 }
 
 # Report insertion and skew of every clock at the slow corner
@@ -126,11 +174,15 @@ proc report_clock_tree {stage} {
     puts $handle $line
     puts $handle "  earliest [lindex $sorted 0], latest [lindex $sorted end-1]"
   }
+  if {[catch {report_clock_gates $stage $handle} message]} {
+    close $handle
+    error $message
+  }
   close $handle
   return $figures
 }
 
-# Judge the core tree and the read parents
+# Judge the core tree and the read skew of each macro
 proc check_clock_tree {stage} {
   set block [ord::get_db_block]
   set figures [report_clock_tree $stage]
@@ -160,7 +212,10 @@ proc check_clock_tree {stage} {
     }
   }
 
-  # clk1 and the read registers of each macro must share one parent with nothing else below it
+  # Hold each macro's read registers within the read skew limits of its clk1
+  # The macro launches dout1 on the falling edge of clk1, so the fall latency of clk1
+  # is set against the rise latency of the registers at every corner.
+  set period [get_property [get_clocks $::CORE_CLOCK] period]
   set handle [open [file join [env_or REPORT_DIR [file join $::PNR_DIR reports]] $stage.clock.rpt] a]
   foreach inst [macro_instances] {
     set name [$inst getName]
@@ -169,33 +224,42 @@ proc check_clock_tree {stage} {
       lappend faults "$name has no read register group"
       continue
     }
-    set sinks [list [$inst findITerm $::MACRO_READ_CLOCK_PIN]]
-    foreach register [$group getInsts] {
-      if {[$register findITerm CLK] ne "NULL"} {
-        lappend sinks [$register findITerm CLK]
+    set registers {}
+    foreach member [$group getInsts] {
+      if {[regexp $::REGISTER_PATTERN [[$member getMaster] getName]] && [$member findITerm CLK] ne "NULL"} {
+        lappend registers [get_pins [sta_pin_name $member CLK]]
       }
     }
-    set common {}
-    foreach sink $sinks {
-      set path [lindex [clock_path $sink] 0]
-      if {$common eq {}} {
-        set common $path
-      } else {
-        set common [lmap cell $common {expr {$cell in $path ? $cell : [continue]}}]
-      }
-    }
-    if {$common eq {}} {
-      lappend faults "$name: clk1 and its read registers share no buffer"
+    if {[llength $registers] == 0} {
+      lappend faults "$name has no read registers in its group"
       continue
     }
-    set parent [lindex $common 0]
-    lassign [clock_cone $parent] below leaf
-    set line [format "%s: read parent %s drives %d sinks for %d, largest leaf %d" \
-      $name [$parent getName] $below [llength $sinks] $leaf]
+    set clock_pin [get_pins [sta_pin_name $inst $::MACRO_READ_CLOCK_PIN]]
+    set early {}
+    set late {}
+    foreach corner $::TIMING_CORNERS {
+      set fall [expr {[clock_edge_arrival $clock_pin $::CORE_CLOCK fall $corner] - $period / 2.0}]
+      foreach pin $registers {
+        set rise [clock_edge_arrival $pin $::CORE_CLOCK rise $corner]
+        if {$early eq {} || $fall - $rise > [lindex $early 0]} {
+          set early [list [expr {$fall - $rise}] $corner]
+        }
+        if {$late eq {} || $rise - $fall > [lindex $late 0]} {
+          set late [list [expr {$rise - $fall}] $corner]
+        }
+      }
+    }
+    set line [format "%s: %s read skew over %d registers, early %.3f ns at %s, late %.3f ns at %s" \
+      $stage $name [llength $registers] {*}$early {*}$late]
     puts $line
     puts $handle $line
-    if {$below != [llength $sinks]} {
-      lappend faults "$name: parent [$parent getName] drives $below sinks, not the [llength $sinks] of the read side"
+    if {[lindex $early 0] > $::READ_SKEW_EARLY_LIMIT} {
+      lappend faults [format "%s read skew: registers %.3f ns before clk1 at %s, over the early limit %.1f ns" \
+        $name {*}$early $::READ_SKEW_EARLY_LIMIT]
+    }
+    if {[lindex $late 0] > $::READ_SKEW_LATE_LIMIT} {
+      lappend faults [format "%s read skew: registers %.3f ns after clk1 at %s, over the late limit %.1f ns" \
+        $name {*}$late $::READ_SKEW_LATE_LIMIT]
     }
   }
   close $handle
@@ -218,6 +282,24 @@ if {[info exists ::env(CHECK_STAGE)] && [file tail [info script]] eq "clock_repo
   load_corner_stage $stage
   set ::clock_tree_built 1
   read_constraints
+
+  # Delay one macro's clk1 for the bad-input run
+  # A chain of delay cells puts clk1 far behind its read registers, past the early read skew limit.
+  set delayed [env_or CHECK_DELAY_READ_CLOCK ""]
+  if {$delayed ne ""} {
+    set inst [[ord::get_db_block] findInst $delayed]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $::MACRO_MASTER} {
+      puts "FAIL clock_report: no macro $delayed to delay"
+      exit 1
+    }
+    set clock_pin [get_pins [sta_pin_name $inst $::MACRO_READ_CLOCK_PIN]]
+    set stages 12
+    for {set index 0} {$index < $stages} {incr index} {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -load_pins $clock_pin \
+        -buffer_name check_delay_$index -net_name check_delay_$index
+    }
+    puts "clock_report: delayed $delayed/$::MACRO_READ_CLOCK_PIN by $stages delay cells"
+  }
   estimate_parasitics -placement
   if {[catch {check_clock_tree $stage} message]} {
     puts "FAIL $message"

@@ -1,6 +1,10 @@
 # Clock tree trial with a hand-built core trunk
 
 source flow/settings.tcl
+
+# Keep the tree settings of runs 11 and 17, which these trials were made with
+set READ_CLOCK_BUFFER sky130_fd_sc_hd__clkbuf_8
+set CTS_BUFFERS {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
 source flow/corners.tcl
 source scripts/stage_margin.tcl
 source scripts/clock_report.tcl
