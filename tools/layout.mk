@@ -121,16 +121,23 @@ $(ROUTE_PICTURE): $(PNR_DIR)/final.def flow/picture.tcl $(LAYOUT_COMMON)
 # Own checks on the clock tree and the stage margin, each also run on a bad input that must fail
 CHECK_LAYOUT = CHECK_STAGE=$(1) PNR_DIR=$(PNR_DIR) TECH_DIR=$(TECH_DIR) SDC_FILE=$(2) \
     $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit scripts/$(3).tcl
+CHECK_DELAYED_MACRO := u_bank0.u_sram.u_macro
 $(PNR_DIR)/check_clock.passed: $(PNR_DIR)/7_cts.odb scripts/clock_report.tcl $(ROUTE_COMMON)
 	rm -f $@
-	@echo "check: clock tree of 7_cts"
-	$(call CHECK_LAYOUT,7_cts,$(SDC_FUNC),clock_report) 2>&1 | tee $(PNR_DIR)/logs/check_clock.log
+	mkdir -p $(PNR_DIR)/logs
 	@echo "check: a placement without a tree must fail"
 	mkdir -p $(PNR_DIR)/check_broken
 	if REPORT_DIR=$(PNR_DIR)/check_broken $(call CHECK_LAYOUT,6_detail,$(SDC_FUNC),clock_report) \
 	    > $(PNR_DIR)/logs/check_clock_broken.log 2>&1; then \
 	    echo "check: clock_report passed a layout without a clock tree"; exit 1; fi
 	grep -q 'hangs on the clock port with no tree' $(PNR_DIR)/logs/check_clock_broken.log
+	@echo "check: a tree with one macro's clk1 delayed must fail"
+	if CHECK_DELAY_READ_CLOCK=$(CHECK_DELAYED_MACRO) REPORT_DIR=$(PNR_DIR)/check_broken \
+	    $(call CHECK_LAYOUT,7_cts,$(SDC_FUNC),clock_report) > $(PNR_DIR)/logs/check_clock_delayed.log 2>&1; then \
+	    echo "check: clock_report passed a tree with $(CHECK_DELAYED_MACRO)/clk1 delayed"; exit 1; fi
+	grep 'read skew: registers .* over the early limit' $(PNR_DIR)/logs/check_clock_delayed.log
+	@echo "check: clock tree of 7_cts"
+	$(call CHECK_LAYOUT,7_cts,$(SDC_FUNC),clock_report) 2>&1 | tee $(PNR_DIR)/logs/check_clock.log
 	touch $@
 
 $(PNR_DIR)/check_margin.passed: $(PNR_DIR)/6_detail.odb scripts/stage_margin.tcl $(ROUTE_COMMON)
@@ -146,6 +153,17 @@ $(PNR_DIR)/check_margin.passed: $(PNR_DIR)/6_detail.odb scripts/stage_margin.tcl
 	    echo "check: stage_margin passed a placement that misses a 6 ns clock"; exit 1; fi
 	grep -q 'misses its setup margin' $(PNR_DIR)/logs/check_margin_broken.log
 	touch $@
+
+# Clock insertion floor of a placement, also run on the unplaced 3_pdn, which must fail
+CLOCK_FLOOR_STAGE ?= 6_detail
+.PHONY: clock-floor
+clock-floor: $(PNR_DIR)/$(CLOCK_FLOOR_STAGE).odb scripts/clock_floor.tcl | $(PNR_DIR)/3_pdn.odb
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/check_broken
+	$(call CHECK_LAYOUT,$(CLOCK_FLOOR_STAGE),$(SDC_FUNC),clock_floor) 2>&1 | tee $(PNR_DIR)/logs/clock_floor.log
+	if REPORT_DIR=$(PNR_DIR)/check_broken $(call CHECK_LAYOUT,3_pdn,$(SDC_FUNC),clock_floor) \
+	    > $(PNR_DIR)/logs/clock_floor_broken.log 2>&1; then \
+	    echo "check: clock_floor passed an unplaced database"; exit 1; fi
+	grep -q 'sinks are unplaced' $(PNR_DIR)/logs/clock_floor_broken.log
 
 .PHONY: cts global-route route finish gds eco route-picture check-clock check-margin
 cts: $(PNR_DIR)/7_cts.odb

@@ -71,3 +71,30 @@ $(EQUIV_DIR)/broken.failed: $(EQUIV_DIR)/passed tools/eqcheck/break_gate.tcl
 
 .PHONY: equiv-broken
 equiv-broken: $(EQUIV_DIR)/broken.failed
+
+# Placed netlist against the synthesized one
+# The placement stage copies wide clock gates, and a copy has no partner among the RTL's
+# registers, so the job that starts from the RTL finds no relation with free registers.
+# This job pairs the placed netlist's registers with the synthesized netlist's by name,
+# takes a copy of a gate to power up as its original does, and must also fail on a copy
+# of the placed netlist with one gate changed. With make equiv it proves the placed
+# netlist equal to the RTL. On the broken copy the checker names the points that differ
+# but ends with no answer (exit 2), because the copies have no partner to pair with.
+EQUIV_PLACED_NETLIST ?= $(PNR_DIR)/5_stitch.v
+EQUIV_PLACED_DIR ?= $(BUILD)/syn/equiv_placed
+.PHONY: equiv-placed
+equiv-placed: $(SYNTH_NETLIST) $(EQUIV_PLACED_NETLIST) tools/eqcheck/placed.yaml.in tools/eqcheck/break_gate.tcl $(TECH_OUTPUTS)
+	rm -rf $(EQUIV_PLACED_DIR)
+	mkdir -p $(EQUIV_PLACED_DIR)/in $(EQUIV_PLACED_DIR)/broken/in
+	$(TCLSH) tools/eqcheck/remove_port.tcl $(SYNTH_NETLIST) $(TOP) scan_out $(EQUIV_PLACED_DIR)/in/synth.v
+	$(TCLSH) tools/eqcheck/remove_port.tcl $(EQUIV_PLACED_NETLIST) $(TOP) scan_out $(EQUIV_PLACED_DIR)/in/net.v
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@SLOW_LIB@|$$(realpath $(SLOW_LIB))|" -e "s|@SRAM_LIB@|$$(realpath $(SRAM_LIB))|" \
+	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' tools/eqcheck/placed.yaml.in > $(EQUIV_PLACED_DIR)/in/job.yaml
+	cd "$$(realpath $(EQUIV_PLACED_DIR))" && $(EQUIV) --config in/job.yaml 2>&1 | tee equiv.log
+	grep -q 'Verdict: EQUIVALENT (exit 0)' $(EQUIV_PLACED_DIR)/equiv.log
+	cp $(EQUIV_PLACED_DIR)/in/synth.v $(EQUIV_PLACED_DIR)/in/job.yaml $(EQUIV_PLACED_DIR)/broken/in/
+	$(TCLSH) tools/eqcheck/break_gate.tcl $(EQUIV_PLACED_DIR)/in/net.v $(EQUIV_PLACED_DIR)/broken/in/net.v
+	status=0; (cd "$$(realpath $(EQUIV_PLACED_DIR)/broken)" && $(EQUIV) --config in/job.yaml 2>&1 | tee equiv.log) || status=$$?; \
+	    echo "equiv-placed: the checker ended with exit $$status on the broken copy"; test $$status -ne 0
+	grep 'diagnosis: points that differ' $(EQUIV_PLACED_DIR)/broken/equiv.log
+	touch $(EQUIV_PLACED_DIR)/passed
