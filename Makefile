@@ -112,7 +112,8 @@ ci-function:
 	$(MAKE) ci-resets
 
 ci-layout: place check-floorplan
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/5_stitch.v EQUIV_DIR=$(BUILD)/ci/equiv_placed
+	$(MAKE) equiv
+	$(MAKE) equiv-placed EQUIV_PLACED_NETLIST=$(PNR_DIR)/5_stitch.v EQUIV_PLACED_DIR=$(BUILD)/ci/equiv_placed
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_stitch.def --out $(BUILD)/signoff/ci_early
