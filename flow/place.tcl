@@ -280,7 +280,7 @@ foreach gate $gates {
         [$copy findITerm $pin] connect $source
         $source setDoNotTouch $held
       }
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block "${name}_clock"]
       [$copy findITerm GCLK] connect $net
       foreach item $group {
         set iterm [lindex $item 2]
