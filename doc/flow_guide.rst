@@ -248,9 +248,9 @@ constraints and kit files that the stage reads.
      - The technology set-up in ``build/tech/``
    * - ``make synth cells``
      - The netlist and its cell count in ``build/synth/``
-   * - ``make equiv``
-     - Equivalence of the synthesized netlist with the RTL. Give
-       ``EQUIV_NETLIST`` for a placed netlist.
+   * - ``make equiv``, ``make equiv-placed``
+     - Equivalence of the synthesized netlist with the RTL, and of the
+       stitched netlist with the synthesized one (``EQUIV_PLACED_NETLIST``)
    * - ``make floorplan``
      - Stages 3 to 5
    * - ``make place``, ``make detail-place``

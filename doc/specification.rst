@@ -1552,10 +1552,13 @@ only on a counted overflow. The bench also contains an ``xcheck`` run for
 unknown control outputs, which ``make signoff`` runs beside the sign-off
 command.
 
-Equivalence of the synthesized and stitched netlists with the RTL is proved
-with registers free, not paired one to one. The reference's unknowns count as
-don't-care, which covers the packetizer's read of a five-entry skid buffer
-with a 3-bit pointer. ``scan_en`` and ``scan_mode`` are held at 0, so scan
+Equivalence of the synthesized netlist with the RTL is proved with registers
+free, not paired one to one. The reference's unknowns count as don't-care,
+which covers the packetizer's read of a five-entry skid buffer with a 3-bit
+pointer. The stitched netlist is proved equal to the synthesized one with
+registers paired by name, where each copy of a clock gate powers up as its
+original, because the copies have no partner among the RTL's registers.
+``scan_en`` and ``scan_mode`` are held at 0 in both, so scan
 shift and test mode are not compared. Glitches on clocks and resets and the
 clock domain crossings are not checked, and the macros are compared at their
 pins. The crossings rest on the synchronizer structure above, on the reset
