@@ -208,3 +208,30 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 0 before repair, 0 after
      - 0
      - 3,055,789 (cells and macros, flow)
+   * - 22
+     - Clock gate copies, an inverter-only tree and leaves of 30 sinks; global route repairs only antennas
+     - final (flow)
+     - +0.298 (flow)
+     - 0
+     - +0.129 (flow)
+     - 0 before repair, 0 after
+     - 0
+     - 3,072,104 (cells and macros, flow)
+   * - 23
+     - Whole sign-off from a clean checkout of 030251d
+     - sign-off (SIGNOFF PASS)
+     - +0.301 (sign-off)
+     - 0
+     - +0.125 (sign-off)
+     - 0 before repair, 0 after
+     - 0
+     - 2,988,421 (cells and macros, sign-off)
+   * - 24
+     - Release 1.1: release sign-off and hand-off views of run 23's build
+     - sign-off with release bars (SIGNOFF PASS)
+     - +0.301 (sign-off)
+     - 0
+     - +0.125 (sign-off)
+     - 0 before repair, 0 after
+     - 0
+     - 2,988,421 (cells and macros, sign-off)
