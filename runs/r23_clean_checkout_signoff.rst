@@ -13,6 +13,52 @@ The clone rebuilt run 22's layout to the same bytes: ``6_detail.def``
 time under another load. The ECO, which had cut its first route at a
 wall-clock limit, no longer departs between builds.
 
+Repeatability
+-------------
+
+A clean checkout of release 1.0's design and flow, rebuilt as a new user
+would, had routed to the same database as run 19 but ended the ECO at setup
++0.130 ns against +0.113 ns. From one copy of run 19's ``9_route.odb`` the
+old ECO scripts repeated the router's passes exactly until the 480 s
+wall-clock limit cut the first route, and where it cut followed the
+machine's load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO from run 19's routed database, old scripts
+     - Cut of route 1
+     - Round 1 slew / load, setup (ns)
+     - Final setup (ns)
+     - Router wire (um)
+   * - Run 19 (quiet machine)
+     - after 54 passes, 5 violations left
+     - 84 / 35, -0.035
+     - +0.113
+     - 4,792,860
+   * - Two runs side by side (loaded machine)
+     - after 36 passes, 7 left
+     - 81 / 35, -0.059
+     - +0.130
+     - 4,789,200
+   * - Four threads on two cores
+     - after 29 passes, 8 left
+     - 84 / 35, -0.031
+     - +0.167
+     - 4,795,171
+
+Repair, sizing and extraction gave the same figures from the same route
+state. Without the limit (commit 7af5d57) the first route reaches no
+violations in one call, and five ECO runs from the same database, at four
+threads side by side, at four threads on two cores and at eight threads,
+gave the same ``9_eco.def`` (sha256 25084280...), netlist, SPEF and reports,
+in 1,290 to 2,137 s. Run 23 then repeated the working build of run 22 byte
+for byte through the final DEF. The spread that the limit gave, 54 ps of
+setup, is gone; no step was found that still departs.
+
+Stages
+------
+
 .. list-table::
    :header-rows: 1
 
