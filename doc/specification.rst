@@ -1126,8 +1126,12 @@ from the last extraction, places only the new and resized cells, and routes
 again the nets whose pins changed. The router is called again while
 violations remain, because a route can stall on a few markers that a fresh
 call clears, and extraction refuses a layout that still holds any. The
-repair keeps a margin of 10% on every slew and load limit and repairs setup
-with a margin of 0.1 ns.
+router runs without a wall-clock limit: its passes repeat exactly, but a
+limit cut the first route where the machine's load put it, and the ECO's
+final setup then moved by up to 54 ps between builds of one routed database
+(run 23). The repair keeps a margin of 10% on every slew and load limit and
+repairs setup with a margin of 0.1 ns, and from run 22 it also repairs the
+load, slew and hold that global route leaves.
 
 Buffers that the repair adds in the crowded middle read channel come out on
 long detours (a 340 um connection routed 2.7 mm), so two last rounds only
