@@ -175,6 +175,141 @@ unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
 repair_design
 read_constraints
 
+# Place a clock cell at a point clear of the macros and their halos
+proc place_clock_cell {inst x y} {
+  lassign $::MACRO_PLACE_HALO halo_x halo_y
+  set x [dbu $x]
+  set y [dbu $y]
+  foreach macro [macro_instances] {
+    set box [$macro getBBox]
+    set x1 [expr {[$box xMin] - [dbu $halo_x] - [dbu 5]}]
+    set x2 [expr {[$box xMax] + [dbu $halo_x] + [dbu 5]}]
+    set y1 [expr {[$box yMin] - [dbu $halo_y] - [dbu 5]}]
+    set y2 [expr {[$box yMax] + [dbu $halo_y] + [dbu 5]}]
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+        [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Create a clock cell at a point, driving a new clock net that takes the given input pins
+proc clock_cell {master name x y loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  place_clock_cell $inst $x $y
+  return $inst
+}
+
+# Build the top of an H-tree over a rectangle of tap regions, returning the input pins at its centre
+proc tap_tree {taps c0 c1 r0 r1 split_x} {
+  if {$c1 - $c0 == 1 && $r1 - $r0 == 1} {
+    return [list [[dict get $taps "$c0 $r0"] findITerm A]]
+  }
+  if {($split_x && $c1 - $c0 > 1) || $r1 - $r0 == 1} {
+    set middle [expr {($c0 + $c1) / 2}]
+    set halves [list [list $c0 $middle $r0 $r1] [list $middle $c1 $r0 $r1]]
+  } else {
+    set middle [expr {($r0 + $r1) / 2}]
+    set halves [list [list $c0 $c1 $r0 $middle] [list $c0 $c1 $middle $r1]]
+  }
+  lassign [tap_rectangle $c0 $c1 $r0 $r1] x y
+  set pins {}
+  foreach half $halves {
+    set loads [tap_tree $taps {*}$half [expr {!$split_x}]]
+    set inst [clock_cell [[ord::get_db] findMaster $::TAP_TREE_CELL] "clock_tap_[join $half _]" $x $y $loads]
+    lappend pins [$inst findITerm A]
+  }
+  return $pins
+}
+
+proc tap_rectangle {c0 c1 r0 r1} {
+  lassign $::tap_core x1 y1 x2 y2
+  set width [expr {($x2 - $x1) / $::tap_cols}]
+  set height [expr {($y2 - $y1) / $::tap_rows}]
+  return [list [expr {$x1 + ($c0 + $c1) / 2.0 * $width}] [expr {$y1 + ($r0 + $r1) / 2.0 * $height}]]
+}
+
+# Build the core clock's top by hand where a tap grid is given
+# A balanced H-tree of clock inverters runs from the clock pin to the centre of each
+# region of the grid, and the builder builds the tree of each region below its tap.
+set tap_grid [env_or CTS_TAP_GRID $CTS_TAP_GRID]
+set tree_nets {}
+set tap_options {}
+if {[llength $tap_grid] == 2} {
+  lassign $tap_grid ::tap_cols ::tap_rows
+  set core [$block getCoreArea]
+  set ::tap_core [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+  set port [$block findBTerm $CORE_CLOCK]
+  set port_net [$port getNet]
+  set master [[ord::get_db] findMaster $TAP_TREE_CELL]
+  set ::TAP_TREE_CELL $TAP_TREE_CELL
+  set regions {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign $::tap_core x1 y1 x2 y2
+    set column [expr {min($::tap_cols - 1, int(($x - $x1) / (($x2 - $x1) / $::tap_cols)))}]
+    set row [expr {min($::tap_rows - 1, int(($y - $y1) / (($y2 - $y1) / $::tap_rows)))}]
+    dict lappend regions "$column $row" $iterm
+  }
+  set taps {}
+  for {set column 0} {$column < $::tap_cols} {incr column} {
+    for {set row 0} {$row < $::tap_rows} {incr row} {
+      set loads [expr {[dict exists $regions "$column $row"] ? [dict get $regions "$column $row"] : {}}]
+      lassign [tap_rectangle $column [expr {$column + 1}] $row [expr {$row + 1}]] x y
+      set tap [clock_cell $master "clock_tap_${column}_$row" $x $y $loads]
+      dict set taps "$column $row" $tap
+      lappend tree_nets [[[$tap findITerm Y] getNet] getName]
+    }
+  }
+  set loads [tap_tree $taps 0 $::tap_cols 0 $::tap_rows 1]
+
+  # Trunk from the pin to the core's centre, one inverter at each step of the spacing
+  lassign [tap_rectangle 0 $::tap_cols 0 $::tap_rows] center_x center_y
+  set pin_x [microns [[[lindex [$port getBPins] 0] getBBox] xMin]]
+  set steps [expr {int(ceil($center_y / $TAP_TREE_SPACING))}]
+  set levels [expr {int(ceil(log($::tap_cols) / log(2)) + ceil(log($::tap_rows) / log(2)))}]
+  if {($steps + $levels + 1) % 2 == 1} {
+    incr steps
+  }
+  for {set step $steps} {$step >= 1} {incr step -1} {
+    set y [expr {$center_y * ($step - 1) / double($steps)}]
+    set x [expr {$pin_x + ($center_x - $pin_x) * ($step - 1) / double($steps)}]
+    set inst [clock_cell $master "clock_trunk_$step" $x $y $loads]
+    set loads [list [$inst findITerm A]]
+  }
+  foreach iterm $loads {
+    $iterm connect $port_net
+  }
+  puts "tap tree: [dict size $taps] taps, trunk of $steps inverters"
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ne $CORE_CLOCK} {
+      lappend tree_nets [get_full_name [get_property $clock sources]]
+    }
+  }
+  foreach gate [$block getInsts] {
+    if {[string match $SCAN_CLOCK_GATE_PATTERN [[$gate getMaster] getName]]} {
+      lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
+  }
+  lappend tap_options -clk_nets $tree_nets
+}
+
 # Build the trees
 # The clock trials set other cells and leaves through the environment, and a leaf size of 0
 # leaves the builder's own.
@@ -186,7 +321,7 @@ foreach {option name} {-sink_clustering_size CTS_CLUSTER_SIZE -sink_clustering_m
   }
 }
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list [env_or CTS_BUFFERS $CTS_BUFFERS] \
-  -distance_between_buffers $CTS_BUFFER_DISTANCE -max_skew $CTS_MAX_SKEW {*}$leaf_options
+  -distance_between_buffers $CTS_BUFFER_DISTANCE -max_skew $CTS_MAX_SKEW {*}$leaf_options {*}$tap_options
 detailed_placement
 
 # Let the port budgets follow the tree

@@ -217,6 +217,11 @@ set CTS_MAX_SKEW 0.4
 # corner, and the builder's own leaves were smaller, which cost a level.
 set CTS_CLUSTER_SIZE 30
 set CTS_CLUSTER_DIAMETER 150
+# A grid of tap regions {columns rows} for a hand-built top of the core tree, empty for none,
+# with its inverter and the longest step of its trunk in um.
+set CTS_TAP_GRID {}
+set TAP_TREE_CELL sky130_fd_sc_hd__clkinv_16
+set TAP_TREE_SPACING 700
 set MACRO_READ_CLOCK_PIN clk1
 set MACRO_CLOCK_PINS {clk0 clk1}
 # The clock report counts these cells as the tree's own.
