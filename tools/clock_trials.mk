@@ -50,24 +50,29 @@ clock-trials: $(foreach trial,$(TRIALS),$(TRIAL_DIR)/$(trial)/cts.log)
 
 # Clock tree trials on the flow's own stages
 # Each places again from the power grid stage with the flow's scripts and the trial's settings,
-# and builds the tree with flow/cts.tcl; run 22 records the results.
-FLOW_TRIALS := flow no_copies builder_leaves old_cells old_builder
+# and builds the tree with flow/cts.tcl; run 22 records the results. A trial's tree stage may
+# miss its margin, and the trial keeps its clock report.
+FLOW_TRIALS := flow no_copies builder_leaves old_cells old_builder tap_grid
 OLD_CTS_BUFFERS := sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16
 flow_trial_flow :=
 flow_trial_no_copies := CLOCK_GATE_CLONE_SPAN=0
 flow_trial_builder_leaves := CTS_CLUSTER_SIZE=0 CTS_CLUSTER_DIAMETER=0
 flow_trial_old_cells := "CTS_BUFFERS=$(OLD_CTS_BUFFERS)"
 flow_trial_old_builder := "CTS_BUFFERS=$(OLD_CTS_BUFFERS)" CTS_CLUSTER_SIZE=0 CTS_CLUSTER_DIAMETER=0
+flow_trial_tap_grid := "CTS_TAP_GRID=4 4"
 
 $(TRIAL_DIR)/flow_%/cts.log: $(BUILD)/pnr/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/cts.tcl \
     scripts/clock_report.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(TRIAL_DIR)/flow_$*/reports
 	cp $(BUILD)/pnr/3_pdn.odb $(TRIAL_DIR)/flow_$*/3_pdn.odb
-	for stage in place scan_stitch detail_place cts; do \
+	for stage in place scan_stitch detail_place; do \
 	    env $(flow_trial_$*) NETLIST=$(PNR_NETLIST) PNR_DIR=$(TRIAL_DIR)/flow_$* SDC_FILE=$(SDC_FUNC) TECH_DIR=$(TECH_DIR) \
 	        NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit flow/$$stage.tcl \
 	        > $(TRIAL_DIR)/flow_$*/$$stage.log 2>&1 || { tail -n 20 $(TRIAL_DIR)/flow_$*/$$stage.log; exit 1; }; \
 	done
+	-env $(flow_trial_$*) NETLIST=$(PNR_NETLIST) PNR_DIR=$(TRIAL_DIR)/flow_$* SDC_FILE=$(SDC_FUNC) TECH_DIR=$(TECH_DIR) \
+	    NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT) -threads $(LAYOUT_THREADS) -no_splash -exit flow/cts.tcl > $@.part 2>&1
+	mv $@.part $@
 	@grep -h '^7_cts: clk_core' $@ || { echo "trial $*: no clock report"; exit 1; }
 
 .PHONY: clock-trials-flow
