@@ -71,7 +71,7 @@ Trials
 
 ``make clock-trials-flow`` places each trial again from the power grid with
 the flow's own stages and settings, and builds the tree with
-``flow/cts.tcl``. All five share the register band and the tree without
+``flow/cts.tcl``. All six share the register band and the tree without
 read parents.
 
 .. list-table::
@@ -108,8 +108,20 @@ read parents.
      - 4.637
      - 0.303
      - 11 to 15
+   * - ``tap_grid``
+     - a top built by hand: a trunk of clkinv_16 from the pin to the core's
+       centre and an H-tree to the centres of 4 x 4 regions, with the
+       builder below each tap and behind each gate
+     - 5.066
+     - 2.576
+     -
 
-Each change gains only with the others: the copies alone (``old_builder``)
+The hand-built top reached its 16 taps at about 2.45 ns (seven
+stages of 0.25 to 0.35 ns, the taps moved out of the macros to their edges),
+and the builder then added its own root buffer and four levels below each
+tap and a separate tree behind each gate, which it does not balance against
+the tap's tree: the sinks spread from 2.490 to 5.066 ns, and the stage
+missed its 0.5 ns margin by 0.12 ns. Each change gains only with the others: the copies alone (``old_builder``)
 gave back 4.637 ns, and the inverters with the builder's own leaves 4.588 ns.
 Trials made on uncommitted variants of the same scripts, which the
 repository can't rebuild, also missed and were dropped: every core gate
@@ -236,9 +248,10 @@ Not done
   placed toward the macros by regions. The floor shows that the farthest
   sinks, which these are, leave 1.15 ns under the target, and each
   placement change moves the builder's tree by up to 0.5 ns either way.
-* No top of the tree was built by hand in this run. The trunk reaches the
-  core's centre at 1.08 ns against the floor's 0.86 ns, and the detours
-  below it cost more.
+* The top built by hand (``tap_grid``) was judged at the tree stage only.
+  A tree that balances the gated branches across hand-built taps would need
+  the builder to take the taps' latencies, which it does not do for listed
+  nets.
 
 .. image:: ../doc/images/csi_agg_clock.png
 
