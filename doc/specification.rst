@@ -1089,7 +1089,11 @@ Run 11 tried twelve settings of the builder on one placement (3.942 to
 overflows), left out the read parents (4.196 ns) and took out the root buffer
 (5.198 ns). Run 22 took the gate copies, the inverter-only tree with leaves
 of 30 sinks, the register port's pins in one band, and the tree without read
-parents into the flow, and the insertion fell from 4.513 ns to 3.722 ns. The
+parents into the flow, and the insertion fell from 4.513 ns to 3.722 ns. A
+top built by hand, an H-tree of ``clkinv_16`` to the centres of 4 x 4 regions
+with the builder below each tap, reached its taps at about 2.45 ns but came
+out at 5.066 ns with 2.576 ns of skew, because the builder does not balance
+the trees behind the gates against the taps' trees. The
 target stays 3.5 ns, because the USB controller is built to that figure and
 the link budgets assume equal latency at both ends, so the miss is open.
 
