@@ -320,8 +320,40 @@ foreach {option name} {-sink_clustering_size CTS_CLUSTER_SIZE -sink_clustering_m
     lappend leaf_options $option $value
   }
 }
-clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list [env_or CTS_BUFFERS $CTS_BUFFERS] \
-  -distance_between_buffers $CTS_BUFFER_DISTANCE -max_skew $CTS_MAX_SKEW {*}$leaf_options {*}$tap_options
+set structure [env_or CTS_STRUCTURE $CTS_STRUCTURE]
+if {$structure eq "script" && [llength $tap_grid] == 0} {
+  source [file join $FLOW_DIR clock_tree.tcl]
+
+  # Build the other clocks with the core clock's sinks detached
+  # Listed by net, the builder would give each gated net a tree of its own and leave it
+  # unbalanced, so it builds every clock as before while the core clock has no sinks.
+  set port_net [[$block findBTerm $CORE_CLOCK] getNet]
+  set detached {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend detached $iterm
+      $iterm disconnect
+    }
+  }
+  clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list [env_or CTS_BUFFERS $CTS_BUFFERS] \
+    -distance_between_buffers $CTS_BUFFER_DISTANCE -max_skew $CTS_MAX_SKEW {*}$leaf_options
+  if {[llength [$port_net getITerms]] > 0} {
+    error "cts: the builder left [llength [$port_net getITerms]] pins on $CORE_CLOCK"
+  }
+  foreach iterm $detached {
+    $iterm connect $port_net
+  }
+  puts "clock tree: other clocks built with [llength $detached] $CORE_CLOCK pins detached"
+
+  # Build the core clock's tree by its own script
+  build_core_clock_tree
+  finish_core_clock_tree
+} elseif {$structure eq "builder" || [llength $tap_grid] > 0} {
+  clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list [env_or CTS_BUFFERS $CTS_BUFFERS] \
+    -distance_between_buffers $CTS_BUFFER_DISTANCE -max_skew $CTS_MAX_SKEW {*}$leaf_options {*}$tap_options
+} else {
+  error "cts: unknown CTS_STRUCTURE '$structure'"
+}
 detailed_placement
 
 # Let the port budgets follow the tree

@@ -80,8 +80,9 @@ dict for {name cell} $drivers {
 puts "eco upsize: $resized drivers resized, $rerouted nets routed again"
 
 # Split each clock leaf whose sinks are over the clock pin slew limit
-# A leaf already drives with the largest clock buffer. A copy of it on the same parent
-# net takes the half of the sinks farther from it, so no level is added to the tree.
+# A leaf, a buffer or a clock gate, already drives with its family's largest cell. A copy
+# of it on the same inputs takes the half of the sinks farther from it, so no level is
+# added to the tree.
 # The copy's net is named after the leaf's net, because sign-off found no parasitics
 # for a net that shared its name with an instance.
 set split 0
@@ -92,6 +93,7 @@ foreach net [clock_leaves_over_limit] {
   foreach iterm [$leaf_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set leaf [$iterm getInst]
+      set output [[$iterm getMTerm] getName]
     } else {
       lappend sinks [list [pin_x [$iterm getInst] [[$iterm getMTerm] getName]] [pin_y [$iterm getInst] [[$iterm getMTerm] getName]] $iterm]
     }
@@ -99,7 +101,7 @@ foreach net [clock_leaves_over_limit] {
   if {$leaf eq "" || [llength $sinks] < 2} {
     error "eco upsize: clock net [$leaf_net getName] has no leaf buffer to copy"
   }
-  set leaf_x [pin_x $leaf X]
+  set leaf_x [pin_x $leaf $output]
   set far {}
   foreach item $sinks {
     lassign $item x y iterm
@@ -112,10 +114,18 @@ foreach net [clock_leaves_over_limit] {
   set copy [odb::dbInst_create [ord::get_db_block] [$leaf getMaster] $name]
   $copy setLocation [dbu $x] [dbu $y]
   $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set source [$iterm getNet]
+      set held [$source isDoNotTouch]
+      $source setDoNotTouch 0
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $source
+      $source setDoNotTouch $held
+    }
+  }
   set copy_net [odb::dbNet_create [ord::get_db_block] "[$leaf_net getName]_split"]
   $copy_net setSigType CLOCK
-  [$copy findITerm X] connect $copy_net
+  [$copy findITerm $output] connect $copy_net
   foreach item $far {
     set iterm [lindex $item 3]
     $iterm disconnect

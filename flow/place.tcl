@@ -88,7 +88,7 @@ if {$GPL_TIMING_DRIVEN} {
 if {$GPL_ROUTABILITY_DRIVEN} {
   lappend timing_options -routability_driven
 }
-global_placement {*}$timing_options -density $PLACE_DENSITY
+global_placement {*}$timing_options -density [env_or PLACE_DENSITY $PLACE_DENSITY]
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
 # Find the nearest square of a size that is clear of obstacles and inside the core
@@ -212,7 +212,7 @@ foreach gate [$block getInsts] {
 puts "fenced $fenced clock gates"
 if {$fenced > 0} {
   set start [clock seconds]
-  global_placement {*}$timing_options -density $PLACE_DENSITY
+  global_placement {*}$timing_options -density [env_or PLACE_DENSITY $PLACE_DENSITY]
   puts "global placement with the gate fences: [expr {[clock seconds] - $start}] s"
 }
 

@@ -167,8 +167,8 @@ set CLOCK_GATE_FENCE_PREFIX gate_
 # Clock gate copies
 # A gate of the core clock whose registers spread wider than the span is copied once for
 # each cluster of its registers within the span, about one clock leaf's reach.
-set CLOCK_GATE_CLONE_SPAN 150
-set CLOCK_GATE_CLONE_MAX_SINKS 24
+set CLOCK_GATE_CLONE_SPAN 60
+set CLOCK_GATE_CLONE_MAX_SINKS 8
 set CLOCK_GATE_CLONE_SUFFIX _copy_
 
 # Timing corners
@@ -222,6 +222,45 @@ set CTS_CLUSTER_DIAMETER 150
 set CTS_TAP_GRID {}
 set TAP_TREE_CELL sky130_fd_sc_hd__clkinv_16
 set TAP_TREE_SPACING 700
+# The core tree's structure: "script" builds it from flow/clock_plan.py, "builder" leaves
+# it to the tree builder as in release 1.1.
+set CTS_STRUCTURE script
+# Plan grid, clearance from the macros' halos, and the clusters: a leaf buffer drives at
+# most LEAF_SINKS free sinks within LEAF_SPAN um, a tap at most TAP_LOADS leaf drivers
+# within TAP_SPAN um.
+set CLOCK_TREE_GRID 10
+set CLOCK_TREE_MACRO_CLEARANCE 5
+set CLOCK_TREE_LEAF_SINKS 24
+set CLOCK_TREE_LEAF_SPAN 150
+set CLOCK_TREE_TAP_LOADS 12
+set CLOCK_TREE_TAP_SPAN 300
+# A clkinv_16 stage over 650 um with a clkinv_16 load (150 fF of wire at 0.23 fF/um on
+# met3 and met4 at the max corner, and 38 fF of pin) holds 0.21 ns of slew at the slow
+# corner, so a cell drives at most 190 fF.
+set CLOCK_TREE_DRIVE_LIMIT_FF 190
+set CLOCK_TREE_WIRE_FF_PER_UM 0.23
+set CLOCK_TREE_REPEATER_PIN_FF 38.3
+set CLOCK_TREE_REPEATER_INVERTS 1
+set CLOCK_TREE_BRANCH_PIN_FF 7.5
+set CLOCK_TREE_TAP_PIN_FF 38.3
+set CLOCK_TREE_HUB_TAPS 9
+set CLOCK_TREE_HUB_SPAN 450
+set CLOCK_TREE_FAN 3
+set CLOCK_TREE_LANE_STEP 650
+set CLOCK_TREE_BRANCH sky130_fd_sc_hd__clkbuf_16
+set CLOCK_TREE_REPEATER sky130_fd_sc_hd__clkinv_16
+set CLOCK_TREE_TAP_INVERTER sky130_fd_sc_hd__clkinv_16
+set CLOCK_TREE_TAP_BUFFER sky130_fd_sc_hd__clkbuf_16
+set CLOCK_TREE_LEAF sky130_fd_sc_hd__clkbuf_16
+set CLOCK_TREE_GATE_SIZES {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set CLOCK_TREE_LEAF_SIZES {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set CLOCK_TREE_LEAF_SLEW 0.2
+set CLOCK_TREE_LEAF_DELAY 0.45
+set CLOCK_TREE_PAD_ROUNDS 4
+set CLOCK_TREE_PAD_CELLS {sky130_fd_sc_hd__clkdlybuf4s50_2 1.17 sky130_fd_sc_hd__clkdlybuf4s25_2 0.75 sky130_fd_sc_hd__clkbuf_2 0.43 sky130_fd_sc_hd__clkbuf_8 0.25 sky130_fd_sc_hd__clkbuf_16 0.2}
+set CLOCK_TREE_HUB_PATTERN clock_hub_*
+set CLOCK_TREE_TRIM_CELLS {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set CLOCK_TREE_PAD_TOLERANCE 0.08
 set MACRO_READ_CLOCK_PIN clk1
 set MACRO_CLOCK_PINS {clk0 clk1}
 # The clock report counts these cells as the tree's own.

@@ -182,9 +182,103 @@ proc report_clock_tree {stage} {
   return $figures
 }
 
+# Count the inverting cells above every clock sink
+# Sinks are the CLK pins of registers and clock gates and the macro clock pins. Flops
+# clocked on CLK_N are left out, because they are meant to take the falling edge.
+proc clock_polarity {stage} {
+  set inverting {__(clkinv|clkinvlp|inv)_}
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $::MACRO_MASTER} {
+      set names $::MACRO_CLOCK_PINS
+    } elseif {[regexp $::REGISTER_PATTERN $master] || [string match $::CLOCK_GATE_PATTERN $master] \
+        || [string match $::SCAN_CLOCK_GATE_PATTERN $master]} {
+      set names CLK
+    } else {
+      continue
+    }
+    foreach name $names {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set clocks [lmap found [get_property [get_pins [sta_pin_name $inst $name]] clocks] {get_name $found}]
+      if {[llength $clocks] == 0} {
+        continue
+      }
+      set count 0
+      foreach cell [lindex [clock_path $iterm] 0] {
+        if {[regexp $inverting [[$cell getMaster] getName]]} {
+          incr count
+        }
+      }
+      foreach clock $clocks {
+        dict lappend counts $clock [list "[$inst getName]/$name" $count]
+      }
+    }
+  }
+
+  # Summarize each clock and list its inverted sinks
+  set lines {}
+  set faults {}
+  foreach clock [lmap found [all_clocks] {get_name $found}] {
+    if {![dict exists $counts $clock]} {
+      continue
+    }
+    set sinks [dict get $counts $clock]
+    set depths {}
+    set inverted {}
+    foreach sink $sinks {
+      lappend depths [lindex $sink 1]
+      if {[lindex $sink 1] % 2} {
+        lappend inverted $sink
+      }
+    }
+    set inverted [lsort -index 0 $inverted]
+    set line [format "%s: %s polarity, %d sinks, %d inverted, path inverters %d to %d" $stage $clock \
+      [llength $sinks] [llength $inverted] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
+    puts $line
+    lappend lines $line
+    foreach sink $inverted {
+      lassign $sink pin count
+      lappend lines "  $pin inverted through $count"
+      if {[llength $faults] < 10} {
+        lappend faults "$pin receives $clock inverted through $count [expr {$count == 1 ? "inverter" : "inverters"}]"
+      }
+    }
+    if {[llength $inverted] > 10} {
+      lappend faults "[expr {[llength $inverted] - 10}] more sinks receive $clock inverted"
+    }
+  }
+  return [list $lines $faults]
+}
+
+# Print the faults and stop the check
+proc fail_clock_tree {stage faults} {
+  foreach fault $faults {
+    puts "clock_report: $fault"
+  }
+  error "clock_report: $stage fails [llength $faults] clock tree checks"
+}
+
 # Judge the core tree and the read skew of each macro
 proc check_clock_tree {stage} {
   set block [ord::get_db_block]
+  set report [file join [env_or REPORT_DIR [file join $::PNR_DIR reports]] $stage.clock.rpt]
+
+  # Check the clock polarity at every sink ahead of the timing
+  # The timer finds no rising edge at a sink that receives its clock inverted, so the check
+  # ends on the polarity faults alone when there are any.
+  lassign [clock_polarity $stage] polarity faults
+  if {[llength $faults] > 0} {
+    file mkdir [file dirname $report]
+    set handle [open $report w]
+    puts $handle [join $polarity \n]
+    close $handle
+    fail_clock_tree $stage $faults
+  }
+
   set figures [report_clock_tree $stage]
   set faults {}
   lassign [dict get $figures $::CORE_CLOCK] insertion skew count
@@ -216,7 +310,8 @@ proc check_clock_tree {stage} {
   # The macro launches dout1 on the falling edge of clk1, so the fall latency of clk1
   # is set against the rise latency of the registers at every corner.
   set period [get_property [get_clocks $::CORE_CLOCK] period]
-  set handle [open [file join [env_or REPORT_DIR [file join $::PNR_DIR reports]] $stage.clock.rpt] a]
+  set handle [open $report a]
+  puts $handle [join $polarity \n]
   foreach inst [macro_instances] {
     set name [$inst getName]
     set group [$block findGroup "$::READ_GROUP_PREFIX$name"]
@@ -265,10 +360,7 @@ proc check_clock_tree {stage} {
   close $handle
 
   if {[llength $faults] > 0} {
-    foreach fault $faults {
-      puts "clock_report: $fault"
-    }
-    error "clock_report: $stage fails [llength $faults] clock tree checks"
+    fail_clock_tree $stage $faults
   }
   puts "clock_report: $stage meets insertion [format %.2f $::CLOCK_INSERTION_LIMIT] ns and skew [format %.2f $::CLOCK_SKEW_LIMIT] ns"
 }
@@ -299,6 +391,37 @@ if {[info exists ::env(CHECK_STAGE)] && [file tail [info script]] eq "clock_repo
         -buffer_name check_delay_$index -net_name check_delay_$index
     }
     puts "clock_report: delayed $delayed/$::MACRO_READ_CLOCK_PIN by $stages delay cells"
+  }
+
+  # Invert the clock at one sink for the bad-input run
+  # The resizer inserts only buffers, so the inverter is placed and wired in the database.
+  set inverted [env_or CHECK_INVERT_CLOCK ""]
+  if {$inverted ne ""} {
+    if {$inverted eq "first"} {
+      set names [lmap pin [all_registers -clock $::CORE_CLOCK -edge_triggered -clock_pins] {get_full_name $pin}]
+      set inverted [lindex [lsort [lsearch -all -inline -glob $names */CLK]] 0]
+    }
+    if {![regexp {^(.+)/([^/]+)$} $inverted -> name pin]} {
+      set name $inverted
+      set pin CLK
+    }
+    set block [ord::get_db_block]
+    set sink [$block findInst $name]
+    if {$sink eq "NULL" || [$sink findITerm $pin] eq "NULL" || [[$sink findITerm $pin] getNet] eq "NULL"} {
+      puts "FAIL clock_report: no connected pin $name/$pin to invert"
+      exit 1
+    }
+    set iterm [$sink findITerm $pin]
+    set clock_net [$iterm getNet]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_2] check_invert]
+    $inverter setLocation {*}[$sink getLocation]
+    $inverter setPlacementStatus PLACED
+    set inverted_net [odb::dbNet_create $block check_invert]
+    $iterm disconnect
+    [$inverter findITerm A] connect $clock_net
+    [$inverter findITerm Y] connect $inverted_net
+    $iterm connect $inverted_net
+    puts "clock_report: inverted the clock at $name/$pin with one sky130_fd_sc_hd__clkinv_2"
   }
   estimate_parasitics -placement
   if {[catch {check_clock_tree $stage} message]} {
