@@ -50,19 +50,19 @@ clock-trials: $(foreach trial,$(TRIALS),$(TRIAL_DIR)/$(trial)/cts.log)
 
 # Clock tree trials on the flow's own stages
 # Each places again from the power grid stage with the flow's scripts and the trial's settings,
-# and builds the tree with flow/cts.tcl; run 22 records the results. A trial's tree stage may
-# miss its margin, and the trial keeps its clock report.
-FLOW_TRIALS := flow no_copies builder_leaves old_cells old_builder tap_grid
-OLD_CTS_BUFFERS := sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16
-flow_trial_flow :=
-flow_trial_no_copies := CLOCK_GATE_CLONE_SPAN=0
-flow_trial_builder_leaves := CTS_CLUSTER_SIZE=0 CTS_CLUSTER_DIAMETER=0
-flow_trial_old_cells := "CTS_BUFFERS=$(OLD_CTS_BUFFERS)"
-flow_trial_old_builder := "CTS_BUFFERS=$(OLD_CTS_BUFFERS)" CTS_CLUSTER_SIZE=0 CTS_CLUSTER_DIAMETER=0
-flow_trial_tap_grid := "CTS_TAP_GRID=4 4"
+# and builds the tree with flow/cts.tcl. The scripted tree and the builder's each build on the
+# flow's placement and on one a density step denser, and release 1.1's tree on its own gate
+# copies; run 25 records the results. A trial's tree stage may miss its margin, and the trial
+# keeps its clock report.
+FLOW_TRIALS := script script_dense builder builder_dense release_1_1
+flow_trial_script :=
+flow_trial_script_dense := PLACE_DENSITY=0.62
+flow_trial_builder := CTS_STRUCTURE=builder
+flow_trial_builder_dense := CTS_STRUCTURE=builder PLACE_DENSITY=0.62
+flow_trial_release_1_1 := CTS_STRUCTURE=builder CLOCK_GATE_CLONE_SPAN=150 CLOCK_GATE_CLONE_MAX_SINKS=24
 
 $(TRIAL_DIR)/flow_%/cts.log: $(BUILD)/pnr/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/cts.tcl \
-    scripts/clock_report.tcl $(LAYOUT_COMMON)
+    flow/clock_tree.tcl flow/clock_plan.py scripts/clock_report.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(TRIAL_DIR)/flow_$*/reports
 	cp $(BUILD)/pnr/3_pdn.odb $(TRIAL_DIR)/flow_$*/3_pdn.odb
 	for stage in place scan_stitch detail_place; do \

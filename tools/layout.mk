@@ -81,7 +81,7 @@ layout-clean:
 # Layout stages, clock tree to GDS
 
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/rcx.tcl scripts/stage_margin.tcl
-STAMP_INPUTS_cts = flow/cts.tcl scripts/clock_report.tcl $(ROUTE_COMMON) $(SDC_FILES)
+STAMP_INPUTS_cts = flow/cts.tcl flow/clock_tree.tcl flow/clock_plan.py scripts/clock_report.tcl $(ROUTE_COMMON) $(SDC_FILES)
 STAMP_INPUTS_grt = flow/grt.tcl $(ROUTE_COMMON)
 STAMP_INPUTS_drt = flow/drt.tcl $(ROUTE_COMMON)
 STAMP_INPUTS_finish = flow/finish.tcl $(ROUTE_COMMON)
@@ -136,6 +136,12 @@ $(PNR_DIR)/check_clock.passed: $(PNR_DIR)/7_cts.odb scripts/clock_report.tcl $(R
 	    $(call CHECK_LAYOUT,7_cts,$(SDC_FUNC),clock_report) > $(PNR_DIR)/logs/check_clock_delayed.log 2>&1; then \
 	    echo "check: clock_report passed a tree with $(CHECK_DELAYED_MACRO)/clk1 delayed"; exit 1; fi
 	grep 'read skew: registers .* over the early limit' $(PNR_DIR)/logs/check_clock_delayed.log
+	@echo "check: a tree with one register's clock inverted must fail"
+	if CHECK_INVERT_CLOCK=first REPORT_DIR=$(PNR_DIR)/check_broken \
+	    $(call CHECK_LAYOUT,7_cts,$(SDC_FUNC),clock_report) > $(PNR_DIR)/logs/check_clock_inverted.log 2>&1; then \
+	    echo "check: clock_report passed a tree with one register's clock inverted"; exit 1; fi
+	grep 'clk_core polarity, .* 1 inverted,' $(PNR_DIR)/logs/check_clock_inverted.log
+	grep 'receives clk_core inverted through' $(PNR_DIR)/logs/check_clock_inverted.log
 	@echo "check: clock tree of 7_cts"
 	$(call CHECK_LAYOUT,7_cts,$(SDC_FUNC),clock_report) 2>&1 | tee $(PNR_DIR)/logs/check_clock.log
 	touch $@
