@@ -155,53 +155,96 @@ proc tap_loads {tap} {
   return $loads
 }
 
-# Size each leaf driver to the cell of its family whose delay comes nearest the target
-# while its output slew holds
-proc size_leaf_drivers {} {
-  set sized 0
+# Size leaf drivers to the cell of their family whose delay comes nearest the target, whose
+# output arrival comes nearest {arrival T}, or whose delay is the least, while the output
+# slew holds
+proc size_leaf_drivers {insts target} {
   set misses 0
-  foreach tap $::clock_tree_taps {
-    foreach inst [tap_loads $tap] {
-      set gate [is_clock_gate $inst]
-      set family [expr {$gate ? $::CLOCK_TREE_GATE_SIZES : $::CLOCK_TREE_LEAF_SIZES}]
-      set input [get_pins [sta_pin_name $inst [expr {$gate ? "CLK" : "A"}]]]
-      set output [sta_pin_name $inst [expr {$gate ? "GCLK" : "X"}]]
-      set cell [get_cells [string map {[ \[ ] \]} [$inst getName]]]
-      set best ""
-      foreach name $family {
-        replace_cell $cell $name
-        set delay [expr {[clock_rise_edge_arrival [get_pins $output]] - [clock_rise_edge_arrival $input]}]
-        set slew [get_property [get_pins $output] slew_max]
-        set key [list [expr {$slew > $::CLOCK_TREE_LEAF_SLEW}] [expr {abs($delay - $::CLOCK_TREE_LEAF_DELAY)}]]
-        if {$best eq "" || [lindex $key 0] < [lindex $best 0] ||
-            ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
-          set best [concat $key [list $name $delay $slew]]
+  foreach inst $insts {
+    set gate [is_clock_gate $inst]
+    set family [expr {$gate ? $::CLOCK_TREE_GATE_SIZES : $::CLOCK_TREE_LEAF_SIZES}]
+    set input [get_pins [sta_pin_name $inst [expr {$gate ? "CLK" : "A"}]]]
+    set output [sta_pin_name $inst [expr {$gate ? "GCLK" : "X"}]]
+    set cell [get_cells [string map {[ \[ ] \]} [$inst getName]]]
+    set best ""
+    foreach name $family {
+      replace_cell $cell $name
+      set arrival [clock_rise_edge_arrival [get_pins $output]]
+      set delay [expr {$arrival - [clock_rise_edge_arrival $input]}]
+      set slew [get_property [get_pins $output] slew_max]
+      switch -- [lindex $target 0] {
+        least {set aim $delay}
+        arrival {
+          set late [expr {$arrival - [lindex $target 1] - $::CLOCK_TREE_PAD_TOLERANCE}]
+          set aim [expr {$late > 0 ? 1.0 + $late : abs($arrival - [lindex $target 1])}]
         }
+        default {set aim [expr {abs($delay - $target)}]}
       }
-      replace_cell $cell [lindex $best 2]
-      if {[lindex $best 0]} {
-        puts [format "clock tree: %s keeps %s at %.3f ns output slew" [$inst getName] [lindex $best 2] [lindex $best 4]]
-        incr misses
+      set over [expr {$slew > $::CLOCK_TREE_LEAF_SLEW}]
+      set key [list $over [expr {$over ? $slew : $aim}]]
+      if {$best eq "" || [lindex $key 0] < [lindex $best 0] ||
+          ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+        set best [concat $key [list $name $delay $slew]]
       }
-      incr sized
+    }
+    replace_cell $cell [lindex $best 2]
+    if {[lindex $best 0]} {
+      puts [format "clock tree: %s keeps %s at %.3f ns output slew" [$inst getName] [lindex $best 2] [lindex $best 4]]
+      incr misses
     }
   }
-  puts "clock tree: $sized leaf drivers sized, $misses over [format %.2f $::CLOCK_TREE_LEAF_SLEW] ns output slew"
+  return $misses
 }
 
-# Latest leaf driver output below each hub and tap
+# Speed up the latest taps' leaf drivers until the latest tap has been sped up
+# The latest tap sets the insertion that the pads bring every other tap to.
+proc speed_latest_taps {} {
+  set block [ord::get_db_block]
+  set sped {}
+  while {1} {
+    set arrivals [clock_point_arrivals]
+    set latest ""
+    dict for {name arrival} $arrivals {
+      if {![string match $::CLOCK_TREE_HUB_PATTERN $name] && ($latest eq "" || $arrival > [dict get $arrivals $latest])} {
+        set latest $name
+      }
+    }
+    if {[dict exists $sped $latest]} {
+      break
+    }
+    set before [dict get $arrivals $latest]
+    set window [expr {$before - $::CLOCK_TREE_SPEED_WINDOW}]
+    dict for {name arrival} $arrivals {
+      if {![string match $::CLOCK_TREE_HUB_PATTERN $name] && $arrival >= $window && ![dict exists $sped $name]} {
+        size_leaf_drivers [tap_loads [$block findInst $name]] least
+        dict set sped $name 1
+      }
+    }
+    puts [format "clock tree: latest tap %s at %.3f ns, %d taps sped up" $latest $before [dict size $sped]]
+  }
+}
+
+# Latest leaf driver output below a tap
+proc tap_arrival {tap} {
+  set latest 0.0
+  foreach inst [tap_loads $tap] {
+    set latest [expr {max($latest, [clock_output_arrival $inst])}]
+  }
+  return $latest
+}
+
+# Latest leaf driver output below each hub and tap, with each hub's taps
 proc clock_point_arrivals {} {
   set arrivals {}
+  set ::clock_hub_taps {}
   foreach tap $::clock_tree_taps {
-    set latest 0.0
-    foreach inst [tap_loads $tap] {
-      set latest [expr {max($latest, [clock_output_arrival $inst])}]
-    }
+    set latest [tap_arrival $tap]
     dict set arrivals [$tap getName] $latest
     set above [clock_driver [$tap findITerm A]]
     while {$above ne "" && ![string match port:* $above]} {
       if {[string match $::CLOCK_TREE_HUB_PATTERN [$above getName]]} {
         set name [$above getName]
+        dict lappend ::clock_hub_taps $name $tap
         if {![dict exists $arrivals $name] || [dict get $arrivals $name] < $latest} {
           dict set arrivals $name $latest
         }
@@ -213,6 +256,14 @@ proc clock_point_arrivals {} {
   return $arrivals
 }
 
+# Latest leaf driver output below one hub or tap
+proc point_arrival {name} {
+  if {[dict exists $::clock_hub_taps $name]} {
+    return [tcl::mathfunc::max {*}[lmap tap [dict get $::clock_hub_taps $name] {tap_arrival $tap}]]
+  }
+  return [tap_arrival [[ord::get_db_block] findInst $name]]
+}
+
 # Pad the early hubs, then the early taps, to the latest tap
 # Each round puts one pad cell before each early point, the largest whose delay, as
 # measured on the pads of the rounds before, does not pass the point's deficit.
@@ -222,6 +273,7 @@ proc pad_clock_points {} {
   set arrivals [clock_point_arrivals]
   set target [tcl::mathfunc::max {*}[dict values $arrivals]]
   set pads {}
+  set point_pads {}
   foreach phase {hub tap} {
     for {set round 1} {$round <= $::CLOCK_TREE_PAD_ROUNDS} {incr round} {
       set count 0
@@ -247,6 +299,7 @@ proc pad_clock_points {} {
         set pad [insert_buffer -buffer_cell $chosen -load_pins [get_pins [sta_pin_name $inst A]] -location [list $x $y] \
           -buffer_name $pad_name -net_name "${pad_name}_out"]
         lappend pads [list [get_full_name $pad] $chosen]
+        dict lappend point_pads $name [list [get_full_name $pad] $chosen]
         incr count
       }
       puts [format "clock tree: %s round %d, target %.3f ns, deficit up to %.3f ns, %d pad cells" $phase $round $target $worst $count]
@@ -272,27 +325,63 @@ proc pad_clock_points {} {
   }
   puts "clock tree: [llength $pads] pad cells, [join [lmap {cell delay} $delays {format "%s %.3f ns" $cell $delay}] {, }]"
 
-  # Trim the taps still early by a smaller tap cell, kept only where it does not overshoot
-  set trimmed 0
-  dict for {name arrival} $arrivals {
-    set inst [$block findInst $name]
-    if {[string match $::CLOCK_TREE_HUB_PATTERN $name] || $target - $arrival < $::CLOCK_TREE_PAD_TOLERANCE} {
-      continue
+  # Take back the last pad of a point that came out late
+  for {set round 1} {$round <= $::CLOCK_TREE_PAD_ROUNDS} {incr round} {
+    set arrivals [clock_point_arrivals]
+    set changed 0
+    dict for {name arrival} $arrivals {
+      if {$arrival <= $target + $::CLOCK_TREE_PAD_TOLERANCE || ![dict exists $point_pads $name]} {
+        continue
+      }
+      lassign [lindex [dict get $point_pads $name] end] pad_name cell
+      set smaller ""
+      dict for {other delay} $delays {
+        if {$delay < [dict get $delays $cell] && ($smaller eq "" || $delay > [dict get $delays $smaller])} {
+          set smaller $other
+        }
+      }
+      if {$smaller ne ""} {
+        replace_cell [get_cells $pad_name] $smaller
+        dict set point_pads $name [lreplace [dict get $point_pads $name] end end [list $pad_name $smaller]]
+      } else {
+        remove_buffers [get_cells $pad_name]
+        dict set point_pads $name [lrange [dict get $point_pads $name] 0 end-1]
+        if {[llength [dict get $point_pads $name]] == 0} {
+          dict unset point_pads $name
+        }
+      }
+      incr changed
     }
-    set cell [get_cells $name]
-    set master [[$inst getMaster] getName]
-    replace_cell $cell [dict get $::CLOCK_TREE_TRIM_CELLS $master]
-    set latest 0.0
-    foreach load [tap_loads $inst] {
-      set latest [expr {max($latest, [clock_output_arrival $load])}]
-    }
-    if {$latest > $target + $::CLOCK_TREE_PAD_TOLERANCE} {
-      replace_cell $cell $master
-    } else {
-      incr trimmed
+    puts "clock tree: round $round, $changed late pads made smaller"
+    if {$changed == 0} {
+      break
     }
   }
-  puts "clock tree: $trimmed taps trimmed to a smaller cell"
+
+  # Trim the hubs, then the taps, still early by a smaller cell, kept only where it does
+  # not make them late
+  foreach phase {hub tap} {
+    set arrivals [clock_point_arrivals]
+    set trimmed 0
+    dict for {name arrival} $arrivals {
+      if {[string match $::CLOCK_TREE_HUB_PATTERN $name] != ($phase eq "hub") || $target - $arrival < $::CLOCK_TREE_PAD_TOLERANCE} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set cell [get_cells $name]
+      set master [[$inst getMaster] getName]
+      replace_cell $cell [dict get $::CLOCK_TREE_TRIM_CELLS $master]
+      if {[point_arrival $name] > $target + $::CLOCK_TREE_PAD_TOLERANCE} {
+        replace_cell $cell $master
+      } else {
+        incr trimmed
+      }
+    }
+    puts "clock tree: $trimmed ${phase}s trimmed to a smaller cell"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  return $target
 }
 
 # Build the core clock tree from the placed sinks, up to its taps where the builder builds
@@ -313,6 +402,95 @@ proc finish_core_clock_tree {} {
   set ::clock_tree_built 1
   read_constraints
   estimate_parasitics -placement
-  size_leaf_drivers
-  pad_clock_points
+  set drivers {}
+  foreach tap $::clock_tree_taps {
+    set drivers [concat $drivers [tap_loads $tap]]
+  }
+  set misses [size_leaf_drivers $drivers $::CLOCK_TREE_LEAF_DELAY]
+  puts "clock tree: [llength $drivers] leaf drivers sized, $misses over [format %.2f $::CLOCK_TREE_LEAF_SLEW] ns output slew"
+  speed_latest_taps
+  set target [pad_clock_points]
+
+  # Bring each leaf driver's output to the latest tap's
+  set misses [size_leaf_drivers $drivers [list arrival $target]]
+  puts "clock tree: [llength $drivers] leaf drivers sized to [format %.3f $target] ns, $misses over [format %.2f $::CLOCK_TREE_LEAF_SLEW] ns output slew"
+  pad_leaf_drivers $drivers $target
+}
+
+# Pad the leaf drivers still early with light pad cells
+# A pad in front of a leaf driver drives one pin, so its delay is small and fine grained
+# next to a pad in front of a tap.
+proc pad_leaf_drivers {drivers target} {
+  set delays [dict create {*}$::CLOCK_TREE_LEAF_PAD_CELLS]
+  set pads {}
+  set driver_pads {}
+  for {set round 1} {$round <= $::CLOCK_TREE_PAD_ROUNDS} {incr round} {
+    set count 0
+    set worst 0.0
+    foreach inst $drivers {
+      set deficit [expr {$target - [clock_output_arrival $inst]}]
+      set worst [expr {max($worst, $deficit)}]
+      set chosen ""
+      dict for {cell delay} $delays {
+        if {$delay <= $deficit && ($chosen eq "" || $delay > [dict get $delays $chosen])} {
+          set chosen $cell
+        }
+      }
+      if {$deficit < $::CLOCK_TREE_PAD_TOLERANCE || $chosen eq ""} {
+        continue
+      }
+      set pin [expr {[is_clock_gate $inst] ? "CLK" : "A"}]
+      lassign [iterm_centre [$inst findITerm $pin]] x y
+      set pad_name "[$inst getName]_pad_leaf$round"
+      set pad [insert_buffer -buffer_cell $chosen -load_pins [get_pins [sta_pin_name $inst $pin]] -location [list $x $y] \
+        -buffer_name $pad_name -net_name "${pad_name}_out"]
+      lappend pads [list [get_full_name $pad] $chosen]
+      dict lappend driver_pads [$inst getName] [list [get_full_name $pad] $chosen]
+      incr count
+    }
+    puts [format "clock tree: leaf round %d, deficit up to %.3f ns, %d pad cells" $round $worst $count]
+    if {$count == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set sums {}
+    foreach pad $pads {
+      lassign $pad pad_name cell
+      set inst [[ord::get_db_block] findInst $pad_name]
+      dict lappend sums $cell [expr {[clock_output_arrival $inst] - [clock_rise_edge_arrival [get_pins [sta_pin_name $inst A]]]}]
+    }
+    dict for {cell values} $sums {
+      dict set delays $cell [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  puts "clock tree: [llength $pads] leaf pad cells, [join [lmap {cell delay} $delays {format "%s %.3f ns" $cell $delay}] {, }]"
+
+  # Make the pad of a driver that came out late smaller, or take it out
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name list} $driver_pads {
+    set inst [$block findInst $name]
+    if {[clock_output_arrival $inst] <= $target + $::CLOCK_TREE_PAD_TOLERANCE} {
+      continue
+    }
+    lassign [lindex $list end] pad_name cell
+    set smaller ""
+    dict for {other delay} $delays {
+      if {$delay < [dict get $delays $cell] && ($smaller eq "" || $delay > [dict get $delays $smaller])} {
+        set smaller $other
+      }
+    }
+    if {$smaller ne ""} {
+      replace_cell [get_cells $pad_name] $smaller
+    } else {
+      remove_buffers [get_cells $pad_name]
+    }
+    incr changed
+  }
+  puts "clock tree: $changed late leaf pads made smaller"
+  if {$changed > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }

@@ -110,7 +110,13 @@ foreach net [clock_leaves_over_limit] {
   set far [lrange [lsort -real -decreasing -index 0 $far] 0 [expr {[llength $far] / 2 - 1}]]
   set x [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 1}]] / [llength $far]}]
   set y [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 2}]] / [llength $far]}]
-  set name "[$leaf getName]_split"
+  # Number a second split of the same leaf, since a name can be taken only once
+  set suffix _split
+  for {set index 2} {[[ord::get_db_block] findInst "[$leaf getName]$suffix"] ne "NULL" ||
+      [[ord::get_db_block] findNet "[$leaf_net getName]$suffix"] ne "NULL"} {incr index} {
+    set suffix _split$index
+  }
+  set name "[$leaf getName]$suffix"
   set copy [odb::dbInst_create [ord::get_db_block] [$leaf getMaster] $name]
   $copy setLocation [dbu $x] [dbu $y]
   $copy setPlacementStatus PLACED
@@ -123,7 +129,7 @@ foreach net [clock_leaves_over_limit] {
       $source setDoNotTouch $held
     }
   }
-  set copy_net [odb::dbNet_create [ord::get_db_block] "[$leaf_net getName]_split"]
+  set copy_net [odb::dbNet_create [ord::get_db_block] "[$leaf_net getName]$suffix"]
   $copy_net setSigType CLOCK
   [$copy findITerm $output] connect $copy_net
   foreach item $far {

@@ -245,20 +245,22 @@ set CLOCK_TREE_BRANCH_PIN_FF 7.5
 set CLOCK_TREE_TAP_PIN_FF 38.3
 set CLOCK_TREE_HUB_TAPS 9
 set CLOCK_TREE_HUB_SPAN 450
-set CLOCK_TREE_FAN 3
+set CLOCK_TREE_FAN 4
 set CLOCK_TREE_LANE_STEP 650
 set CLOCK_TREE_BRANCH sky130_fd_sc_hd__clkbuf_16
 set CLOCK_TREE_REPEATER sky130_fd_sc_hd__clkinv_16
 set CLOCK_TREE_TAP_INVERTER sky130_fd_sc_hd__clkinv_16
 set CLOCK_TREE_TAP_BUFFER sky130_fd_sc_hd__clkbuf_16
 set CLOCK_TREE_LEAF sky130_fd_sc_hd__clkbuf_16
-set CLOCK_TREE_GATE_SIZES {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
-set CLOCK_TREE_LEAF_SIZES {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set CLOCK_TREE_GATE_SIZES {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set CLOCK_TREE_LEAF_SIZES {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set CLOCK_TREE_LEAF_SLEW 0.2
 set CLOCK_TREE_LEAF_DELAY 0.45
+set CLOCK_TREE_SPEED_WINDOW 0.1
 set CLOCK_TREE_PAD_ROUNDS 4
 set CLOCK_TREE_PAD_CELLS {sky130_fd_sc_hd__clkdlybuf4s50_2 1.17 sky130_fd_sc_hd__clkdlybuf4s25_2 0.75 sky130_fd_sc_hd__clkbuf_2 0.43 sky130_fd_sc_hd__clkbuf_8 0.25 sky130_fd_sc_hd__clkbuf_16 0.2}
 set CLOCK_TREE_HUB_PATTERN clock_hub_*
+set CLOCK_TREE_LEAF_PAD_CELLS {sky130_fd_sc_hd__clkdlybuf4s50_1 0.7 sky130_fd_sc_hd__clkdlybuf4s25_1 0.5 sky130_fd_sc_hd__clkdlybuf4s15_1 0.39 sky130_fd_sc_hd__clkbuf_1 0.22 sky130_fd_sc_hd__clkbuf_4 0.15}
 set CLOCK_TREE_TRIM_CELLS {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 set CLOCK_TREE_PAD_TOLERANCE 0.08
 set MACRO_READ_CLOCK_PIN clk1
