@@ -33,6 +33,20 @@ proc read_constraints {} {
   read_sdc $::SDC_FILE
 }
 
+# Repair scan enable's hold as well
+# The functional constraints hold scan enable constant, and shift mode launches it at the
+# clock's edge with no latency, so a short branch of its tree misses hold at the fast
+# corner against the tree's latency. Its setup in shift mode has 20 ns, so it is left out.
+proc repair_scan_enable_hold {} {
+  unset_case_analysis [get_ports $::SCAN_ENABLE_PORT]
+  foreach clock [all_clocks] {
+    set_input_delay -clock $clock -min 0.0 -add_delay [get_ports $::SCAN_ENABLE_PORT]
+    set_input_delay -clock $clock -max 0.0 -add_delay [get_ports $::SCAN_ENABLE_PORT]
+  }
+  repair_timing -hold -hold_margin $::HOLD_SLACK_MARGIN
+  read_constraints
+}
+
 # Reopen a saved stage with both corners
 proc load_corner_stage {name} {
   read_corner_libraries

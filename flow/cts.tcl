@@ -366,6 +366,7 @@ report_clock_tree 7_cts_pre_repair
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+repair_scan_enable_hold
 detailed_placement
 check_placement -verbose
 

@@ -28,6 +28,7 @@ proc eco_round {round edits} {
     with_case_ports_free {repair_design -cap_margin $::ECO_CAP_MARGIN -slew_margin $::ECO_CAP_MARGIN}
     repair_timing -setup -skip_pin_swap -setup_margin $::ECO_SETUP_MARGIN
     repair_timing -hold -hold_margin $::HOLD_SLACK_MARGIN
+    repair_scan_enable_hold
   }
 
   # Move only new and resized cells
