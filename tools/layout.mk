@@ -160,6 +160,16 @@ $(PNR_DIR)/check_margin.passed: $(PNR_DIR)/6_detail.odb scripts/stage_margin.tcl
 	grep -q 'misses its setup margin' $(PNR_DIR)/logs/check_margin_broken.log
 	touch $@
 
+# Scan shift timing after the tree and after the ECO, in mode shift's own constraints
+.PHONY: shift-hold
+shift-hold: $(PNR_DIR)/7_cts.odb $(PNR_DIR)/9_eco.odb scripts/stage_margin.tcl
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports/shift
+	for stage in 7_cts 9_eco; do \
+	    REPORT_DIR=$(PNR_DIR)/reports/shift $(call CHECK_LAYOUT,$$stage,$(SDC_SHIFT),stage_margin) \
+	        > $(PNR_DIR)/logs/shift_hold_$$stage.log 2>&1 || { tail -n 5 $(PNR_DIR)/logs/shift_hold_$$stage.log; exit 1; }; \
+	    grep -h "^$$stage: setup WNS" $(PNR_DIR)/logs/shift_hold_$$stage.log; \
+	done
+
 # Clock insertion floor of a placement, also run on the unplaced 3_pdn, which must fail
 CLOCK_FLOOR_STAGE ?= 6_detail
 .PHONY: clock-floor
