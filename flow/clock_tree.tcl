@@ -441,7 +441,9 @@ proc pad_leaf_drivers {drivers target} {
       }
       set pin [expr {[is_clock_gate $inst] ? "CLK" : "A"}]
       lassign [iterm_centre [$inst findITerm $pin]] x y
-      set pad_name "[$inst getName]_pad_leaf$round"
+      # Name the pad by number, since a gate's name holds escaped brackets that the
+      # buffer's net name would keep half of
+      set pad_name "clock_leaf_pad_${round}_[llength $pads]"
       set pad [insert_buffer -buffer_cell $chosen -load_pins [get_pins [sta_pin_name $inst $pin]] -location [list $x $y] \
         -buffer_name $pad_name -net_name "${pad_name}_out"]
       lappend pads [list [get_full_name $pad] $chosen]
