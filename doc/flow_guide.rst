@@ -194,9 +194,10 @@ and the DEF and Verilog where a later step or a check reads them.
      - ``flow/detail_place.tcl``
      - ``6_detail.odb``, ``.def``, ``.v``
    * - 9
-     - Clock trees
-     - ``flow/cts.tcl``
-     - ``7_cts.odb``, ``.def``
+     - Clock trees: the core clock's by its own plan, the others by the tree
+       builder
+     - ``flow/cts.tcl``, ``flow/clock_plan.py``, ``flow/clock_tree.tcl``
+     - ``7_cts.odb``, ``.def``, ``clock_sinks.txt``, ``clock_plan.txt``
    * - 10
      - Global route
      - ``flow/grt.tcl``
@@ -263,7 +264,9 @@ constraints and kit files that the stage reads.
      - Stage 15, on the final database as it stands
    * - ``make check-floorplan``, ``make check-margin``, ``make check-clock``
      - The floorplan and scan check on the stitched DEF, the placement
-       margin, and the clock tree's insertion, skew and read skew
+       margin, and the clock tree's insertion, skew, read skew and polarity
+   * - ``make shift-hold``
+     - Mode ``shift``'s setup and hold after the tree and after the ECO
    * - ``make scan-shift``
      - A pattern through each scan chain of a netlist in simulation
    * - ``make rc-correlation``
@@ -273,7 +276,8 @@ constraints and kit files that the stage reads.
        detailed placement, and the sinks that set it
    * - ``make clock-trials``, ``make clock-trials-flow``
      - Trees of other settings on the detailed placement (runs 11 and 17),
-       and trees placed again with other settings of the flow (run 22)
+       and trees placed again with other settings of the flow: the scripted
+       tree and the builder's on two placements, and release 1.1's (run 25)
    * - ``make layout-picture``, ``make route-picture``
      - Pictures of the placed and routed layout
    * - ``make ci``

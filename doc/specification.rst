@@ -1018,44 +1018,110 @@ notes*, Power).
 Clock tree
 ----------
 
-The core clock enters at the south edge below the center channel and runs as
-a trunk up that channel, with branches west and east at the heights of the
-strips and channels. Insertion delay must be at most 3.5 ns and skew within
-0.6 ns at the slow corner, over every flop and every macro clock pin
-(``clk0`` and ``clk1``). Hold is met at the fast corner with a margin of
-0.1 ns.
+The core clock enters at the south edge below the center channel. Insertion
+delay must be at most 3.5 ns and skew within 0.6 ns at the slow corner, over
+every flop and every macro clock pin (``clk0`` and ``clk1``). Hold is met at
+the fast corner with a margin of 0.1 ns. The flow's clock stage builds the
+``clk_core`` tree by its own script from the placed sinks: ``flow/clock_plan.py``
+plans the cells and their places, and ``flow/clock_tree.tcl`` builds them and
+then trims the tree from the timer. The tree builder builds ``clk_rx`` and
+``clk_reg`` as before, with the core clock's sinks detached while it runs.
 
-The farthest sinks lie at the north corners, about 2,150 um up and 1,500 um
-across from the clock pin. A buffered clock wire on met3 and met4 costs 0.38
-to 0.43 ns/mm at the slow corner with ``clkinv_16`` every 650 to 750 um,
-against 0.60 to 0.67 with ``clkinv_8`` and 0.73 to 0.80 with ``clkbuf_16``, so
-the tree is built of ``clkinv_8`` and ``clkinv_16`` below a ``clkbuf_16``
-root. A ``clkinv_16`` leaf holds the clock pin slew over about 30 registers
-within 150 um, so each leaf drives up to 30 sinks within that span. The tree
-builder's own skew bound is 0.4 ns.
+From the sinks up, the tree has these levels:
 
-A clock gate whose registers spread over several leaves needs tree levels
-below it, and the builder pads every other branch to match. The placement
-stage therefore copies each gate of ``clk_core`` whose registers span more
-than 150 um, once for each cluster of at most 24 of its registers within
-150 um, and places each copy at its cluster's centre. A copy takes the
-original's name with ``_copy_N`` added, and its enable and test enable come
-from the original's nets. The equivalence check of the placed netlist covers
-the copies, scan stitching traces the clock through them, and the clock check
-lists them with the other gates.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Level
+     - Cells
+     - Figure behind it
+   * - Leaf driver
+     - A clock gate (or its copy) drives its own registers. A leaf buffer
+       (``clkbuf_2`` to ``clkbuf_16``) drives up to 24 free sinks within
+       150 um.
+     - A gate takes the place of a leaf, so gated and free sinks sit at the
+       same depth. A ``clkbuf_16`` holds 0.2 ns of output slew over 24 flops
+       within 150 um at the slow corner.
+   * - Tap
+     - ``clkinv_16`` driving up to 12 leaf drivers within 300 um
+       (``clkbuf_16`` where an even number of inverters stands above it).
+     - A tap's wire and pins stay near the 190 fF that a ``clkinv_16``
+       drives within 0.21 ns of slew.
+   * - Hub
+     - ``clkinv_16`` at the center of up to 9 taps within 450 um, with a
+       local tree of up to 4 loads a cell.
+     - Four ``clkinv_16`` pins are 153 fF.
+   * - Lane
+     - A chain of ``clkinv_16`` from the pin to each hub along a shortest
+       path through the channels, one every 650 um, with nothing else on
+       it, and one more where the taps would otherwise see an even count.
+     - A ``clkinv_16`` stage over 650 to 750 um costs 0.28 ns with 0.21 ns
+       of slew at the slow corner, the lowest cost per millimetre of the
+       clock cells (``make clock-floor``).
+   * - Fan and root
+     - A ``clkbuf_16`` root at the pin and three levels of ``clkinv_16``, of
+       up to 4 lanes each.
+     - The wires at the pin are short, so a fan cell carries four pins.
+
+Wire on met3 and met4 is taken at 0.23 fF/um at the max corner. A
+``clkinv_16`` input is 38 fF, a fifth of what the cell drives, so every
+branch that hangs on a shared trunk shortens the trunk's stages. Trees whose
+paths share one trunk up the center channel took a stage every 150 to 250 um
+(run 25), so each hub has a lane of its own. Every leaf driver receives the
+pin's rising edge as a rising edge: the lanes and taps are chosen so that an
+even number of inverters stands above each leaf driver, and the clock check
+counts them.
+
+The lanes differ in length, so the stage then trims the tree from the timer
+at the slow corner, with the latest leaf driver output below each hub and tap
+as its measure:
+
+#. The leaf drivers are sized to the cell whose delay comes nearest 0.45 ns
+   with at most 0.2 ns of output slew, and those of the latest taps to their
+   fastest cell. The latest tap then sets the target.
+#. Each round puts one pad cell in front of each early hub, then each early
+   tap, the largest whose delay does not pass the point's deficit. The delays
+   are measured on the pads already placed (in front of a ``clkinv_16``:
+   ``clkdlybuf4s50_2`` 1.18 ns, ``clkdlybuf4s25_2`` 0.75, ``clkbuf_2`` 0.43,
+   ``clkbuf_8`` 0.32 and ``clkbuf_16`` 0.31). A pad that leaves its point
+   late is made smaller.
+#. A hub or tap still 0.08 ns early or more takes a ``clkinv_8`` (or
+   ``clkbuf_8``) where that does not make it late.
+#. Every leaf driver is sized to the cell whose output comes nearest the
+   target, and one still 0.08 ns early or more takes a light pad in front of
+   it (``clkbuf_1`` 0.21 ns, ``clkbuf_4`` 0.26, ``clkdlybuf4s15_1`` 0.42,
+   ``clkdlybuf4s25_1`` 0.49).
+
+A clock gate whose registers spread wider than 60 um or number more than 8
+is copied at placement, once for each such cluster, and each copy is placed
+at its cluster's center. A ``sdlclkp_4`` driving 16 to 18 registers over up to
+130 um gave 0.35 to 0.47 ns of output slew and 0.55 to 0.73 ns of delay, and
+with at most 8 registers within 60 um 0.19 to 0.25 ns and 0.43 to 0.50 ns. A
+copy takes the original's name with ``_copy_N`` added, and its enable and test
+enable come from the original's nets. The equivalence check of the placed
+netlist covers the copies, and scan stitching traces the clock through them.
+The ECO splits a leaf driver, buffer or gate, whose registers see more than
+0.22 ns of clock slew on the extracted routes, with a copy on the same
+inputs, so no level is added.
 
 Each macro's ``clk1`` and its 32 read registers are ordinary sinks of the
-tree, and the builder clusters them like any other sinks. The read path from
-``clk1`` to those registers has only half a period, so the clock check holds
-their skew within the limits derived in *SRAM read path*. It sets the fall
-latency of ``clk1`` (its falling-edge arrival less half a period) against the
-rise latency of each read register, at both corners. ``clk0`` joins the
-branch of its write channel.
+tree. The read path from ``clk1`` to those registers has only half a period,
+so the clock check holds their skew within the limits derived in *SRAM read
+path*. It sets the fall latency of ``clk1`` (its falling-edge arrival less
+half a period) against the rise latency of each read register, at both
+corners.
+
+Scan shift runs through the same tree and gates at 20 MHz. Mode ``shift``
+launches ``scan_en`` at the clock's edge with no latency, so the hold repair
+after the tree and in the ECO also runs with ``scan_en`` free. ``make
+shift-hold`` reads the shift mode's hold after the tree and after the ECO.
 
 Sign-off counts only registers in its latency and skew figures, so the
 project's clock check (``make check-clock``) measures insertion and skew over
-the flops and the macro clock pins after the tree is built, and fails when a
-limit is missed. The tree as built misses the insertion target:
+the flops and the macro clock pins after the tree is built, counts the
+inverters on the path to every sink, and fails when a limit is missed or a
+sink receives the clock inverted:
 
 .. list-table::
    :header-rows: 1
@@ -1063,39 +1129,27 @@ limit is missed. The tree as built misses the insertion target:
 
    * - Figure at ``ss_100C_1v60``
      - Target
-     - Built (run 22)
-     - Result
+     - Built (run 26)
+     - Release 1.1
    * - Insertion delay
      - 3.5 ns
+     - 3.212 ns
      - 3.722 ns
-     - missed, open
    * - Skew
      - 0.6 ns
+     - 0.331 ns
      - 0.355 ns
-     - met
+   * - Sinks receiving the clock inverted
+     - 0
+     - 0
+     - 0
 
-A buffered tree could reach 2.349 ns on this placement (``make
-clock-floor``, run 22). That floor counts the wire from the clock pin to each
-sink at the best cost per millimetre, one gate and one leaf, and the latest
-sinks are the register port's and register file's at the north-west corner,
-about 3 mm from the pin. The built tree is deeper, because the builder's top
-levels take detours (the latest path runs 550 um west and back before it
-turns to a sink near the core's centre) and a gated sink takes a gate and a
-buffer below it (about 0.75 ns) where a free sink takes one leaf (about
-0.3 ns).
-
-Run 11 tried twelve settings of the builder on one placement (3.942 to
-7.2 ns), and run 17 fenced the wide gates' registers (4.270 ns, global route
-overflows), left out the read parents (4.196 ns) and took out the root buffer
-(5.198 ns). Run 22 took the gate copies, the inverter-only tree with leaves
-of 30 sinks, the register port's pins in one band, and the tree without read
-parents into the flow, and the insertion fell from 4.513 ns to 3.722 ns. A
-top built by hand, an H-tree of ``clkinv_16`` to the centres of 4 x 4 regions
-with the builder below each tap, reached its taps at about 2.45 ns but came
-out at 5.066 ns with 2.576 ns of skew, because the builder does not balance
-the trees behind the gates against the taps' trees. The
-target stays 3.5 ns, because the USB controller is built to that figure and
-the link budgets assume equal latency at both ends, so the miss is open.
+A buffered tree could reach about 2.35 ns on this floorplan (``make
+clock-floor``, run 22). The scripted tree stands 0.86 ns above that floor.
+The root and its three fan levels take 1.06 ns before the lanes leave the pin
+where the floor counts 0.46 ns for the root alone, and the latest taps sit
+below a local level of their hub. The builder's trees of releases 1.0 and
+1.1 reached 4.513 and 3.722 ns (runs 11, 17 and 22 tried its settings).
 
 Routing and ECO
 ---------------
