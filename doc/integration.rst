@@ -8,7 +8,7 @@ end, the USB device controller and the register bus. The behaviour at its
 ports is defined in *Skien-CSIAGG interface*, and its construction in
 *Skien-CSIAGG specification*. These notes give what you need to place the
 block in the chip, connect it and close the chip's timing around it. The
-figures are from run 23, the clean-checkout build of release 1.1 that passed
+figures are from run 26, the clean-checkout build of release 1.2 that passed
 the whole sign-off, unless another run is named. The tools that build the block are listed in *Tools*,
 in the ``tools/`` folder.
 
@@ -80,29 +80,28 @@ the 20 MHz test clock.
      - 12.5 ns
      - 50 ns
      - 7,536
-     - 3.722 ns
-     - 3.367 ns
-     - 0.355 ns
+     - 3.212 ns
+     - 2.881 ns
+     - 0.331 ns
    * - ``clk_rx``
      - 20 ns
      - 50 ns
      - 3,696
-     - 2.363 ns
-     - 2.269 ns
-     - 0.094 ns
+     - 2.546 ns
+     - 2.369 ns
+     - 0.176 ns
    * - ``clk_reg``
      - 40 ns
      - 50 ns
      - 83
-     - 2.012 ns
-     - 1.993 ns
+     - 2.018 ns
+     - 1.999 ns
      - 0.019 ns
 
 The project's clock check measured these figures after the clock tree stage
-of run 23, over all flip-flops and macro clock pins. The specification
+of run 26, over all flip-flops and macro clock pins. The specification
 limits the core clock to 3.5 ns of insertion and 0.6 ns of skew at
-``ss_100C_1v60``, so the insertion is 0.222 ns over its target (see Open
-targets).
+``ss_100C_1v60``, which the tree meets.
 
 Core clock and the USB controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,38 +140,42 @@ of the inputs. Note that the hold side has no margin in the block's budget,
 because the minimum delay outside is 0 ns.
 
 On placement parasitics the project's clock check sees ``clk_core`` at the
-registers and macro clock pins between 3.367 and 3.722 ns after its pin at
+registers and macro clock pins between 2.881 and 3.212 ns after its pin at
 ``ss_100C_1v60``. On the extracted routes the sign-off's timer gives these
 mean register arrivals of ``clk_core``, the figures that the port budgets
 count from:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Corner
+     - Release 1.2 (run 26)
      - Release 1.1 (run 23)
      - Release 1.0 (run 19)
    * - ``ss_100C_1v60``
+     - 2.909 ns
      - 3.171 ns
      - 4.068 ns
    * - ``tt_025C_1v80``
+     - 1.677 ns
      - 1.837 ns
      - 2.308 ns
    * - ``ff_n40C_1v95``
+     - 1.151 ns
      - 1.268 ns
      - 1.563 ns
 
-The hand-off netlist with each corner's SPEF gives 5% more (3.330, 1.929 and
-1.332 ns, run 24), the late arrival with the block's 5% derate on cells and
+The hand-off netlist with each corner's SPEF gives 5% more (3.054, 1.760 and
+1.209 ns, run 27), the late arrival with the block's 5% derate on cells and
 nets.
 
 If the chip feeds both clock roots with equal latency and the controller's
-mean register arrival is 3.5 ns at ``ss_100C_1v60``, D is about +0.33 ns.
-The controller's inputs from the block then have 5.33 ns for wire and setup,
-but the shortest path from the block's outputs must take at least 0.33 ns
+mean register arrival is 3.5 ns at ``ss_100C_1v60``, D is about +0.59 ns.
+The controller's inputs from the block then have 5.59 ns for wire and setup,
+but the shortest path from the block's outputs must take at least 0.59 ns
 plus the controller's hold time. The controller's paths into ``usb_ready``
-and ``usb_sof`` must arrive within 4.67 ns. Build the controller's tree to
+and ``usb_sof`` must arrive within 4.41 ns. Build the controller's tree to
 the block's mean arrival at each corner as given above, or delay the block's
 clock root at the chip by the difference, and keep what remains of D within
 the controller's 5 ns.
@@ -277,9 +280,9 @@ domain.
      - 83
      - 83
 
-The chain lengths are those of run 23's stitching, which orders the flops by
+The chain lengths are those of run 26's stitching, which orders the flops by
 place, so a new layout can move a few flops between the chains of one domain.
-No chain holds more than 1,000 flops. The scan shift simulation of run 23
+No chain holds more than 1,000 flops. The scan shift simulation of run 26
 shifted a pattern through all 16 chains, through the clock gates' copies as
 well.
 
@@ -337,9 +340,9 @@ keeping clear of the straps by the met5 spacing rule.
 
 The block holds its static drop within 3% of the supply, 48 mV at the slow
 corner's 1.60 V, from its met5 pins to the cells, with 5 mW assumed in each
-macro. Run 23 measured 3.40 mV (0.19%) with all straps fed at their pins. A
+macro. Run 26 measured 3.40 mV (0.19%) with all straps fed at their pins. A
 chip grid that fed the straps only at the east and west edges would raise the
-first-order drop of the met5 straps to about 30 mV at run 23's 131.5 mW. The
+first-order drop of the met5 straps to about 30 mV at run 26's 130.7 mW. The
 chip's drop up to the straps comes on top of the block's, so the chip's
 budget must leave the block its 3%.
 
@@ -347,7 +350,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views/``, and ``make views-check`` reads each one back (run 24). The
+``build/views/``, and ``make views-check`` reads each one back (run 27). The
 target never rebuilds the layout, and it fails if an input is missing or if
 any view is empty.
 
@@ -404,24 +407,25 @@ files stand alone, with every value resolved and the clocks propagated.
 The models' setup and hold arcs hold the block's 5% derates, but their
 clock-to-output arcs do not, so time them with the same 0.95 and 1.05 derate
 on cell delays. Read back, the netlist with the SPEF and the mode's SDC gives
-the sign-off's setup slack exactly and hold within 5 ps, and the models'
-port arcs agree with the block's own timing within 2.5 ps at ``ss``, 2.4 ps at
-``tt`` and 1.4 ps at ``ff`` (run 24), except the hold arc of ``usb_ready`` at
-``ss``, which the model gives 26.3 ps lower than the block (-1.907 against
--1.881 ns), over the check's 20 ps. Add 26 ps to that hold requirement at
-``ss``. The cause was not found.
+the sign-off's setup and hold slack exactly (run 27). The models' port arcs
+agree with the block's own timing within 3.0 ps at ``ss``, 1.4 ps at ``tt``
+and 1.1 ps at ``ff``, except the hold arc of ``usb_ready``, which the model
+gives lower than the block by 26.5 ps at ``ss`` (-1.987 against -1.960 ns),
+over the check's 20 ps, and by 14.3 and 8.4 ps at ``tt`` and ``ff``. Add
+27 ps to that hold requirement at ``ss``, 15 ps at ``tt`` and 9 ps at
+``ff``. The cause was not found.
 
 The flow closes setup at ``ss_100C_1v60`` with max RC and hold at
-``ff_n40C_1v95`` with min RC. The power figure of run 23 (131.5 mW, 75.5 mW
+``ff_n40C_1v95`` with min RC. The power figure of run 26 (130.7 mW, 75.5 mW
 of it in the macros) and the IR drop rest on the assumed 5 mW a macro, and
 are estimates too.
 
 Open targets
 ------------
 
-The whole sign-off of run 23 passed all checks of the sign-off command on
-the release 1.1 layout (``SIGNOFF PASS``). Two of the project's targets stay
-open:
+The whole sign-off of run 26 passed all checks of the sign-off command on
+the release 1.2 layout (``SIGNOFF PASS``). One of the project's targets
+stays open, and one check of the views:
 
 .. list-table::
    :header-rows: 1
@@ -429,16 +433,18 @@ open:
 
    * - Item
      - State
-   * - Clock insertion
-     - 3.722 ns at ``ss_100C_1v60`` against 3.5 ns, with 0.355 ns of skew
-       (runs 22 and 23; 4.513 ns in release 1.0). A buffered tree could
-       reach 2.354 ns on the placement, and the rest is the builder's
-       detours and the gate and buffer that each gated sink takes. Build the
-       controller's clock as given in Core clock and the USB controller.
    * - RC correlation
-     - 65.2% (nom), 68.5% (max) and 67.5% (min) of the signal nets over
-       100 um are within 10% of OpenRCX, against 90% (run 23). No per-layer
-       RC reaches the target (at most 68.8%, 67.6% and 73.5%, run 10),
-       because a layer constant holds 10% only over a narrow band of
-       neighbour occupancy. The flow's ECO and final timing use OpenRCX
-       itself, and *Skien-CSIAGG layer RC correlation* gives the details.
+     - 65.2% (nom), 67.7% (max) and 67.9% (min) of the signal nets over
+       100 um are within 10% of OpenRCX, against 90% (run 26). No per-layer
+       RC reaches the target (at most 71.1%, 70.1% and 75.7% with constants
+       chosen on the same layout, run 26), because a layer constant holds
+       10% only over a narrow band of neighbour occupancy. The flow's ECO
+       and final timing use OpenRCX itself, and *Skien-CSIAGG layer RC
+       correlation* gives the details.
+   * - Timing model arc
+     - ``usb_ready``'s hold arc in the ``ss_100C_1v60`` model is 26.5 ps
+       lower than the block's own timing, over the views check's 20 ps
+       (run 27). Add the margins given under Hand-off views.
+
+The core clock's insertion, open at release 1.1 (3.722 ns), is 3.212 ns at
+release 1.2 against 3.5 ns.

@@ -235,3 +235,30 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 0 before repair, 0 after
      - 0
      - 2,988,421 (cells and macros, sign-off)
+   * - 25
+     - The core clock tree by its own script: structures, the other clocks, scan enable hold, two placements
+     - final (flow)
+     - +0.339 (flow)
+     - 0
+     - +0.097 (flow)
+     - 0 before repair, 0 after
+     - 0
+     - 3,059,321 (cells and macros, flow)
+   * - 26
+     - Whole sign-off from a clean checkout of b9100a0
+     - sign-off (SIGNOFF PASS)
+     - +0.340 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0 before repair, 0 after
+     - 0
+     - 2,975,642 (cells and macros, sign-off)
+   * - 27
+     - Release 1.2: release sign-off and hand-off views of run 26's build
+     - sign-off with release bars (SIGNOFF PASS)
+     - +0.340 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0 before repair, 0 after
+     - 0
+     - 2,975,642 (cells and macros, sign-off)
