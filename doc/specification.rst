@@ -1041,8 +1041,8 @@ From the sinks up, the tree has these levels:
        (``clkbuf_2`` to ``clkbuf_16``) drives up to 24 free sinks within
        150 um.
      - A gate takes the place of a leaf, so gated and free sinks sit at the
-       same depth. A ``clkbuf_16`` holds 0.2 ns of output slew over 24 flops
-       within 150 um at the slow corner.
+       same depth. A ``clkbuf_16`` drives 24 flops within 150 um with about
+       0.2 ns of output slew at the slow corner (0.18 to 0.23 ns, run 25).
    * - Tap
      - ``clkinv_16`` driving up to 12 leaf drivers within 300 um
        (``clkbuf_16`` where an even number of inverters stands above it).
@@ -1051,7 +1051,8 @@ From the sinks up, the tree has these levels:
    * - Hub
      - ``clkinv_16`` at the center of up to 9 taps within 450 um, with a
        local tree of up to 4 loads a cell.
-     - Four ``clkinv_16`` pins are 153 fF.
+     - Four ``clkinv_16`` pins are 153 fF. Hubs of 8 taps within 600 um left
+       a local cell at 0.41 ns of slew (run 25).
    * - Lane
      - A chain of ``clkinv_16`` from the pin to each hub along a shortest
        path through the channels, one every 650 um, with nothing else on
