@@ -1041,8 +1041,9 @@ From the sinks up, the tree has these levels:
        (``clkbuf_2`` to ``clkbuf_16``) drives up to 24 free sinks within
        150 um.
      - A gate takes the place of a leaf, so gated and free sinks sit at the
-       same depth. A ``clkbuf_16`` drives 24 flops within 150 um with about
-       0.2 ns of output slew at the slow corner (0.18 to 0.23 ns, run 25).
+       same depth. A ``clkbuf_16`` drives 22 to 24 flops within 150 um with
+       0.14 to 0.23 ns of output slew at the slow corner, 0.18 ns at the
+       median (run 25).
    * - Tap
      - ``clkinv_16`` driving up to 12 leaf drivers within 300 um
        (``clkbuf_16`` where an even number of inverters stands above it).
