@@ -146,6 +146,25 @@ $(PNR_DIR)/check_clock.passed: $(PNR_DIR)/7_cts.odb scripts/clock_report.tcl $(R
 	$(call CHECK_LAYOUT,7_cts,$(SDC_FUNC),clock_report) 2>&1 | tee $(PNR_DIR)/logs/check_clock.log
 	touch $@
 
+# Clock tree of the routed layout, timed on the final stage's extracted parasitics
+$(PNR_DIR)/check_clock_routed.passed: $(PNR_DIR)/final.odb scripts/clock_report.tcl $(ROUTE_COMMON)
+	rm -f $@
+	mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/check_broken
+	@echo "check: the routed layout without its parasitics must fail"
+	if CHECK_PARASITICS=no_such_stage REPORT_DIR=$(PNR_DIR)/check_broken $(call CHECK_LAYOUT,final,$(SDC_FUNC),clock_report) \
+	    > $(PNR_DIR)/logs/check_clock_routed_missing.log 2>&1; then \
+	    echo "check: clock_report passed a routed layout with no parasitics"; exit 1; fi
+	grep -q 'no extracted parasitics' $(PNR_DIR)/logs/check_clock_routed_missing.log
+	@echo "check: the routed tree with one register's clock inverted must fail"
+	if CHECK_INVERT_CLOCK=first CHECK_PARASITICS=10_final REPORT_DIR=$(PNR_DIR)/check_broken \
+	    $(call CHECK_LAYOUT,final,$(SDC_FUNC),clock_report) > $(PNR_DIR)/logs/check_clock_routed_inverted.log 2>&1; then \
+	    echo "check: clock_report passed a routed tree with one register's clock inverted"; exit 1; fi
+	grep 'clk_core polarity, .* 1 inverted,' $(PNR_DIR)/logs/check_clock_routed_inverted.log
+	@echo "check: clock tree of the routed layout"
+	CHECK_PARASITICS=10_final $(call CHECK_LAYOUT,final,$(SDC_FUNC),clock_report) 2>&1 \
+	    | tee $(PNR_DIR)/logs/check_clock_routed.log
+	touch $@
+
 $(PNR_DIR)/check_margin.passed: $(PNR_DIR)/6_detail.odb scripts/stage_margin.tcl $(ROUTE_COMMON)
 	rm -f $@
 	@echo "check: setup margin of 6_detail"
@@ -181,7 +200,7 @@ clock-floor: $(PNR_DIR)/$(CLOCK_FLOOR_STAGE).odb scripts/clock_floor.tcl | $(PNR
 	    echo "check: clock_floor passed an unplaced database"; exit 1; fi
 	grep -q 'sinks are unplaced' $(PNR_DIR)/logs/clock_floor_broken.log
 
-.PHONY: cts global-route route finish gds eco route-picture check-clock check-margin
+.PHONY: cts global-route route finish gds eco route-picture check-clock check-clock-routed check-margin
 cts: $(PNR_DIR)/7_cts.odb
 global-route: $(PNR_DIR)/8_grt.odb
 route: $(PNR_DIR)/9_route.odb
@@ -190,4 +209,5 @@ gds: $(PNR_DIR)/final.gds
 eco: $(PNR_DIR)/9_eco.def
 route-picture: $(ROUTE_PICTURE)
 check-clock: $(PNR_DIR)/check_clock.passed
+check-clock-routed: $(PNR_DIR)/check_clock_routed.passed
 check-margin: $(PNR_DIR)/check_margin.passed
