@@ -123,7 +123,7 @@ ci-early: place
 # check runs even when an earlier one fails, and the target fails at the end if any of them did.
 # SIGNOFF_RUN_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_RUN_OPTIONS ?=
-OWN_CHECKS := check-floorplan check-clock check-margin scan-shift-final xcheck rc-correlation
+OWN_CHECKS := check-floorplan check-clock check-clock-routed check-margin scan-shift-final xcheck rc-correlation
 
 .PHONY: signoff scan-shift-final
 scan-shift-final: $(PNR_DIR)/final.v

@@ -423,7 +423,21 @@ if {[info exists ::env(CHECK_STAGE)] && [file tail [info script]] eq "clock_repo
     $iterm connect $inverted_net
     puts "clock_report: inverted the clock at $name/$pin with one sky130_fd_sc_hd__clkinv_2"
   }
-  estimate_parasitics -placement
+  # Read the routed stage's extracted parasitics, or estimate them from placement
+  set parasitics [env_or CHECK_PARASITICS ""]
+  if {$parasitics eq ""} {
+    estimate_parasitics -placement
+  } else {
+    foreach corner $::TIMING_CORNERS {
+      set spef [file join $::PNR_DIR $parasitics.$corner.spef]
+      if {![file exists $spef] || [file size $spef] == 0} {
+        puts "FAIL clock_report: no extracted parasitics $spef"
+        exit 1
+      }
+      read_spef -corner $corner $spef
+      puts "clock_report: read $spef for $corner"
+    }
+  }
   if {[catch {check_clock_tree $stage} message]} {
     puts "FAIL $message"
     exit 1
