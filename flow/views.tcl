@@ -47,55 +47,8 @@ proc corner_spef {corner} {
 if {$views_step eq "physical"} {
   read_db $views_odb
 
-  # Write the abstract and give met5 back to the chip
-  # The abstract blocks every layer that the block uses, met5 too. On met5 the block has
-  # nothing but its supply straps, which the abstract already gives as VDD and VSS pin
-  # shapes. The met5 obstruction is left out, so the chip may route there and connects
-  # its grid to the straps, while its router keeps other nets off them as it does for any pin.
-  set raw_lef [file join $work_dir $DESIGN_NAME.raw.lef]
-  write_abstract_lef -bloat_occupied_layers $raw_lef
-  set kept {}
-  set in_obs 0
-  set skip_layer 0
-  set dropped 0
-  set pin {}
-  set supply_met5 [dict create $VDD_NET 0 $VSS_NET 0]
-  set layer {}
-  foreach line [read_lines $raw_lef] {
-    set words [regexp -all -inline {\S+} $line]
-    set first [lindex $words 0]
-    if {$first eq "PIN"} {
-      set pin [lindex $words 1]
-    } elseif {$first eq "OBS"} {
-      set in_obs 1
-    } elseif {$in_obs && $first eq "END"} {
-      set in_obs 0
-      set skip_layer 0
-    } elseif {$pin ne "" && $first eq "END" && [lindex $words 1] eq $pin} {
-      set pin {}
-    } elseif {$first eq "LAYER"} {
-      set layer [lindex $words 1]
-      set skip_layer [expr {$in_obs && $layer eq $PDN_UPPER_STRAP_LAYER}]
-    } elseif {$first eq "RECT" && $layer eq $PDN_UPPER_STRAP_LAYER && [dict exists $supply_met5 $pin]} {
-      dict incr supply_met5 $pin
-    }
-    if {$in_obs && $skip_layer} {
-      incr dropped
-      continue
-    }
-    lappend kept $line
-  }
-  dict for {net count} $supply_met5 {
-    if {$count == 0} {
-      error "views: the abstract has no met5 pin shape of $net"
-    }
-    puts "views: $net has $count met5 pin shapes in the abstract"
-  }
-  set lef_file [file join $views_dir $DESIGN_NAME.lef]
-  write_lines $lef_file $kept
-  file delete $raw_lef
-  puts "views: $dropped lines of met5 obstruction left out of the abstract"
-  report_written $lef_file
+  # Write the abstract
+  source [file join $flow_dir abstract.tcl]
 
   # Find the physical-only cells
   # A master without a signal pin is physical only: fill, tap and end cap cells here. The

@@ -282,7 +282,10 @@ def check_lef(args):
     for layer in ("met1", "met2", "met3", "met4"):
         covered = any(box[0] <= 0 and box[1] <= 0 and box[2] >= width and box[3] >= height for box in abstract["obs"][layer])
         check.expect(covered, f"{layer} is not obstructed over the whole block")
-    check.expect(not abstract["obs"]["met5"], f"met5 holds {len(abstract['obs']['met5'])} obstructions")
+    met5_obstructions = {tuple(round(value, 3) for value in box) for box in abstract["obs"]["met5"]}
+    met5_stripes = set().union(*layout["met5_stripes"].values())
+    check.expect(met5_obstructions == met5_stripes,
+                 f"met5 obstructions differ from the layout's straps: {sorted(met5_obstructions ^ met5_stripes)[:4]}")
     check.expect(layout["met5_signal_words"] == 0, f"signal routing uses met5 {layout['met5_signal_words']} times")
     for name, shapes in abstract["pins"].items():
         if abstract["uses"][name] not in ("POWER", "GROUND"):

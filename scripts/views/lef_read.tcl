@@ -51,5 +51,38 @@ foreach box [$master getObstructions] {
   }
   puts $handle [join [concat obs [box_fields $box]] \t]
 }
+
+# List the antenna figures of each pin
+# Only some readers give a pin's areas as Tcl lists, so the figures are listed on request
+# and a reader that cannot give them stops the run.
+set figures 0
+if {[env_or CHECK_ANTENNA 0]} {
+  foreach mterm [$master getMTerms] {
+    set areas {}
+    if {[$mterm hasDefaultAntennaModel]} {
+      if {[catch {[$mterm getDefaultAntennaModel] getGateArea} gate_areas]} {
+        error "lef_read: this reader gives no gate areas: $gate_areas"
+      }
+      foreach entry $gate_areas {
+        lappend areas gate default {*}$entry
+      }
+    }
+    if {[catch {$mterm getDiffArea} diff_areas]} {
+      error "lef_read: this reader gives no diffusion areas: $diff_areas"
+    }
+    foreach entry $diff_areas {
+      lappend areas diff - {*}$entry
+    }
+    foreach {kind model area layer} $areas {
+      set layer_name [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
+      puts $handle [join [list antenna [$mterm getName] $kind $model $layer_name [format %.6f $area]] \t]
+      incr figures
+    }
+  }
+}
 close $handle
-puts "lef_read: [llength [$master getMTerms]] pins with $shapes shapes of $DESIGN_NAME written to $table"
+set listed "$shapes shapes"
+if {[env_or CHECK_ANTENNA 0]} {
+  append listed " and $figures antenna figures"
+}
+puts "lef_read: [llength [$master getMTerms]] pins with $listed of $DESIGN_NAME written to $table"
