@@ -173,23 +173,37 @@ if {$views_step in $view_modes} {
   exit
 }
 
-# Timing model of one corner
-if {![dict exists $corner_rc $views_step]} {
+# Timing model of one mode and corner
+if {![regexp {^model_([a-z]+)_(.+)$} $views_step -> mode corner] || $mode ni $view_modes
+    || ![dict exists $corner_rc $corner]} {
   error "views: unknown step $views_step"
 }
-set corner $views_step
 read_liberty [corner_library $corner]
 read_liberty $SRAM_LIB
 read_db $views_odb
 read_spef [corner_spef $corner]
 
+# Apply the timer settings of the models
+# The make include gives the commands, separated by semicolons, that make the router's
+# timer read the block as OpenSTA does, since sign-off and the chip time the models there.
+# An empty list is allowed, a missing one is not.
+if {![info exists ::env(VIEWS_MODEL_TIMER)]} {
+  error "views: VIEWS_MODEL_TIMER is not set for the model of $mode at $corner"
+}
+foreach command [split $::env(VIEWS_MODEL_TIMER) ";"] {
+  set command [string trim $command]
+  if {$command ne ""} {
+    puts "views: model timer setting: $command"
+    eval $command
+  }
+}
+
 # Leave the port drivers out of the model's constraints
-# The chip times the model with its own drivers, so none may stand in its arcs. The model
-# is written for mode func.
-set model_sdc [file join $work_dir ${DESIGN_NAME}_model.sdc]
+# The chip times the model with its own drivers, so none may stand in its arcs.
+set model_sdc [file join $work_dir ${DESIGN_NAME}_model_${mode}_$corner.sdc]
 set kept {}
 set dropped 0
-foreach line [read_lines [file join $views_dir ${DESIGN_NAME}_func.sdc]] {
+foreach line [read_lines [file join $views_dir ${DESIGN_NAME}_$mode.sdc]] {
   if {[string match "set_driving_cell *" $line]} {
     incr dropped
     continue
@@ -197,25 +211,31 @@ foreach line [read_lines [file join $views_dir ${DESIGN_NAME}_func.sdc]] {
   lappend kept $line
 }
 if {$dropped == 0} {
-  error "views: no set_driving_cell line in the func constraints"
+  error "views: no set_driving_cell line in the $mode constraints"
 }
 write_lines $model_sdc $kept
 puts "views: $dropped set_driving_cell lines left out of $model_sdc"
 read_sdc $model_sdc
 
-# Report the worst paths of the corner
+# Report the worst paths of the mode and corner
 report_checks -path_delay max -group_path_count 1
 report_checks -path_delay min -group_path_count 1
-puts [format "views: %s setup WNS %.3f ns, hold WNS %.3f ns, with ideal port drivers" $corner \
+puts [format "views: %s %s setup WNS %.3f ns, hold WNS %.3f ns, with ideal port drivers" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-set model [file join $views_dir ${DESIGN_NAME}_$corner.lib]
-write_timing_model -library_name ${DESIGN_NAME}_$corner $model
+# Write the model
+# The first mode's model keeps the plain name, which the chip's files read.
+set model_name ${DESIGN_NAME}_$corner
+if {$mode ne [lindex $view_modes 0]} {
+  set model_name ${DESIGN_NAME}_${mode}_$corner
+}
+set model [file join $views_dir $model_name.lib]
+write_timing_model -library_name $model_name $model
 
-# Note the macro's view in the model
+# Note the mode and the macro's view in the model
 # The macros have a typical view only, so the internal timing behind this model, the
 # clock pins' period and pulse width among it, is an estimate at the other corners.
-set note "$DESIGN_NAME at $corner, mode func. Port arcs pass no macro. Internal timing uses\
+set note "$DESIGN_NAME at $corner, mode $mode. Port arcs pass no macro. Internal timing uses\
   the SRAM's typical view ([file tail $SRAM_LIB]) derated by 10% at every corner."
 set lines [read_lines $model]
 set index [lsearch -regexp $lines {^\s*comment\s*:}]

@@ -30,14 +30,16 @@ PORT_TOLERANCE = 0.020
 
 
 class Check:
-    def __init__(self, name):
+    def __init__(self, name, hold_faults=False):
         self.name = name
         self.faults = []
+        self.hold_faults = hold_faults
 
     def expect(self, condition, message):
         if not condition:
             self.faults.append(message)
-            print(f"  FAIL {message}")
+            if not self.hold_faults:
+                print(f"  FAIL {message}")
         return condition
 
     def note(self, message):
@@ -442,41 +444,95 @@ def corner_conditions(corner):
     return temperature, float(f"{match.group(3)}.{match.group(4)}")
 
 
+KINDS = {("input", "max"): "setup", ("input", "min"): "hold", ("output", "max"): "max", ("output", "min"): "min"}
+
+
 def read_ports(path):
-    slacks = {}
+    """Header, ports and worst slack by arc of one port_paths.tcl table."""
+    table = {"ports": {}, "arcs": {}}
     with open(path) as handle:
-        for port, direction, delay, slack in csv.reader(handle, delimiter="\t"):
-            slacks[(port, direction, delay)] = None if slack == "none" else float(slack)
-    return slacks
+        for fields in csv.reader(handle, delimiter="\t"):
+            if fields[0] == "table" and len(fields) == 6:
+                table.update(side=fields[1], label=fields[2], mode=fields[3], corner=fields[4], liberty=fields[5])
+            elif fields[0] == "port" and len(fields) == 3:
+                table["ports"][fields[1]] = fields[2]
+            elif fields[0] == "arc" and len(fields) == 7:
+                port, direction, delay, edge, clock, slack = fields[1:]
+                table["arcs"][(port, KINDS[(direction, delay)], edge, clock)] = float(slack)
+            else:
+                raise ValueError(f"unread line in {path}: {fields}")
+    if "side" not in table:
+        raise ValueError(f"no header in {path}")
+    return table
+
+
+def liberty_conditions(path):
+    head = open(path).read(20000)
+    temperature = float(re.search(r"nom_temperature\s*:\s*(-?[\d.]+)", head).group(1))
+    voltage = float(re.search(r"nom_voltage\s*:\s*([\d.]+)", head).group(1))
+    return temperature, voltage
 
 
 def check_ports(args):
-    check = Check("ports")
-    text = open(args.liberty).read()
-    temperature = float(re.search(r"nom_temperature\s*:\s*(-?[\d.]+)", text).group(1))
-    voltage = float(re.search(r"nom_voltage\s*:\s*([\d.]+)", text).group(1))
-    expected = corner_conditions(args.corner)
-    check.note(f"{args.liberty}: {temperature:g} C, {voltage:g} V (corner {args.corner})")
-    check.expect((temperature, voltage) == (expected[0], expected[1]),
-                 f"{args.liberty} is for {temperature:g} C and {voltage:g} V, {args.corner} is {expected[0]} C and {expected[1]} V")
-    block = read_ports(args.block)
-    model = read_ports(args.model)
-    check.expect(set(block) == set(model), "the two sides time different ports")
-    worst = 0.0
-    check.note(f"{'port':14s} {'side':5s} {'block':>9s} {'model':>9s} {'diff ps':>8s}")
-    for key in sorted(block):
-        port, direction, delay = key
-        label = {"max": "setup", "min": "hold"}[delay]
-        block_slack, model_slack = block[key], model.get(key)
-        if not check.expect(block_slack is not None and model_slack is not None,
-                            f"{port} {label}: no path on the {'block' if block_slack is None else 'model'} side"):
+    check = Check("ports", hold_faults=True)
+    ports = netlist_ports(args.netlist)
+    blocks, models = {}, {}
+    for path in args.block:
+        table = read_ports(path)
+        check.expect(table["side"] == "block", f"{path} is a {table['side']} table")
+        blocks[(table["mode"], table["corner"])] = table
+    for path in args.model:
+        table = read_ports(path)
+        check.expect(table["side"] == "model", f"{path} is a {table['side']} table")
+        models[(table["label"], table["mode"], table["corner"])] = table
+    for mode in args.modes:
+        for corner in args.corners:
+            check.expect((mode, corner) in blocks, f"no block table of mode {mode} at {corner}")
+            for label in args.labels:
+                check.expect((label, mode, corner) in models, f"no {label} table of mode {mode} at {corner}")
+    extra = sorted(key for key in models if key[0] not in args.labels or key[1] not in args.modes or key[2] not in args.corners)
+    check.expect(not extra, f"tables of no requested model, mode or corner: {extra}")
+
+    # Each model against the block of its mode and corner
+    summary = []
+    for (label, mode, corner), model in sorted(models.items()):
+        block = blocks.get((mode, corner))
+        if block is None:
             continue
-        difference = model_slack - block_slack
-        worst = max(worst, abs(difference))
-        check.note(f"{port:14s} {label:5s} {block_slack:9.4f} {model_slack:9.4f} {difference * 1000:+8.1f}")
-        check.expect(abs(difference) <= args.tolerance,
-                     f"{port} {label}: model {model_slack:.4f} ns, block {block_slack:.4f} ns, {difference * 1000:+.1f} ps")
-    check.note(f"largest difference {worst * 1000:.1f} ps (tolerance {args.tolerance * 1000:.0f} ps)")
+        name = f"{label} {mode} {corner}"
+        temperature, voltage = liberty_conditions(model["liberty"])
+        expected = corner_conditions(corner)
+        check.expect((temperature, voltage) == expected,
+                     f"{name}: {model['liberty']} is for {temperature:g} C and {voltage:g} V, "
+                     f"{corner} is {expected[0]} C and {expected[1]} V")
+        for side, table in (("block", block), ("model", model)):
+            check.expect(table["ports"] == ports,
+                         f"{name}: the {side} table's ports differ from the netlist's: "
+                         f"{sorted(set(table['ports'].items()) ^ set(ports.items()))[:6]}")
+        worst, worst_arc = 0.0, None
+        for key in sorted(set(block["arcs"]) | set(model["arcs"])):
+            port, kind, edge, clock = key
+            arc = f"{name} {port} {kind} {edge} {clock}"
+            block_slack, model_slack = block["arcs"].get(key), model["arcs"].get(key)
+            if not check.expect(model_slack is not None, f"{arc}: the block has an arc, the model none"):
+                continue
+            if not check.expect(block_slack is not None, f"{arc}: the model has an arc, the block none"):
+                continue
+            difference = model_slack - block_slack
+            if abs(difference) >= abs(worst):
+                worst, worst_arc = difference, f"{port} {kind} {edge} {clock}"
+            check.expect(abs(difference) <= args.tolerance,
+                         f"{arc}: model {model_slack:.4f} ns, block {block_slack:.4f} ns, {difference * 1000:+.1f} ps")
+        summary.append(f"{label:8s} {mode:6s} {corner:14s} {len(block['arcs']):5d} {len(model['arcs']):5d} "
+                       f"{worst * 1000:+8.1f}  {worst_arc}")
+
+    # Figures of every comparison, then every miss
+    check.note(f"{'model':8s} {'mode':6s} {'corner':14s} {'block':>5s} {'model':>5s} {'diff ps':>8s}  largest on")
+    for line in summary:
+        check.note(line)
+    check.note(f"{len(ports)} ports, tolerance {args.tolerance * 1000:.0f} ps, {len(check.faults)} misses")
+    for fault in check.faults:
+        print(f"  FAIL {fault}")
     return check.finish()
 
 
@@ -526,11 +582,13 @@ def main():
     slack.add_argument("--tolerance", type=float, default=SLACK_TOLERANCE, help="ns")
     slack.add_argument("--tables", nargs="+", required=True)
 
-    ports = commands.add_parser("ports", help="a timing model's port paths against the block's")
-    ports.add_argument("--liberty", required=True)
-    ports.add_argument("--corner", required=True)
-    ports.add_argument("--block", required=True)
-    ports.add_argument("--model", required=True)
+    ports = commands.add_parser("ports", help="timing models' port arcs against the block's")
+    ports.add_argument("--netlist", required=True)
+    ports.add_argument("--modes", nargs="+", required=True)
+    ports.add_argument("--corners", nargs="+", required=True)
+    ports.add_argument("--labels", nargs="+", required=True, help="the models that must have a table of every mode and corner")
+    ports.add_argument("--block", nargs="+", required=True, help="the block's tables")
+    ports.add_argument("--model", nargs="+", required=True, help="the models' tables")
     ports.add_argument("--tolerance", type=float, default=PORT_TOLERANCE, help="ns")
 
     shift = commands.add_parser("shift-pin", help="copy an abstract with one pin moved")
