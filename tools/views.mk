@@ -227,4 +227,5 @@ views-check:
 	    > $(VIEWS_CHECK_DIR)/broken/ports_block.log 2>&1; then \
 	    echo "views-check: the port path check found no path through $(VIEWS_BROKEN_MACRO)"; exit 1; fi
 	grep 'port paths pass the pins of $(VIEWS_BROKEN_MACRO)' $(VIEWS_CHECK_DIR)/broken/ports_block.log
+	$(MAKE) --no-print-directory views-check-abstract
 	@echo "views-check: every view read back as written, and every bad input failed"
