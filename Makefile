@@ -44,6 +44,7 @@ all: synth
 
 # Tool rules and tool names
 include $(sort $(wildcard tools/*.mk))
+include trial/bench.mk trial/flat.mk
 
 tech: $(TECH_OUTPUTS)
 synth: $(SYNTH_NETLIST)
