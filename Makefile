@@ -104,12 +104,17 @@ model:
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/csi_agg.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+# The chip trial's early check needs the block's views, which only a layout build gives, so CI runs its sources' checks.
+CHIP_TRIAL_CONFIG := signoff/chip_trial.toml
+CI_TRIAL_CHECKS ?= lock,design,bench
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
+	$(MAKE) trial-bench
+	$(SIGNOFF) run $(CHIP_TRIAL_CONFIG) --only $(CI_TRIAL_CHECKS) --out $(BUILD)/signoff/ci_trial_function
 	$(MAKE) ci-resets
 
 ci-layout: place check-floorplan
