@@ -8,8 +8,9 @@ end, the USB device controller and the register bus. The behaviour at its
 ports is defined in *Skien-CSIAGG interface*, and its construction in
 *Skien-CSIAGG specification*. These notes give what you need to place the
 block in the chip, connect it and close the chip's timing around it. The
-figures are from run 26, the clean-checkout build of release 1.2 that passed
-the whole sign-off, unless another run is named. The tools that build the block are listed in *Tools*,
+figures are from run 29, the clean-checkout build of release 1.3 that passed
+the whole sign-off, unless another run is named. Its layout is the same, byte
+for byte, as release 1.2's (run 26). The tools that build the block are listed in *Tools*,
 in the ``tools/`` folder.
 
 Pins
@@ -80,28 +81,32 @@ the 20 MHz test clock.
      - 12.5 ns
      - 50 ns
      - 7,536
-     - 3.212 ns
-     - 2.881 ns
-     - 0.331 ns
+     - 3.405 ns
+     - 2.844 ns
+     - 0.560 ns
    * - ``clk_rx``
      - 20 ns
      - 50 ns
      - 3,696
-     - 2.546 ns
-     - 2.369 ns
-     - 0.176 ns
+     - 2.379 ns
+     - 2.072 ns
+     - 0.306 ns
    * - ``clk_reg``
      - 40 ns
      - 50 ns
      - 83
-     - 2.018 ns
-     - 1.999 ns
-     - 0.019 ns
+     - 1.933 ns
+     - 1.877 ns
+     - 0.055 ns
 
-The project's clock check measured these figures after the clock tree stage
-of run 26, over all flip-flops and macro clock pins. The specification
-limits the core clock to 3.5 ns of insertion and 0.6 ns of skew at
-``ss_100C_1v60``, which the tree meets.
+The project's clock check measured these figures on the final routed layout
+with its extracted parasitics (runs 28 and 29), over all flip-flops and macro
+clock pins. The specification limits the core clock to 3.5 ns of insertion
+and 0.6 ns of skew at ``ss_100C_1v60``, which the routed tree meets. After
+the clock tree stage, on placement parasitics, the same check read 3.212,
+2.881 and 0.331 ns for ``clk_core``. The routed latest sink is later because
+the ECO split one leaf and hung the copy behind the same light leaf pad,
+which then drives two leaf buffers (189 ps, run 28).
 
 Core clock and the USB controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,18 +144,18 @@ outputs. An earlier one takes it from the setup of the outputs and the hold
 of the inputs. Note that the hold side has no margin in the block's budget,
 because the minimum delay outside is 0 ns.
 
-On placement parasitics the project's clock check sees ``clk_core`` at the
-registers and macro clock pins between 2.881 and 3.212 ns after its pin at
-``ss_100C_1v60``. On the extracted routes the sign-off's timer gives these
-mean register arrivals of ``clk_core``, the figures that the port budgets
-count from:
+On the routed layout with its extracted parasitics the project's clock
+check sees ``clk_core`` at the registers and macro clock pins between 2.844
+and 3.405 ns after its pin at ``ss_100C_1v60``. The sign-off's timer, on the
+same extracted routes, gives these mean register arrivals of ``clk_core``,
+the figures that the port budgets count from:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Corner
-     - Release 1.2 (run 26)
+     - Releases 1.3 and 1.2 (runs 29 and 26)
      - Release 1.1 (run 23)
      - Release 1.0 (run 19)
    * - ``ss_100C_1v60``
@@ -167,8 +172,8 @@ count from:
      - 1.563 ns
 
 The hand-off netlist with each corner's SPEF gives 5% more (3.054, 1.760 and
-1.209 ns, run 27), the late arrival with the block's 5% derate on cells and
-nets.
+1.209 ns, runs 27 and 32), the late arrival with the block's 5% derate on
+cells and nets.
 
 If the chip feeds both clock roots with equal latency and the controller's
 mean register arrival is 3.5 ns at ``ss_100C_1v60``, D is about +0.59 ns.
@@ -334,9 +339,12 @@ y = 45.90 and 2,133.50 um, and ``VSS`` at y = 52.70, 572.90, 1,076.10,
 1,613.30 and 2,140.30 um. They are pins as well.
 
 The block routes signals on met1 to met4 and obstructs those layers over its
-whole area. It places nothing on met5 but the straps, so the rest of met5
-over the block belongs to the chip. You may route over the block on met5,
-keeping clear of the straps by the met5 spacing rule.
+whole area. It places nothing on met5 but the straps, and the abstract
+obstructs met5 only on the 30 strap rectangles, which are also the supply
+pins, so 96.0% of met5 over the block belongs to the chip. You may route over
+the block on met5 between the straps, keeping clear of them by the met5
+spacing rule, and join the chip's grid to them by a strap of the same net on
+top of each one. The chip trial did both (see Chip trial below).
 
 The block holds its static drop within 3% of the supply, 48 mV at the slow
 corner's 1.60 V, from its met5 pins to the cells, with 5 mW assumed in each
@@ -350,7 +358,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views/``, and ``make views-check`` reads each one back (run 27). The
+``build/views/``, and ``make views-check`` reads each one back (run 32). The
 target never rebuilds the layout, and it fails if an input is missing or if
 any view is empty.
 
@@ -370,12 +378,20 @@ any view is empty.
      - ``csi_agg.lef``
      -
      - no
-   * - Liberty
-     - ``csi_agg_<corner>.lib``, mode ``func``
+   * - Liberty, mode ``func``
+     - ``csi_agg_<corner>.lib``
      - ``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``
      - The port arcs pass no macro. The internal timing behind every model,
        and the clock pins' minimum period and pulse width, rest on it, so
        treat them as estimates at ``ss`` and ``ff``
+   * - Liberty, mode ``shift``
+     - ``csi_agg_shift_<corner>.lib``
+     - the same three
+     - as the ``func`` models
+   * - Liberty, both modes
+     - ``csi_agg_modes_<corner>.lib``
+     - the same three
+     - as the ``func`` models
    * - Netlist without physical-only cells
      - ``csi_agg.v``
      -
@@ -397,23 +413,42 @@ The GDS is the flow's final GDS, the very file that sign-off's DRC and LVS
 read, with the block's pin shapes also drawn in metal, since the routed wire
 stops short of each pin's outer end. The abstract is
 3,044.28 x 2,181.44 um, with met1 to met4 obstructed and, on met5, only the
-supply straps, given as the ``VDD`` and ``VSS`` pins so that the chip's grid
-can join them. The netlist without physical-only cells leaves out the fill,
+30 supply straps, each obstructed and given as a ``VDD`` or ``VSS`` pin shape
+so that the chip's grid can join them. Every signal pin carries its antenna
+figures in LEF 5.8 form, which the chip's router and antenna check read: the
+gate area of the cells that the pin's net reaches inside the block
+(``ANTENNAGATEAREA``, on the layer where the block's wiring joins them, under
+``ANTENNAMODEL OXIDE1``) on the 204 inputs, the diffusion area of the driver
+(``ANTENNADIFFAREA``) on the 91 outputs, and the diffusion area of the
+antenna diode on the 27 inputs that have one, with the partial metal areas
+of the block's own wiring. The read-back finds each figure equal to the sum
+over the layout's cells on the pin's net. The netlist without physical-only cells leaves out the fill,
 tap and end cap cells and keeps the antenna diodes, which the SPEF connects.
 Each corner's timing model is written in a session of its own, because with
-several corners loaded the fast model takes the slow clock-to-output. The SDC
-files stand alone, with every value resolved and the clocks propagated.
+several corners loaded the fast model takes the slow clock-to-output, and
+with the timer taking two inputs of one gate that carry the same signal one
+at a time, as OpenSTA does (run 30). The models of mode ``shift`` are written
+from the shift constraints: scan mode held at 1, scan enable free and the
+three clocks at 20 MHz. The merged models hold the arcs of both modes, each
+under a ``when`` condition made of its mode's case analysis
+(``!scan_en&!scan_mode`` for ``func``, ``scan_mode`` for ``shift``), so one
+file per corner serves both modes. OpenSTA disables an arc whose condition
+is false under case analysis, so hold ``scan_mode`` and ``scan_en`` by case
+analysis at the chip's ports in each mode. The merged model's minimum period
+and pulse width are mode ``func``'s, because the timer keeps one of each per
+pin whatever its condition. The SDC files stand alone, with every value
+resolved and the clocks propagated.
 
 The models' setup and hold arcs hold the block's 5% derates, but their
 clock-to-output arcs do not, so time them with the same 0.95 and 1.05 derate
 on cell delays. Read back, the netlist with the SPEF and the mode's SDC gives
-the sign-off's setup and hold slack exactly (run 27). The models' port arcs
-agree with the block's own timing within 3.0 ps at ``ss``, 1.4 ps at ``tt``
-and 1.1 ps at ``ff``, except the hold arc of ``usb_ready``, which the model
-gives lower than the block by 26.5 ps at ``ss`` (-1.987 against -1.960 ns),
-over the check's 20 ps, and by 14.3 and 8.4 ps at ``tt`` and ``ff``. Add
-27 ps to that hold requirement at ``ss``, 15 ps at ``tt`` and 9 ps at
-``ff``. The cause was not found.
+the sign-off's setup and hold slack exactly (run 32). The read-back compares
+every arc of all 295 signal pins (1,151 in ``func``, 1,171 in ``shift``) of
+each model and each merged model with the block's own timing at all three
+corners. The largest difference is 4.6 ps at ``ss``, 3.0 ps at ``tt`` and
+1.9 ps at ``ff``, against the check's 20 ps (run 30). The three clocks,
+``scan_en`` and ``scan_mode`` have no arc in ``func``, and the clocks and
+``scan_mode`` none in ``shift``.
 
 The flow closes setup at ``ss_100C_1v60`` with max RC and hold at
 ``ff_n40C_1v95`` with min RC. The power figure of run 26 (130.7 mW, 75.5 mW
@@ -423,9 +458,9 @@ are estimates too.
 Open targets
 ------------
 
-The whole sign-off of run 26 passed all checks of the sign-off command on
-the release 1.2 layout (``SIGNOFF PASS``). One of the project's targets
-stays open, and one check of the views:
+The whole sign-off of run 29 passed all checks of the sign-off command on
+the release 1.3 layout (``SIGNOFF PASS``). One of the project's targets
+stays open:
 
 .. list-table::
    :header-rows: 1
@@ -435,16 +470,13 @@ stays open, and one check of the views:
      - State
    * - RC correlation
      - 65.2% (nom), 67.7% (max) and 67.9% (min) of the signal nets over
-       100 um are within 10% of OpenRCX, against 90% (run 26). No per-layer
+       100 um are within 10% of OpenRCX, against 90% (run 29). No per-layer
        RC reaches the target (at most 71.1%, 70.1% and 75.7% with constants
-       chosen on the same layout, run 26), because a layer constant holds
+       chosen on the same layout, run 29), because a layer constant holds
        10% only over a narrow band of neighbour occupancy. The flow's ECO
        and final timing use OpenRCX itself, and *Skien-CSIAGG layer RC
        correlation* gives the details.
-   * - Timing model arc
-     - ``usb_ready``'s hold arc in the ``ss_100C_1v60`` model is 26.5 ps
-       lower than the block's own timing, over the views check's 20 ps
-       (run 27). Add the margins given under Hand-off views.
 
-The core clock's insertion, open at release 1.1 (3.722 ns), is 3.212 ns at
-release 1.2 against 3.5 ns.
+The core clock's insertion, open at release 1.1 (3.722 ns), is 3.405 ns on
+the routed tree of releases 1.2 and 1.3 against 3.5 ns (3.212 ns after the
+tree stage).

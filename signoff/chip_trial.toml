@@ -100,3 +100,12 @@ top = "chip_bus_tb"
 files = ["trial/tb/chip_bus_tb.sv"]
 plusargs = ["+seed=1"]
 timescale = "1ns/1ps"
+
+# Block testbench at the top
+# Three cases that the block's own runs leave out: a stream matched but disabled, a long packet with bit 12 of its
+# word count set, and a register transfer with scan_mode high.
+[[extra_bench]]
+top = "chip_block_tb"
+files = ["model/csi_agg_ref_pkg.sv", "trial/tb/chip_block_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
