@@ -104,9 +104,9 @@ model:
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/csi_agg.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-# The chip trial's early check needs the block's views, which only a layout build gives, so CI runs its sources' checks.
-CHIP_TRIAL_CONFIG := signoff/chip_trial.toml
-CI_TRIAL_CHECKS ?= lock,design,bench
+# The chip trial's checks, its design and bench checks and its early check among them, need the block's hand-off
+# views (the gate-level model is the block's netlist), which only a layout build gives. CI compares the trial's
+# generated testbench with its source, and make signoff runs the trial whole.
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early
@@ -114,7 +114,6 @@ ci: ci-function ci-layout ci-early
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) trial-bench
-	$(SIGNOFF) run $(CHIP_TRIAL_CONFIG) --only $(CI_TRIAL_CHECKS) --out $(BUILD)/signoff/ci_trial_function
 	$(MAKE) ci-resets
 
 ci-layout: place check-floorplan
@@ -125,7 +124,8 @@ ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_stitch.def --out $(BUILD)/signoff/ci_early
 
 # Whole sign-off
-# Builds the layout to GDS from this checkout, runs the project's own checks and then the sign-off command. Every
+# Builds the layout to GDS from this checkout, runs the project's own checks and then the sign-off command, writes
+# and reads back the hand-off views, and builds and signs off the chip trial on them with its flat timing. Every
 # check runs even when an earlier one fails, and the target fails at the end if any of them did.
 # SIGNOFF_RUN_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_RUN_OPTIONS ?=
@@ -143,8 +143,14 @@ signoff: gds route-picture
 	done; \
 	echo "signoff: sign-off command"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed sign-off"; \
+	echo "signoff: hand-off views and their read-back"; \
+	$(MAKE) views || failed="$$failed views"; \
+	$(MAKE) views-check || failed="$$failed views-check"; \
+	echo "signoff: chip trial, its sign-off command and its flat timing"; \
+	$(MAKE) trial-signoff CHIP_TRIAL_SIGNOFF_OPTIONS="$(SIGNOFF_RUN_OPTIONS)" || failed="$$failed trial-signoff"; \
+	$(MAKE) trial-flat || failed="$$failed trial-flat"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every own check and the sign-off command passed"
+	echo "signoff: every own check and the sign-off command passed at both levels"
 
 # README picture
 # Drawn from the layout's final DEF at a small size; the committed copy is this target's output.
