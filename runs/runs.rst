@@ -262,3 +262,30 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 0 before repair, 0 after
      - 0
      - 2,975,642 (cells and macros, sign-off)
+   * - 28
+     - The core clock on the routed layout with extracted parasitics (release 1.2's layout)
+     - final (own clock check)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clk_core 3.405 ns insertion, 0.560 ns skew at ss
+   * - 29
+     - Whole sign-off from a clean checkout of 03398db, the same layout as run 26
+     - sign-off (SIGNOFF PASS)
+     - +0.340 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0 before repair, 0 after
+     - 0
+     - 2,975,642 (cells and macros, sign-off)
+   * - 30
+     - Timing models that match the block on every pin in both modes, and the abstract's met5 and antenna figures
+     - views read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - largest model difference 4.6 ps over 1,151 and 1,171 arcs
