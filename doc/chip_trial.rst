@@ -235,7 +235,23 @@ A run checks 496 words in 20 us of simulated time and ends with ``BENCH
 PASS``. Sign-off runs it as an extra bench, so it counts towards coverage and
 mutants but not at a release.
 
+Layout
+------
+
+.. image:: images/chip_trial.png
+   :width: 640
+
+The picture shows the trial's routed layout of run 32: the block in the
+middle, the met5 straps of the chip's grid across the whole die on top of
+the block's own, the chip bus crossing the block between two straps a little
+below its middle, and the stand-ins and ports in the ring. The die is
+3,204.36 x 2,344.64 um, with an 80 um ring round the block, which sits on a
+grid of 0.92 um in x and 13.6 um in y. ``make trial-picture`` draws it from
+the final DEF (``trial/flow/picture.tcl``, at 800 pixels for this copy).
+
 Results
 -------
 
-The figures of each sign-off run of the trial are in the run records.
+The figures of each sign-off run of the trial are in the run records (runs
+31 and 32), and what they mean for a chip is in *Skien-CSIAGG integration
+notes*, Chip trial.

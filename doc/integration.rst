@@ -455,6 +455,54 @@ The flow closes setup at ``ss_100C_1v60`` with max RC and hold at
 of it in the macros) and the IR drop rest on the assumed 5 mW a macro, and
 are estimates too.
 
+Chip trial
+----------
+
+The chip trial (*Skien-CSIAGG chip trial*) is a top that takes the block by
+its hand-off views alone and puts the chip's stand-ins, grid and nets round
+it. It is a trial of the hand-off, not a product, and it showed the
+following (runs 31 and 32).
+
+* The abstract places: the block sits FIXED on a grid of 0.92 um in x and
+  13.6 um in y from the die's origin, every port faces its block pin, and
+  rows lie only in the ring round it.
+* The chip's grid joins the block by a met5 strap of the same net on top of
+  each of the block's 30 straps, from die edge to die edge, with met4 straps
+  and met1 rails in the ring. The merged GDS passes DRC and LVS, and the
+  static drop stays within the 3% per rail with the die fed only at its
+  east and west edges.
+* Sixteen of the chip's own nets cross the block on met5 between its straps,
+  3,044.3 um each, with no other layer over the block, and pass DRC, LVS and
+  the antenna check.
+* The tree builder reads the merged models' clock tree path arcs as the
+  block's insertion and balances the chip's registers against the block's
+  registers, within 0.36 ns at ss and 0.05 ns at ff. A tree that balances
+  against the block's clock pins instead leaves the chip's registers about
+  the block's insertion early, which the hold of every input pays.
+* The block's testbench runs unchanged through the top. It bounds the first
+  USB word at 22 ``clk_core`` cycles after a line, of which the block takes
+  21, so a chip must not add a register on the lanes, and it samples
+  ``reg_ack`` on the edge at which a register reset starts, so a chip must
+  not register ``reg_ack`` either. A one-word USB stage with ready passed
+  straight back fits.
+* Sign-off times both modes at every corner through one merged model a
+  corner, with ``scan_mode`` and ``scan_en`` held by case analysis at the
+  ports. Give each clock at least one register of the chip's own: without
+  one, the port budgets count from the clock edge, while the sign-off
+  counts them from the block's registers.
+* Flat timing (the trial's netlist linked with the block's netlist and SPEF,
+  ``make trial-flat``) agrees with the models within 20 ps on all but 28 of
+  3,468 pin arcs over both modes and three corners. The three reset pins
+  read 0.6 to 2.8 ns more setup slack through the models, because the
+  trial bounds the resets with ``set_max_delay -ignore_clock_latency``,
+  which flat timing carries to the block's own reset flops while a model's
+  recovery arc holds the block's clock latency. Time the reset pins of the
+  block by its own budgets, not by such a bound alone. ``scan_in[10]``
+  differs by up to 39 ps and ``scan_out[2]`` by up to 34 ps at ss (26 ps
+  for ``scan_in[10]`` at tt). ``scan_in[10]`` has the largest net inside the
+  block (95 fF), which the model reduces to a pin capacitance. Leave 40 ps
+  of margin on those two scan pins at ss.
+
 Open targets
 ------------
 

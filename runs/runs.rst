@@ -289,3 +289,21 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 
      - 
      - largest model difference 4.6 ps over 1,151 and 1,171 arcs
+   * - 31
+     - The chip trial: a top round the hardened block from its hand-off views, its bench, sign-off and flat timing
+     - sign-off of the trial
+     - +1.555 (trial, sign-off)
+     - 0
+     - +0.025 (trial, sign-off)
+     - 0
+     - 0
+     - 9,139 (trial's own cells, sign-off)
+   * - 32
+     - Release 1.3: release sign-off of run 29's build, views, and the chip trial built and signed off on them
+     - sign-off with release bars (SIGNOFF PASS); trial SIGNOFF PASS
+     - +0.340 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 0 before repair, 0 after
+     - 0
+     - 2,975,642 (cells and macros, sign-off)

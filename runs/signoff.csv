@@ -1,4 +1,21 @@
 name,figure,value
+chip_trial,bench_fill_cycles,22
+chip_trial,bench_header_lag_cycles,5
+chip_trial,bench_link_load_permille,723
+chip_trial,bench_link_permille,999
+chip_trial,cell_area_um2,9138.76
+chip_trial,core_area_um2,7.39633e+06
+chip_trial,die_area_um2,7.51307e+06
+chip_trial,excepted_endpoints,120
+chip_trial,exceptions,9
+chip_trial,hold_slack_ns,0.024632
+chip_trial,max_delays_ns,122.5
+chip_trial,period_ns,12.5
+chip_trial,power_mw,132.049
+chip_trial,setup_slack_ns,1.55497
+chip_trial,synth_cells,168
+chip_trial,timed_endpoints,949
+chip_trial,wire_length_um,97740.1
 csi_agg,bench_fill_cycles,21
 csi_agg,bench_header_lag_cycles,4
 csi_agg,bench_link_load_permille,723
