@@ -425,8 +425,8 @@ of the block's own wiring. The read-back finds each figure equal to the sum
 over the layout's cells on the pin's net. The netlist without physical-only cells leaves out the fill,
 tap and end cap cells and keeps the antenna diodes, which the SPEF connects.
 Each corner's timing model is written in a session of its own, because with
-several corners loaded the fast model takes the slow clock-to-output, and
-with the timer taking two inputs of one gate that carry the same signal one
+several corners loaded the fast model takes the slow clock-to-output. That
+session's timer takes two inputs of one gate that carry the same signal one
 at a time, as OpenSTA does (run 30). The models of mode ``shift`` are written
 from the shift constraints: scan mode held at 1, scan enable free and the
 three clocks at 20 MHz. The merged models hold the arcs of both modes, each
