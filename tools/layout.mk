@@ -16,6 +16,7 @@ STAMP_INPUTS_scan_insert = flow/scan_insert.tcl $(LAYOUT_COMMON)
 STAMP_INPUTS_pdn = flow/pdn.tcl $(LAYOUT_COMMON)
 STAMP_INPUTS_place = flow/place.tcl $(LAYOUT_COMMON) $(SDC_FILES)
 STAMP_INPUTS_scan_stitch = flow/scan_stitch.tcl $(LAYOUT_COMMON)
+STAMP_INPUTS_spares = flow/spares.tcl $(LAYOUT_COMMON)
 STAMP_INPUTS_detail_place = flow/detail_place.tcl $(LAYOUT_COMMON)
 $(PNR_DIR)/.stamps/floorplan.sha256: | $(PNR_NETLIST) $(TECH_OUTPUTS)
 
@@ -45,7 +46,10 @@ $(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def &: $(PNR_DIR)/3_pdn.odb $(PNR_DIR)
 $(PNR_DIR)/5_stitch.odb $(PNR_DIR)/5_stitch.def $(PNR_DIR)/5_stitch.v &: $(PNR_DIR)/4_place.odb $(PNR_DIR)/.stamps/scan_stitch.sha256
 	$(call run_layout_stage,scan_stitch)
 
-$(PNR_DIR)/6_detail.odb $(PNR_DIR)/6_detail.def $(PNR_DIR)/6_detail.v &: $(PNR_DIR)/5_stitch.odb $(PNR_DIR)/.stamps/detail_place.sha256
+$(PNR_DIR)/5_spares.odb $(PNR_DIR)/5_spares.def &: $(PNR_DIR)/5_stitch.odb $(PNR_DIR)/.stamps/spares.sha256
+	$(call run_layout_stage,spares)
+
+$(PNR_DIR)/6_detail.odb $(PNR_DIR)/6_detail.def $(PNR_DIR)/6_detail.v &: $(PNR_DIR)/5_spares.odb $(PNR_DIR)/.stamps/detail_place.sha256
 	$(call run_layout_stage,detail_place)
 
 # Picture of the placed layout
@@ -66,7 +70,7 @@ $(PNR_DIR)/check_floorplan.passed: $(CHECK_DEF) scripts/check_floorplan.py $(LAY
 
 .PHONY: floorplan place detail-place layout-picture check-floorplan layout-clean
 floorplan: $(PNR_DIR)/3_pdn.odb
-place: $(PNR_DIR)/5_stitch.def
+place: $(PNR_DIR)/5_spares.def
 detail-place: $(PNR_DIR)/6_detail.def
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/6_detail.def --settings flow/settings.tcl \
 	    $(addprefix --lef ,$(CHECK_LEFS))
@@ -142,6 +146,11 @@ $(PNR_DIR)/check_clock.passed: $(PNR_DIR)/7_cts.odb scripts/clock_report.tcl $(R
 	    echo "check: clock_report passed a tree with one register's clock inverted"; exit 1; fi
 	grep 'clk_core polarity, .* 1 inverted,' $(PNR_DIR)/logs/check_clock_inverted.log
 	grep 'receives clk_core inverted through' $(PNR_DIR)/logs/check_clock_inverted.log
+	@echo "check: a tree with one register's clock cut must fail"
+	if CHECK_CUT_CLOCK=first REPORT_DIR=$(PNR_DIR)/check_broken \
+	    $(call CHECK_LAYOUT,7_cts,$(SDC_FUNC),clock_report) > $(PNR_DIR)/logs/check_clock_cut.log 2>&1; then \
+	    echo "check: clock_report passed a tree with one register's clock cut"; exit 1; fi
+	grep 'clock_report: register .* has no clock' $(PNR_DIR)/logs/check_clock_cut.log
 	@echo "check: clock tree of 7_cts"
 	$(call CHECK_LAYOUT,7_cts,$(SDC_FUNC),clock_report) 2>&1 | tee $(PNR_DIR)/logs/check_clock.log
 	touch $@
