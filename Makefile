@@ -44,7 +44,7 @@ all: synth
 
 # Tool rules and tool names
 include $(sort $(wildcard tools/*.mk))
-include trial/bench.mk trial/flat.mk scripts/ir_share.mk scripts/clock_coupling.mk scripts/pin_nets.mk
+include trial/bench.mk trial/flat.mk scripts/ir_share.mk scripts/clock_coupling.mk scripts/pin_nets.mk scripts/spares.mk
 
 tech: $(TECH_OUTPUTS)
 synth: $(SYNTH_NETLIST)
@@ -99,8 +99,8 @@ model:
 	model/murphi/run.sh --mutants
 
 # Sign-off and continuous integration
-# CI runs the function checks, the flow through global placement with its floorplan check and equivalence, and
-# the early sign-off on the placed DEF. Each sign-off run has its own folder, since a run empties it.
+# CI runs the function checks, the flow through detailed placement with its floorplan and spare-cell checks and
+# equivalence, and the early sign-off on the placed DEF. Each sign-off run has its own folder, since a run empties it.
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/csi_agg.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -117,6 +117,8 @@ ci-function:
 	$(MAKE) ci-resets
 
 ci-layout: place check-floorplan
+	$(MAKE) $(PNR_DIR)/6_detail.def
+	$(MAKE) spares-report SPARES_DEF=$(PNR_DIR)/6_detail.def
 	$(MAKE) equiv
 	$(MAKE) equiv-placed EQUIV_PLACED_NETLIST=$(PNR_DIR)/5_stitch.v EQUIV_PLACED_DIR=$(BUILD)/ci/equiv_placed
 
@@ -130,7 +132,7 @@ ci-early: place
 # at the end if any of them did.
 # SIGNOFF_RUN_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_RUN_OPTIONS ?=
-OWN_CHECKS := check-floorplan check-clock check-clock-routed check-margin scan-shift-final xcheck rc-correlation
+OWN_CHECKS := check-floorplan check-clock check-clock-routed check-margin scan-shift-final xcheck rc-correlation spares-report
 
 .PHONY: signoff scan-shift-final
 scan-shift-final: $(PNR_DIR)/final.v

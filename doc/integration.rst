@@ -58,6 +58,12 @@ pins by their band. The east pins keep their edge, and the east and north
 pins may change order in a new layout, so take their shapes from the
 abstract LEF of the layout that you receive.
 
+Every signal pin but ``clk_core``, ``clk_rx`` and ``clk_reg`` meets a
+``buf_4`` just inside the core beside it, or a single cell within 20 um, so
+each pin net inside the block stays near the 10 fF that the timing models
+count as the pin's capacitance. Flat timing of the chip and timing through
+the models then agree on the pin arcs (Chip trial).
+
 Clocks
 ------
 
@@ -319,9 +325,7 @@ The chain lengths are those of run 35's stitching, which orders the flops by
 place, so a new layout can move a few flops between the chains of one domain.
 No chain holds more than 1,000 flops. The scan shift simulation of run 35
 shifted a pattern through all 16 chains, through the clock gates' copies and
-the port buffers as well. Each scan port whose chain end lies more than
-50 um from it has a ``buf_4`` beside it, so no scan port net inside the
-block is over 4.1 fF (run 35).
+the port buffers as well.
 
 Hold ``scan_mode`` high for the whole test, so that the reset synchronizers
 pass the reset pins straight through and the macros stay deselected.

@@ -849,9 +849,8 @@ flop of any stage, because the last flop of a chain also drives its
 ``scan_out`` port, and a synchronizer stage must feed nothing but the next
 stage. Stitching stops with an error if a chain holds only synchronizer
 flops. The ``scan_en`` tree drives at most 24 loads per buffer. Most
-stripes hold no flop near their ports, so the ECO's first round puts a
-``buf_4`` beside each scan port whose cells lie more than 50 um away, which
-keeps every scan port net near 4 fF and leaves the placement as it was.
+stripes hold no flop near their ports, so the scan ports rely on the port
+buffers (Floorplan, Pins).
 
 Synthesis ties the test enable of every inferred clock gate low. Scan
 insertion moves each of them to ``scan_en`` and stops on any clock gate that
@@ -967,6 +966,18 @@ south edges.
      - ``clk_core``, ``rst_core_n``, ``scan_en`` and ``scan_mode`` below the
        center channel. Each ``scan_in`` beside its ``scan_out``, the pairs
        spread along the edge.
+
+Every signal pin but the three clock pins reaches its first cell through a
+``buf_4`` placed just inside the core beside the pin, unless its net already
+has a single cell within 20 um. A chip times the block's pin nets through the
+models, as a pin capacitance or inside a port arc, and release 1.4 had
+register port nets of 61 fF whose hold arcs read 21.7 ps apart from flat
+timing at the chip. The aim is 10 fF at most on each pin net inside the
+block, which 20 um of met2 and one input pin meet. The ECO's first round puts
+the buffers in on the routed layout, because buffers placed with the scan
+chains had moved the tree stage's insertion by up to 0.24 ns (run 34). The
+clock pins keep their roots. ``make pin-nets`` lists the ten largest pin nets
+of the final layout.
 
 Power grid
 ----------
@@ -1090,10 +1101,11 @@ From the sinks up, the tree has these levels:
      - A tap's wire and pins stay near the 190 fF that a ``clkinv_16``
        drives within 0.21 ns of slew.
    * - Hub
-     - ``clkinv_16`` at the center of up to 9 taps within 450 um, with a
-       local tree of up to 4 loads a cell.
-     - Four ``clkinv_16`` pins are 153 fF. Hubs of 8 taps within 600 um left
-       a local cell at 0.41 ns of slew (run 25).
+     - ``clkinv_16`` at the center of up to 4 taps within 450 um, driving
+       them directly.
+     - Four ``clkinv_16`` pins are 153 fF. Hubs of up to 9 taps needed a
+       local level in front of their taps, which put the farthest taps two
+       stages deeper than the rest (run 37).
    * - Lane
      - A chain of ``clkinv_16`` from the pin to each hub along a shortest
        path through the channels, one every 650 um, with nothing else on
@@ -1204,8 +1216,7 @@ sink receives the clock inverted:
 A buffered tree could reach about 2.35 ns on this floorplan (``make
 clock-floor``, run 22). The scripted tree stands 0.86 ns above that floor.
 The root and its three fan levels take 1.06 ns before the lanes leave the pin
-where the floor counts 0.46 ns for the root alone, and the latest taps sit
-below a local level of their hub. The builder's trees of releases 1.0 and
+where the floor counts 0.46 ns for the root alone. The builder's trees of releases 1.0 and
 1.1 reached 4.513 and 3.722 ns (runs 11, 17 and 22 tried its settings).
 
 Routing and ECO
@@ -1258,6 +1269,134 @@ corner (about 135 ps at the typical corner, where sign-off holds them to
 takes the farther half of its sinks, so the tree gains no level. In run 16
 the repair rounds left 45 slew and 17 load misses and one leaf over the
 limit, and one sizing round left none.
+
+ECO provisions
+--------------
+
+The block carries spare cells, so that a change of function can be made by a
+metal-only ECO on the base layers of a release. Each cluster holds the cells
+below, chosen for the fixes this design would most likely need: a missing or
+wrong term in control logic, a register bit in any of the three clock
+domains, an inverted sense, a changed reset value and a net that needs a new
+buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 50
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``dffr0``
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 1
+     - Register bit that resets to 0
+   * - ``dffr1``
+     - ``sky130_fd_sc_hd__sdfstp_1``
+     - 1
+     - Register bit that resets to 1
+   * - ``nand2``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 2
+     - Added or removed term
+   * - ``nor2``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - 1
+     - Added or removed term
+   * - ``inv``
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2
+     - Inverted sense
+   * - ``aoi21``
+     - ``sky130_fd_sc_hd__a21oi_1``
+     - 1
+     - And-or term
+   * - ``oai21``
+     - ``sky130_fd_sc_hd__o21ai_1``
+     - 1
+     - Or-and term
+   * - ``mux2``
+     - ``sky130_fd_sc_hd__mux2_1``
+     - 1
+     - Select or hold
+   * - ``xor2``
+     - ``sky130_fd_sc_hd__xor2_1``
+     - 1
+     - Parity, compare or a switched sense
+   * - ``buf2``, ``buf8``
+     - ``sky130_fd_sc_hd__buf_2``, ``sky130_fd_sc_hd__buf_8``
+     - 1 each
+     - Rebuffered or lengthened net
+   * - ``tie``
+     - ``sky130_fd_sc_hd__conb_1``
+     - 1
+     - Constant for a changed reset value or a removed term
+
+Each cluster also has its own ``conb_1`` (``_hold``) that holds every spare
+input low and the active-low ``RESET_B`` and ``SET_B`` pins high. Spare
+outputs are left open. The spare flops have their clock, reset, scan enable
+and scan input tied as well, so they are neither on the clock tree nor in a
+scan chain, and the tree and the chains are built exactly as they would be
+without them. A spare that an ECO takes as a register must be clocked from a
+nearby leaf and stitched into a chain by metal. Spares and their tie nets are
+held from repair.
+
+A spare is named ``spare_REGION_NN_KIND_I`` (for example
+``spare_west_07_nand2_1``), so that a patch script can find it by region and
+kind. The regions follow the macro columns and their 10 um halos. The north
+band lies above the highest macro row and holds the register port. Below it,
+``west`` lies west of the west column and holds the receivers and their
+FIFOs, ``writers`` is the west column with its channels (the stream writers
+and the crossbar), ``channel`` is the center channel with the pool manager
+and the bank mux, and ``east`` is the east column with all east of it (the
+scheduler, the pool reader and the packetizer).
+
+Reach
+~~~~~
+
+A patch net must stay within what the weakest spare output can drive at the
+slow corner. ``a21oi_1`` may load 44.9 fF there, or 40.4 fF with the ECO's
+10% in hand. Less one input pin, 36 fF remain, which is 175 um of met1 or
+met2 at 0.21 fF/um. A patch route runs about 1.2 times its Manhattan span,
+so every logic cell must lie within 150 um (Manhattan, between cell centres)
+of a spare of each kind.
+
+The clusters stand on every other point of a 120 um grid, like the black
+squares of a chessboard. A cluster then covers a diamond of 120 um radius,
+and the diamonds tile the core, which leaves 30 um for legalization. A point
+that falls on a macro, its halo or a fence moves to the nearest free point,
+and a point within 25 um of a region's edge moves inward. Clusters also go
+where the placement has no logic yet, because repair, the clock tree and the
+port buffers add cells after this stage. Where moved points leave holes, the
+flow adds clusters until every free point of a 25 um grid lies within 120 um
+of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Clusters
+     - 238 (229 on the lattice, 9 in its holes)
+   * - By region
+     - west 64, writers 27, channel 30, east 97, north 20
+   * - Cells
+     - 3,570 (15 in each cluster, the tie cell included)
+   * - Area
+     - 33,650 um2, 5.1% of the other standard cells at placement
+   * - Reach
+     - 150 um
+
+The count follows from the reach and the core, so 5.1% is the cost of a
+150 um reach everywhere in the block. ``make spares-report`` lists each
+cluster's place and cells and, for each kind, the logic cell farthest from a
+spare of that kind. It fails on a spare connected to logic or with an output
+on a net, on a spare outside its region, on a floating input, on a cluster
+that lacks a kind or its tie cell, and on a logic cell beyond the reach.
+``make signoff`` runs it on the final layout, and CI on the detailed
+placement.
 
 Hand-off views
 --------------

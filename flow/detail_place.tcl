@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 
 set_thread_count [env_or NUM_CORES 4]
-load_stage 5_stitch
+load_stage 5_spares
 set block [ord::get_db_block]
 
 # Lift the soft and partial channel blockages

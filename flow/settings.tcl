@@ -130,6 +130,40 @@ set TIE_CELL_PATTERN sky130_fd_sc_hd__conb_*
 set CLOCK_PATH_CELL_PATTERN {__(s?dlclkp|clkdlybuf|clkbuf|clkinv|buf|inv)[a-z0-9]*_[0-9]+$}
 set SCAN_ORDER_BAND 50.0
 
+# Spare cells
+# Clusters go in after scan stitching, on a lattice over the whole core.
+# Each spare is named SPARE_PREFIX_REGION_CLUSTER_KIND_INDEX; the cluster's own tie cell,
+# which holds every spare input, is SPARE_PREFIX_REGION_CLUSTER_hold.
+set SPARE_PREFIX spare
+set SPARE_CELLS {
+  dffr0 sky130_fd_sc_hd__sdfrtp_1 1
+  dffr1 sky130_fd_sc_hd__sdfstp_1 1
+  nand2 sky130_fd_sc_hd__nand2_1 2
+  nor2 sky130_fd_sc_hd__nor2_1 1
+  inv sky130_fd_sc_hd__inv_2 2
+  aoi21 sky130_fd_sc_hd__a21oi_1 1
+  oai21 sky130_fd_sc_hd__o21ai_1 1
+  mux2 sky130_fd_sc_hd__mux2_1 1
+  xor2 sky130_fd_sc_hd__xor2_1 1
+  buf2 sky130_fd_sc_hd__buf_2 1
+  buf8 sky130_fd_sc_hd__buf_8 1
+  tie sky130_fd_sc_hd__conb_1 1
+}
+set SPARE_HOLD_CELL sky130_fd_sc_hd__conb_1
+# Active-low set and reset pins are held high, every other input low.
+set SPARE_HIGH_PINS {RESET_B SET_B}
+# The weakest spare output (a21oi_1) may load 44.9 fF at the slow corner, 40.4 fF with the
+# ECO's 10% in hand. Less one input pin that leaves 36 fF, or 175 um of met1 or met2 at
+# 0.21 fF/um, and a patch net's route runs about 1.2 times its Manhattan span. Clusters on
+# every other point of a 120 um grid reach every point within 120 um, which leaves 30 um
+# for legalization (25 um left one cell 0.2 um over the reach after detailed placement).
+set SPARE_REACH 150.0
+set SPARE_PITCH 120.0
+# Regions by the macro columns and their halos: the north band above the highest macro
+# row, which holds the register port, and below it west of the west column, the west
+# column with its gaps, the centre channel, and the east column with all east of it.
+set SPARE_REGIONS {west writers channel east north}
+
 # Routing layers
 set MIN_ROUTING_LAYER met1
 # met5 belongs to the grid straps and the chip above, so no signal may use it.
@@ -202,6 +236,9 @@ set RESET_TREE_BRANCH_SIZE 8
 set RESET_TREE_LEAF_BUFFER sky130_fd_sc_hd__buf_8
 set RESET_TREE_BRANCH_BUFFER sky130_fd_sc_hd__buf_16
 set PORT_BUFFER sky130_fd_sc_hd__buf_4
+# The ECO buffers every signal pin but one whose net has a single cell within this reach,
+# since 20 um of met2 and one input pin stay under the 10 fF aim of a pin net.
+set PORT_BUFFER_REACH 20.0
 set BUFFER_PATTERN {__(buf|clkbuf)_\d+$}
 
 # Clock tree
@@ -243,7 +280,10 @@ set CLOCK_TREE_REPEATER_PIN_FF 38.3
 set CLOCK_TREE_REPEATER_INVERTS 1
 set CLOCK_TREE_BRANCH_PIN_FF 7.5
 set CLOCK_TREE_TAP_PIN_FF 38.3
-set CLOCK_TREE_HUB_TAPS 9
+# A hub drives its taps directly, since four clkinv_16 pins are all that it drives within
+# the limit. With up to 9 taps, the hubs far from the pin put a local level in front of
+# their taps, and the spare cells moved the latest one 0.25 ns later (run 37).
+set CLOCK_TREE_HUB_TAPS 4
 set CLOCK_TREE_HUB_SPAN 450
 set CLOCK_TREE_FAN 4
 set CLOCK_TREE_LANE_STEP 650

@@ -418,7 +418,10 @@ class Checker:
                 if inst == "PIN":
                     port_loads[net].append(pin)
 
-        flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
+        # Spare flops stay off the chains, and the spare-cell report checks their ties
+        spare = self.settings["SPARE_PREFIX"] + "_"
+        flops = {name for name, component in components.items()
+                 if SCAN_FLOP.match(component["master"]) and not unescape(name).startswith(spare)}
         plain = [name for name, component in components.items() if PLAIN_FLOP.match(component["master"])]
         self.check(not plain, "%d flops have no scan twin, for example %s" % (len(plain), plain[:1]))
 

@@ -188,6 +188,8 @@ proc report_clock_tree {stage} {
 proc clock_polarity {stage} {
   set inverting {__(clkinv|clkinvlp|inv)_}
   set counts {}
+  set spares 0
+  set unclocked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq $::MACRO_MASTER} {
@@ -205,6 +207,11 @@ proc clock_polarity {stage} {
       }
       set clocks [lmap found [get_property [get_pins [sta_pin_name $inst $name]] clocks] {get_name $found}]
       if {[llength $clocks] == 0} {
+        if {[string match "${::SPARE_PREFIX}_*" [$inst getName]]} {
+          incr spares
+        } elseif {[regexp $::REGISTER_PATTERN $master]} {
+          lappend unclocked "[$inst getName]/$name"
+        }
         continue
       }
       set count 0
@@ -219,9 +226,21 @@ proc clock_polarity {stage} {
     }
   }
 
-  # Summarize each clock and list its inverted sinks
+  # Count the registers that no clock reaches
+  # Only spare flops may stand unclocked, since their clock pins are tied until a metal fix.
   set lines {}
   set faults {}
+  set line [format "%s: %d registers without a clock besides %d spare flops" $stage [llength $unclocked] $spares]
+  puts $line
+  lappend lines $line
+  foreach pin [lrange [lsort $unclocked] 0 9] {
+    lappend faults "register $pin has no clock"
+  }
+  if {[llength $unclocked] > 10} {
+    lappend faults "[expr {[llength $unclocked] - 10}] more registers have no clock"
+  }
+
+  # Summarize each clock and list its inverted sinks
   foreach clock [lmap found [all_clocks] {get_name $found}] {
     if {![dict exists $counts $clock]} {
       continue
@@ -391,6 +410,16 @@ if {[info exists ::env(CHECK_STAGE)] && [file tail [info script]] eq "clock_repo
         -buffer_name check_delay_$index -net_name check_delay_$index
     }
     puts "clock_report: delayed $delayed/$::MACRO_READ_CLOCK_PIN by $stages delay cells"
+  }
+
+  # Cut the clock from one register for the bad-input run
+  if {[env_or CHECK_CUT_CLOCK ""] eq "first"} {
+    set names [lmap pin [all_registers -clock $::CORE_CLOCK -edge_triggered -clock_pins] {get_full_name $pin}]
+    set cut [lindex [lsort [lsearch -all -inline -glob $names */CLK]] 0]
+    regexp {^(.+)/CLK$} $cut -> name
+    set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
+    $iterm disconnect
+    puts "clock_report: cut the clock from $cut"
   }
 
   # Invert the clock at one sink for the bad-input run
