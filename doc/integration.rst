@@ -466,6 +466,9 @@ antenna diode on the 27 inputs that have one, with the partial metal areas
 of the block's own wiring. The read-back finds each figure equal to the sum
 over the layout's cells on the pin's net. The netlist without physical-only cells leaves out the fill,
 tap and end cap cells and keeps the antenna diodes, which the SPEF connects.
+It also holds the 238 spare-cell clusters (``spare_*``, 3,570 cells), whose
+inputs are tied and outputs open, so they have no arc in the models and
+draw only leakage.
 Each corner's timing model is written in a session of its own, because with
 several corners loaded the fast model takes the slow clock-to-output. That
 session's timer takes two inputs of one gate that carry the same signal one

@@ -343,3 +343,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 
      - 0
      - 
+   * - 37
+     - Spare-cell clusters, pin buffers, hubs of four taps (trials A to E)
+     - GDS (trial builds)
+     - +0.284 (flow, trial E)
+     - 0
+     - +0.139 (flow, trial E)
+     - 0 before repair, 0 after (trial E)
+     - 0
+     - 
