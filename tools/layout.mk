@@ -88,6 +88,7 @@ ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/rcx.tcl scripts/stage_mar
 STAMP_INPUTS_cts = flow/cts.tcl flow/clock_tree.tcl flow/clock_plan.py scripts/clock_report.tcl $(ROUTE_COMMON) $(SDC_FILES)
 STAMP_INPUTS_grt = flow/grt.tcl $(ROUTE_COMMON)
 STAMP_INPUTS_drt = flow/drt.tcl $(ROUTE_COMMON)
+STAMP_INPUTS_eco_fix = flow/eco_fix.tcl $(ROUTE_COMMON)
 STAMP_INPUTS_finish = flow/finish.tcl $(ROUTE_COMMON)
 STAMP_INPUTS_eco = flow/eco.tcl flow/eco_upsize.tcl flow/eco_clock.tcl flow/eco_ports.tcl $(ROUTE_COMMON) $(ECO_EDITS)
 KLAYOUT ?= klayout
@@ -109,7 +110,10 @@ $(PNR_DIR)/9_route.odb $(PNR_DIR)/9_route.def &: $(PNR_DIR)/8_grt.odb $(PNR_DIR)
 $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.def $(PNR_DIR)/9_eco.v &: $(PNR_DIR)/9_route.odb $(PNR_DIR)/.stamps/eco.sha256
 	$(call run_layout_stage,eco)
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/.stamps/finish.sha256
+$(PNR_DIR)/9_fix.odb $(PNR_DIR)/9_fix.def &: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/.stamps/eco_fix.sha256
+	$(call run_layout_stage,eco_fix)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/9_fix.odb $(PNR_DIR)/.stamps/finish.sha256
 	$(call run_layout_stage,finish)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
