@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. scripts stage_margin.tcl]
 
 set_thread_count [env_or NUM_CORES 4]
-load_corner_stage [env_or FINISH_FROM 9_eco]
+load_corner_stage [env_or FINISH_FROM 9_fix]
 set ::clock_tree_built 1
 read_constraints
 
