@@ -1271,7 +1271,7 @@ the repair rounds left 45 slew and 17 load misses and one leaf over the
 limit, and one sizing round left none.
 
 A last stage after the ECO, ``flow/eco_fix.tcl``, mirrors in place each
-cell listed in ``ECO_FIX_MIRRORED_CELLS`` and routes its nets again. It mends
+cell that it lists and routes its nets again. It mends
 markers of the kit's deck that the router does not see. In run 38 the router
 reached ``SET_B`` of the spare flop ``spare_east_20_dffr1_0`` with an mcon
 beside the cell's own, which the deck read as one contact over 0.17 um

@@ -345,12 +345,6 @@ set CASE_ANALYSIS_PORTS {scan_mode scan_en}
 # A route that ends with violations is called again from its wires, at most three times a round.
 set ECO_ROUTE_ATTEMPTS 3
 
-# Layout fixes on the routed block
-# Cells mirrored in place after the ECO, each for a marker of the kit's deck that the router
-# does not see: spare_east_20_dffr1_0's SET_B took an mcon beside the cell's own (ct.1_b,
-# run 38).
-set ECO_FIX_MIRRORED_CELLS {spare_east_20_dffr1_0}
-
 # Global route
 # Every layer keeps its full capacity. With 5% held back on met1 and met2, global route
 # left seven gcell edges over the held-back capacity, each with free tracks (run 17).
