@@ -8,8 +8,8 @@ end, the USB device controller and the register bus. The behaviour at its
 ports is defined in *Skien-CSIAGG interface*, and its construction in
 *Skien-CSIAGG specification*. These notes give what you need to place the
 block in the chip, connect it and close the chip's timing around it. The
-figures are from run 35, the clean-checkout build of release 1.4 that passed
-the whole sign-off, unless another run is named. The tools that build the block are listed in *Tools*,
+figures are from run 39, the build of release 1.5 that passed the whole
+sign-off, unless another run is named. The tools that build the block are listed in *Tools*,
 in the ``tools/`` folder.
 
 Pins
@@ -86,33 +86,32 @@ the 20 MHz test clock.
      - 12.5 ns
      - 50 ns
      - 7,536
-     - 3.325 ns
-     - 2.799 ns
-     - 0.525 ns
+     - 3.207 ns
+     - 2.743 ns
+     - 0.464 ns
    * - ``clk_rx``
      - 20 ns
      - 50 ns
      - 3,696
-     - 2.385 ns
-     - 2.072 ns
-     - 0.313 ns
+     - 2.567 ns
+     - 2.283 ns
+     - 0.284 ns
    * - ``clk_reg``
      - 40 ns
      - 50 ns
      - 83
-     - 1.955 ns
+     - 1.963 ns
      - 1.890 ns
-     - 0.065 ns
+     - 0.073 ns
 
 The project's clock check measured these figures on the final routed layout
-with its extracted parasitics (run 35), over all flip-flops and macro clock
-pins. The specification limits the core clock to 3.5 ns of insertion and
-0.6 ns of skew at ``ss_100C_1v60``, which the routed tree meets. After the
-clock tree stage, on placement parasitics, the same check read 3.212, 2.881
-and 0.331 ns for ``clk_core``. The routed latest sinks lie below one hub
-whose lane, hub and tap read about 0.2 ns slower on their extracted wires
-than on the tree stage's estimates, and the earliest sinks came 0.08 ns
-sooner (run 33).
+with its extracted parasitics (run 39), over all flip-flops and macro clock
+pins, the 476 spare flops aside, whose clock pins are tied. The
+specification limits the core clock to 3.5 ns of insertion and 0.6 ns of
+skew at ``ss_100C_1v60``, which the routed tree meets. After the clock tree
+stage, on placement parasitics, the same check read 3.240, 2.900 and
+0.341 ns for ``clk_core``. The earliest sinks come 0.16 ns sooner on the
+extracted routes.
 
 Core clock and the USB controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,8 +153,8 @@ The core clock's nets above the leaves (root, fan levels, lanes, hubs, taps
 and their pads) route with the rule ``CLOCK_TREE_RULE``, twice the met4
 spacing, and the leaves with the default rules. On
 the routed layout with its extracted parasitics the project's clock
-check sees ``clk_core`` at the registers and macro clock pins between 2.799
-and 3.325 ns after its pin at ``ss_100C_1v60``. The sign-off's timer, on the
+check sees ``clk_core`` at the registers and macro clock pins between 2.743
+and 3.207 ns after its pin at ``ss_100C_1v60``. The sign-off's timer, on the
 same extracted routes, gives these mean register arrivals of ``clk_core``,
 the figures that the port budgets count from:
 
@@ -164,32 +163,32 @@ the figures that the port budgets count from:
    :widths: 34 22 22 22
 
    * - Corner
+     - Release 1.5 (run 39)
      - Release 1.4 (run 35)
      - Releases 1.3 and 1.2 (runs 29 and 26)
-     - Release 1.1 (run 23)
    * - ``ss_100C_1v60``
+     - 2.866 ns
      - 2.858 ns
      - 2.909 ns
-     - 3.171 ns
    * - ``tt_025C_1v80``
+     - 1.645 ns
      - 1.646 ns
      - 1.677 ns
-     - 1.837 ns
    * - ``ff_n40C_1v95``
+     - 1.135 ns
      - 1.136 ns
      - 1.151 ns
-     - 1.268 ns
 
-The hand-off netlist with each corner's SPEF gives 5% more (3.000, 1.728 and
-1.193 ns, run 35), the late arrival with the block's 5% derate on
+The hand-off netlist with each corner's SPEF gives 5% more (3.009, 1.728 and
+1.192 ns, run 39), the late arrival with the block's 5% derate on
 cells and nets.
 
 If the chip feeds both clock roots with equal latency and the controller's
-mean register arrival is 3.5 ns at ``ss_100C_1v60``, D is about +0.64 ns.
-The controller's inputs from the block then have 5.64 ns for wire and setup,
-but the shortest path from the block's outputs must take at least 0.64 ns
+mean register arrival is 3.5 ns at ``ss_100C_1v60``, D is about +0.63 ns.
+The controller's inputs from the block then have 5.63 ns for wire and setup,
+but the shortest path from the block's outputs must take at least 0.63 ns
 plus the controller's hold time. The controller's paths into ``usb_ready``
-and ``usb_sof`` must arrive within 4.36 ns. Build the controller's tree to
+and ``usb_sof`` must arrive within 4.37 ns. Build the controller's tree to
 the block's mean arrival at each corner as given above, or delay the block's
 clock root at the chip by the difference, and keep what remains of D within
 the controller's 5 ns.
@@ -321,11 +320,12 @@ domain.
      - 83
      - 83
 
-The chain lengths are those of run 35's stitching, which orders the flops by
-place, so a new layout can move a few flops between the chains of one domain.
-No chain holds more than 1,000 flops. The scan shift simulation of run 35
-shifted a pattern through all 16 chains, through the clock gates' copies and
-the port buffers as well.
+The chain lengths are those of the stitching of runs 35 and 39, which
+orders the flops by place, so a new layout can move a few flops between the
+chains of one domain. No chain holds more than 1,000 flops, and the 476 spare
+flops are in none. The scan shift simulation of run 39 shifted a pattern
+through all 16 chains, through the clock gates' copies and the pin buffers
+as well.
 
 Hold ``scan_mode`` high for the whole test, so that the reset synchronizers
 pass the reset pins straight through and the macros stay deselected.
@@ -400,7 +400,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views/``, and ``make views-check`` reads each one back (run 35). The
+``build/views/``, and ``make views-check`` reads each one back (run 39). The
 target never rebuilds the layout, and it fails if an input is missing or if
 any view is empty.
 
@@ -461,9 +461,9 @@ figures in LEF 5.8 form, which the chip's router and antenna check read: the
 gate area of the cells that the pin's net reaches inside the block
 (``ANTENNAGATEAREA``, on the layer where the block's wiring joins them, under
 ``ANTENNAMODEL OXIDE1``) on the 204 inputs, the diffusion area of the driver
-(``ANTENNADIFFAREA``) on the 91 outputs, and the diffusion area of the
-antenna diode on the 27 inputs that have one, with the partial metal areas
-of the block's own wiring. The read-back finds each figure equal to the sum
+(``ANTENNADIFFAREA``) on the 91 outputs, with the partial metal areas of
+the block's own wiring. Since each input meets its pin buffer within a few
+microns, no input net holds an antenna diode (27 did in release 1.4). The read-back finds each figure equal to the sum
 over the layout's cells on the pin's net. The netlist without physical-only cells leaves out the fill,
 tap and end cap cells and keeps the antenna diodes, which the SPEF connects.
 It also holds the 238 spare-cell clusters (``spare_*``, 3,570 cells), whose
@@ -487,16 +487,16 @@ resolved and the clocks propagated.
 The models' setup and hold arcs hold the block's 5% derates, but their
 clock-to-output arcs do not, so time them with the same 0.95 and 1.05 derate
 on cell delays. Read back, the netlist with the SPEF and the mode's SDC gives
-the sign-off's setup and hold slack exactly (run 35). The read-back compares
+the sign-off's setup and hold slack exactly (run 39). The read-back compares
 every arc of all 295 signal pins (1,151 in ``func``, 1,171 in ``shift``) of
 each model and each merged model with the block's own timing at all three
-corners. The largest difference is 5.4 ps at ``ss``, 2.7 ps at ``tt`` and
-2.0 ps at ``ff``, against the check's 20 ps (run 35). The three clocks,
+corners. The largest difference is 6.2 ps at ``ss``, 2.7 ps at ``tt`` and
+2.1 ps at ``ff``, against the check's 20 ps (run 39). The three clocks,
 ``scan_en`` and ``scan_mode`` have no arc in ``func``, and the clocks and
 ``scan_mode`` none in ``shift``.
 
 The flow closes setup at ``ss_100C_1v60`` with max RC and hold at
-``ff_n40C_1v95`` with min RC. The power figure of run 35 (130.2 mW, 75.5 mW
+``ff_n40C_1v95`` with min RC. The power figure of run 39 (131.0 mW, 75.5 mW
 of it in the macros) and the IR drop rest on the assumed 5 mW a macro, and
 are estimates too.
 
@@ -506,7 +506,7 @@ Chip trial
 The chip trial (*Skien-CSIAGG chip trial*) is a top that takes the block by
 its hand-off views alone and puts the chip's stand-ins, grid and nets round
 it. It is a trial of the hand-off, not a product, and it showed the
-following (runs 31, 32 and 35).
+following (runs 31, 32, 35 and 39).
 
 * The abstract places: the block sits FIXED on a grid of 0.92 um in x and
   13.6 um in y from the die's origin, every port faces its block pin, and
@@ -515,7 +515,7 @@ following (runs 31, 32 and 35).
   each of the block's 30 straps, from die edge to die edge, with met4 straps
   and met1 rails in the ring. The merged GDS passes DRC and LVS, and the
   chip's drop at the block's supply pins stays within its 2.5% share of
-  each rail (2.20% and 1.68%, run 35) with the die fed only at its east and
+  each rail (2.22% and 1.69%, run 39) with the die fed only at its east and
   west edges.
 * Sixteen of the chip's own nets cross the block on met5 between its straps,
   3,044.3 um each, with no other layer over the block, and pass DRC, LVS and
@@ -537,23 +537,21 @@ following (runs 31, 32 and 35).
   one, the port budgets count from the clock edge, while the sign-off
   counts them from the block's registers.
 * Flat timing (the trial's netlist linked with the block's netlist and SPEF,
-  ``make trial-flat``) agrees with the models within 20 ps on all but 4 of
-  3,468 timed pin arcs over both modes and three corners (run 35). The
-  hold arcs of ``reg_wdata[1]`` and ``reg_wdata[2]`` differ by 21.7 and
-  21.4 ps at ss, where their port nets inside the block are about 61 fF up
-  to one buffer, which a model reduces to a pin capacitance. Leave 25 ps of
-  hold margin on the ``reg_wdata`` pins at ss. The reset pins agree within
-  2 ps with the bound that Resets gives, and the scan pins since their port
-  buffers. Flat timing needs the coupling that the block's SPEF writes on
-  its port nodes grounded on each net's own node, because the timer drops
-  it when it joins the two netlists (8.9 fF on one port net in run 34).
+  ``make trial-flat``) agrees with the models within 20 ps on every pin arc
+  over both modes and three corners, within 3.9 ps at ss, 2.8 ps at tt and
+  1.7 ps at ff (run 39). Release 1.4, whose ``reg_wdata`` pins reached their
+  logic over 61 fF nets, differed by 21.7 ps on two hold arcs. The reset
+  pins agree with the bound that Resets gives. Flat timing needs the
+  coupling that the block's SPEF writes on its port nodes grounded on each
+  net's own node, because the timer drops it when it joins the two netlists
+  (8.9 fF on one port net in run 34).
 
 Open targets
 ------------
 
-The whole sign-off of run 35 passed all checks of the sign-off command on
-the release 1.4 layout (``SIGNOFF PASS``), and run 36 passed it with the
-release bars. These of the project's own items stay open:
+Run 39 passed all checks of the sign-off command on the release 1.5 layout
+(``SIGNOFF PASS``), and run 40 passed it with the release bars. These of the
+project's own items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -562,18 +560,14 @@ release bars. These of the project's own items stay open:
    * - Item
      - State
    * - RC correlation
-     - 64.6% (nom), 67.6% (max) and 67.5% (min) of the signal nets over
-       100 um are within 10% of OpenRCX, against 90% (run 35). No per-layer
-       RC reaches the target (at most 71.4%, 69.9% and 75.9% with constants
-       chosen on the same layout, run 35), because a layer constant holds
+     - 64.6% (nom), 67.9% (max) and 67.5% (min) of the signal nets over
+       100 um are within 10% of OpenRCX, against 90% (run 39). No per-layer
+       RC reaches the target (at most 71.2%, 70.1% and 75.8% with constants
+       chosen on the same layout, run 39), because a layer constant holds
        10% only over a narrow band of neighbour occupancy. The flow's ECO
        and final timing use OpenRCX itself, and *Skien-CSIAGG layer RC
        correlation* gives the details.
-   * - Chip trial's flat timing
-     - 4 of 3,468 timed pin arcs differ from the models by more than 20 ps,
-       the hold of ``reg_wdata[1]`` and ``reg_wdata[2]`` at ss by up to
-       21.7 ps (run 35), as Chip trial above describes.
    * - Routed core clock within 50 ps of the tree stage
-     - 3.325 ns of insertion and 0.525 ns of skew at ss against 3.212 and
-       0.331 ns at the tree stage (run 35). The 3.5 and 0.6 ns targets are
+     - 3.207 ns of insertion and 0.464 ns of skew at ss against 3.240 and
+       0.341 ns at the tree stage (run 39). The 3.5 and 0.6 ns targets are
        met.

@@ -1198,23 +1198,23 @@ sink receives the clock inverted:
 
    * - Figure at ``ss_100C_1v60``
      - Target
-     - Built (runs 26 and 35)
-     - Release 1.1
+     - Built (run 39)
+     - Release 1.4 (run 35)
    * - Insertion delay
      - 3.5 ns
-     - 3.212 ns
-     - 3.722 ns
+     - 3.240 ns (routed 3.207 ns)
+     - 3.212 ns (routed 3.325 ns)
    * - Skew
      - 0.6 ns
-     - 0.331 ns
-     - 0.355 ns
+     - 0.341 ns (routed 0.464 ns)
+     - 0.331 ns (routed 0.525 ns)
    * - Sinks receiving the clock inverted
      - 0
      - 0
      - 0
 
 A buffered tree could reach about 2.35 ns on this floorplan (``make
-clock-floor``, run 22). The scripted tree stands 0.86 ns above that floor.
+clock-floor``, run 22). The scripted tree stands 0.89 ns above that floor.
 The root and its three fan levels take 1.06 ns before the lanes leave the pin
 where the floor counts 0.46 ns for the root alone. The builder's trees of releases 1.0 and
 1.1 reached 4.513 and 3.722 ns (runs 11, 17 and 22 tried its settings).
@@ -1386,18 +1386,21 @@ of one.
    * - Figure
      - Value
    * - Clusters
-     - 238 (229 on the lattice, 9 in its holes)
+     - 238 (229 on the lattice, 9 in its holes, run 37)
    * - By region
      - west 64, writers 27, channel 30, east 97, north 20
    * - Cells
      - 3,570 (15 in each cluster, the tie cell included)
    * - Area
-     - 33,650 um2, 5.1% of the other standard cells at placement
+     - 33,650 um2, 5.1% of the other standard cells at placement and 4.6%
+       of the final cell area (run 39)
+   * - Farthest logic cell
+     - 146.9 um from a ``buf8`` on the final layout (run 39)
    * - Reach
      - 150 um
 
-The count follows from the reach and the core, so 5.1% is the cost of a
-150 um reach everywhere in the block. ``make spares-report`` lists each
+The count follows from the reach and the core, so this share is the cost
+of a 150 um reach everywhere in the block. ``make spares-report`` lists each
 cluster's place and cells and, for each kind, the logic cell farthest from a
 spare of that kind. It fails on a spare connected to logic or with an output
 on a net, on a spare outside its region, on a floating input, on a cluster

@@ -352,3 +352,21 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 0 before repair, 0 after (trial E)
      - 0
      - 
+   * - 38
+     - Clean-checkout make signoff of the spare-cell build
+     - GDS; sign-off FAIL on one DRC marker pair (ct.1_b)
+     - +0.287 (sign-off)
+     - 0
+     - +0.139 (sign-off)
+     - 0 before repair, 0 after
+     - 2
+     - 734,894 (cells, sign-off)
+   * - 39
+     - Release 1.5: layout fix, make signoff, sign-off with --record, views, trial
+     - GDS; sign-off SIGNOFF PASS; views; trial SIGNOFF PASS
+     - +0.287 (sign-off)
+     - 0
+     - +0.139 (sign-off)
+     - 0 before repair, 0 after
+     - 0
+     - 734,894 (cells, sign-off)
