@@ -370,3 +370,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 0 before repair, 0 after
      - 0
      - 734,894 (cells, sign-off)
+   * - 40
+     - Release 1.5: release sign-off of run 39's build
+     - sign-off with release bars
+     - +0.287 (sign-off)
+     - 0
+     - +0.139 (sign-off)
+     - 
+     - 0
+     - 
