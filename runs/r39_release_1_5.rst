@@ -41,7 +41,7 @@ Run 39, the sign-off command with ``--record``:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no locked folder beside the clone, so nothing was compared
    PASS  design, size, structure, equiv, bench, coverage, crossings, antenna, grid, placement,
          macros, parasitics, electrical, slack (45 of 45), corners, gatesim, power, rtl, ir,
          exceptions, clocks (22 of 22), sdc, constrained (19 of 19), mutants, routing,

@@ -8,7 +8,7 @@ recorded in ``runs/signoff.csv``. It took 46 minutes, most of it in DRC.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no locked folder beside the clone, so nothing was compared
    PASS  design, size, structure, equiv, bench, crossings, coverage, antenna, placement, grid,
          macros, parasitics, electrical, gatesim, slack (45 of 45), corners, power, mutants, rtl,
          ir, exceptions, clocks (22 of 22), sdc, constrained (19 of 19), routing, lvs, drc, goals
