@@ -234,7 +234,8 @@ register port), and four periods of the 20 MHz test clock take 200 ns, so
 quotas are 0, so software must program the streams again before any line is
 stored. A register write that is in flight when the core reset arrives is
 held and sent again after it. A burst that is still running when the receive
-reset releases can be taken as a new packet, and a lane that is stuck high
+reset releases is dropped, and the receiver takes the next burst that starts
+after both of its lanes have been low together. A lane that is stuck high
 stops its receiver until both lanes of that receiver are low together.
 
 Bound each reset pin to one period of its own clock, from the pin to the

@@ -196,10 +196,16 @@ three cycles in a row, and a chunk request waits at most four, so the margin
 is wide. Any overflow is counted in ``RX_UNMATCHED`` bits 31:16, and the
 testbench fails a run in which that count is not zero.
 
-Two weaknesses are known. A lane stuck high stops its receiver, which re-arms
-only when both lanes are low together. A burst still running when the receive
-reset releases is taken as a packet start if its current word holds 0xB8 on
-both lanes, and that packet then fails ECC or CRC.
+After ``rst_rx_n`` releases, a receiver takes no burst start until both of its
+lanes have been sampled without valid in the same cycle, the same rule by which
+it re-arms after a dropped packet. The alignment leaves reset in its drain
+state, with lane 1's first tap register set, so the first sampled cycle counts
+as busy. A burst still running at the release is therefore dropped without an
+entry or a count, whatever its current word holds, and the next packet is
+received.
+
+One weakness is known. A lane stuck high stops its receiver, which re-arms
+only when both lanes are low together.
 
 Stream writer
 ~~~~~~~~~~~~~

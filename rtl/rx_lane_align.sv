@@ -39,9 +39,13 @@ module rx_lane_align (
   logic                         emit_first;
 
   // Register the lanes
+  // Lane 1's first tap leaves reset as valid, so that DRAIN, the state that the receiver leaves reset in, waits
+  // for a cycle in which both lanes were sampled without valid before it re-arms. A burst still running when
+  // rst_n releases is then dropped, whatever its current word holds.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_valid <= '0;
+      tap_valid       <= '0;
+      tap_valid[1][0] <= 1'b1;
     end else begin
       for (int l = 0; l < 2; l++) begin
         tap_valid[l] <= {tap_valid[l][MAX_SKEW-1:0], lane_valid[l]};
@@ -144,7 +148,7 @@ module rx_lane_align (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= IDLE;
+      state      <= DRAIN;
       early_lane <= 1'b0;
       wait_count <= 3'd0;
       select_q   <= '0;
