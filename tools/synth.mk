@@ -22,10 +22,10 @@ $(TECH_OUTPUTS) &: $(TECH_DIR)/.stamps/tech.sha256
 
 # Synthesis
 $(SYNTH_NETLIST): $(SYNTH_DIR)/.stamps/rtl.sha256 $(SYNTH_DIR)/.stamps/sdc.sha256 $(SYNTH_DIR)/.stamps/script.sha256 $(TECH_OUTPUTS)
-	@if [ -z "$(RTL_SOURCES)" ]; then echo "synth: no RTL sources in rtl/"; exit 1; fi
+	@if [ -z "$(SYNTH_RTL)" ]; then echo "synth: no RTL sources"; exit 1; fi
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) TECH_DIR=$(TECH_DIR) SYNTH_SDC=$(SDC_FUNC) \
-	SYNTH_SOURCES="$(RTL_SOURCES)" \
+	SYNTH_SOURCES="$(SYNTH_RTL)" \
 	    $(SYNTH) --run-record $(SYNTH_DIR)/run_record.txt tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log > $(SYNTH_DIR)/summary.txt || true
 
@@ -46,7 +46,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/.stamps/rtl.sha256 $(EQUIV_DIR)/.stamps/equiv.
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/passed
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES)
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL)
 	$(TCLSH) tools/eqcheck/remove_port.tcl $(EQUIV_NETLIST) $(TOP) scan_out $(EQUIV_DIR)/in/net.v
 	@if [ ! -f $(EQUIV_HINTS)/hints.lec ]; then echo "equiv: no hints in $(EQUIV_HINTS), run make synth"; exit 1; fi
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
