@@ -12,7 +12,11 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
 # Sources
+# Release 1.6 is a metal-only ECO on release 1.5's base layers, so the layout is built from release 1.5's
+# receiver alignment (base/rtl) and the ECO build from rtl/ alone.
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+BASE_RTL_SOURCES := $(patsubst rtl/rx_lane_align.sv,base/rtl/rx_lane_align.sv,$(RTL_SOURCES))
+SYNTH_RTL ?= $(BASE_RTL_SOURCES)
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -61,7 +65,7 @@ pool-trial:
 	cp $(RTL_SOURCES) $(POOL_TRIAL_DIR)/rtl/
 	sed -i -E 's/(parameter int POOL_CHUNKS = )[0-9]+;/\1$(POOL_CHUNKS);/' $(POOL_TRIAL_DIR)/rtl/csi_agg_pkg.sv
 	grep -q 'POOL_CHUNKS = $(POOL_CHUNKS);' $(POOL_TRIAL_DIR)/rtl/csi_agg_pkg.sv
-	$(MAKE) synth cells RTL_SOURCES="$(addprefix $(POOL_TRIAL_DIR)/rtl/,$(notdir $(RTL_SOURCES)))" \
+	$(MAKE) synth cells SYNTH_RTL="$(addprefix $(POOL_TRIAL_DIR)/rtl/,$(notdir $(RTL_SOURCES)))" \
 	    SYNTH_DIR=$(POOL_TRIAL_DIR)/synth
 
 clean-synth:
@@ -71,7 +75,7 @@ clean-synth:
 # A stamp holds the hash of its inputs and is rewritten only when that hash changes, so a stage reruns on a change
 # of content and not of date.
 STAMP_INPUTS_tech = $(TECH_SCRIPTS) $(KIT_INPUTS) $(TECH_DIR)/.stamps/settings.txt
-STAMP_INPUTS_rtl = $(RTL_SOURCES)
+STAMP_INPUTS_rtl = $(SYNTH_RTL)
 STAMP_WORDS_rtl = $(TOP)
 STAMP_INPUTS_sdc = $(SDC_FILES)
 
@@ -102,8 +106,11 @@ model:
 # CI runs the function checks, the flow through detailed placement with its floorplan and spare-cell checks and
 # equivalence, and the early sign-off on the placed DEF. Each sign-off run has its own folder, since a run empties it.
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/csi_agg.toml
+SIGNOFF_CONFIG := signoff/csi_agg_eco.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+
+# The release is the ECO build, so the hand-off views are written from its database
+VIEWS_ODB = $(ECO_PNR_DIR)/final.odb
 # The chip trial's checks, its design and bench checks and its early check among them, need the block's hand-off
 # views (the gate-level model is the block's netlist), which only a layout build gives. CI compares the trial's
 # generated testbench with its source, and make signoff runs the trial whole.
@@ -115,34 +122,45 @@ ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) trial-bench
 	$(MAKE) ci-resets
+	$(MAKE) rx-release-rtl rx-release-base rx-release-mutants
 
 ci-layout: place check-floorplan
 	$(MAKE) $(PNR_DIR)/6_detail.def
 	$(MAKE) spares-report SPARES_DEF=$(PNR_DIR)/6_detail.def
 	$(MAKE) equiv
 	$(MAKE) equiv-placed EQUIV_PLACED_NETLIST=$(PNR_DIR)/5_stitch.v EQUIV_PLACED_DIR=$(BUILD)/ci/equiv_placed
+	$(MAKE) eco-equiv
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_stitch.def --out $(BUILD)/signoff/ci_early
 
 # Whole sign-off
-# Builds the layout to GDS from this checkout, runs the project's own checks and then the sign-off command, writes
-# and reads back the hand-off views, builds and signs off the chip trial on them with its flat timing, and holds
-# both levels' static drops to their shares. Every check runs even when an earlier one fails, and the target fails
-# at the end if any of them did.
+# Builds release 1.5's layout to GDS from this checkout and the ECO on it, runs the project's own checks and then
+# the sign-off command on the ECO build, writes and reads back the hand-off views, builds and signs off the chip
+# trial on them with its flat timing, and holds both levels' static drops to their shares. Every check runs even
+# when an earlier one fails, and the target fails at the end if any of them did.
 # SIGNOFF_RUN_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_RUN_OPTIONS ?=
-OWN_CHECKS := check-floorplan check-clock check-clock-routed check-margin scan-shift-final xcheck rc-correlation spares-report
+OWN_CHECKS := check-floorplan check-clock check-margin eco-check-clock-routed scan-shift-final xcheck rc-correlation \
+    spares-report eco-masks rx-release-rtl rx-release-base rx-release-mutants rx-release-gates-base rx-release-gates-eco
+OWN_CHECK_VARIABLES = RC_DEF=$(ECO_PNR_DIR)/final.def SPARES_DEF=$(ECO_PNR_DIR)/final.def \
+    SPARES_TAKEN=$(ECO_PNR_DIR)/eco_edits.tsv SPARES_BASE=$(PNR_DIR)/final.def SPARES_DIR=$(ECO_PNR_DIR)/reports/spares
 
-.PHONY: signoff scan-shift-final
-scan-shift-final: $(PNR_DIR)/final.v
-	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_DIR=$(BUILD)/scan/final
+.PHONY: signoff scan-shift-final rx-release-gates-base rx-release-gates-eco
+scan-shift-final: $(ECO_PNR_DIR)/final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/final.v SCAN_DIR=$(BUILD)/scan/final
 
-signoff: gds route-picture
+# The receive reset bench on each release's routed netlist
+rx-release-gates-base: $(PNR_DIR)/final.v
+	$(MAKE) rx-release-gates RX_RELEASE_NETLIST=$(PNR_DIR)/final.v RX_RELEASE_EXPECT=fail
+rx-release-gates-eco: $(ECO_PNR_DIR)/final.v
+	$(MAKE) rx-release-gates RX_RELEASE_NETLIST=$(ECO_PNR_DIR)/final.v RX_RELEASE_EXPECT=pass
+
+signoff: gds eco
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "signoff: own check $$check"; \
-	    $(MAKE) $$check RC_DEF=$(PNR_DIR)/final.def || failed="$$failed $$check"; \
+	    $(MAKE) $$check $(OWN_CHECK_VARIABLES) || failed="$$failed $$check"; \
 	done; \
 	echo "signoff: sign-off command"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed sign-off"; \
@@ -159,7 +177,7 @@ signoff: gds route-picture
 
 # README picture
 # Drawn from the layout's final DEF at a small size; the committed copy is this target's output.
-DOC_PICTURE_DEF ?= $(PNR_DIR)/final.def
+DOC_PICTURE_DEF ?= $(ECO_PNR_DIR)/final.def
 .PHONY: doc-picture
 doc-picture:
 	mkdir -p doc/images

@@ -1,6 +1,6 @@
 # Static drop shares of the chip and the block
 
-IR_SHARE_BLOCK_DIR ?= $(BUILD)/signoff/$(TOP)
+IR_SHARE_BLOCK_DIR ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 IR_SHARE_CHIP_DIR ?= $(CHIP_TRIAL_SIGNOFF_DIR)
 IR_SHARE_DIR ?= $(BUILD)/ir_share
 IR_SHARE_INSTANCE := u_csi_agg

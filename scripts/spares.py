@@ -32,8 +32,19 @@ ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\
 
 CHUNK = 2048
 
-# Use one worker per broken copy, which keeps the self-test within four CPU threads.
+# Check at most three broken copies at a time, which keeps the self-test within four CPU threads.
 COPY_WORKERS = 3
+
+# ECO edits
+EDIT_FIELDS = {"disconnect": 4, "connect": 4, "rename": 3, "reroute": 2}
+RETIRED_PREFIX = "retired_"
+
+# Allow a taken spare 20 um outside the box of its cluster's other cells when no base DEF is given.
+# In release 1.5 no spare or hold cell lies more than 11.04 um outside that box.
+CLUSTER_MARGIN = 20.0
+
+# List this many cells beyond reach per kind in the report, and all of them in a TSV beside it
+BEYOND_LISTED = 10
 
 
 class InputError(Exception):
@@ -254,17 +265,105 @@ def read_def(path):
     return layout
 
 
+# Read the ECO edit list
+
+def read_edits(path):
+    if not os.path.isfile(path):
+        raise InputError("missing file %s" % path)
+    edits = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            fields = line.rstrip("\r\n").split("\t")
+            if EDIT_FIELDS.get(fields[0]) != len(fields) or not all(fields):
+                raise InputError("%s line %d is not a disconnect, connect, rename or reroute edit: %s"
+                                 % (path, number, " ".join(line.split())[:160]))
+            edits.append(fields)
+    return edits
+
+
+# Follow each spare through the edits
+# A spare is taken when a connect or rename names it. Track renames in order, so an edit can name
+# the cell by its spare name or by its new one.
+def trace_edits(edits, prefix):
+    spare_form = re.compile(r"^%s_[^_]+_\d+_.+_\d+$" % re.escape(prefix))
+    origin = {}
+    taken = {}
+    retired = {}
+    for fields in edits:
+        action = fields[0]
+        if action == "rename":
+            old, new = fields[1:]
+            first = origin.pop(old, old)
+            origin[new] = first
+            if spare_form.match(first):
+                taken.setdefault(first, {"name": first, "pins": {}})["name"] = new
+            if new.startswith(RETIRED_PREFIX):
+                retired[new] = first
+        elif action in ("connect", "disconnect"):
+            instance, pin, net = fields[1:]
+            first = origin.get(instance, instance)
+            if action == "connect" and spare_form.match(first):
+                taken.setdefault(first, {"name": instance, "pins": {}})["pins"][pin] = net
+            elif action == "disconnect" and first in taken and taken[first]["pins"].get(pin) == net:
+                del taken[first]["pins"][pin]
+    return taken, retired
+
+
+# Read the base placement of some components
+
+def read_placements(path, names):
+    if not os.path.isfile(path):
+        raise InputError("missing file %s" % path)
+    found = {}
+    inside = seen = False
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = seen = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement.append(line.strip())
+            if not line.rstrip().endswith(";"):
+                continue
+            match = COMPONENT.match(" ".join(statement))
+            statement = []
+            if not match or unescape(match.group(1)) not in names:
+                continue
+            place = PLACEMENT.search(match.group(3))
+            found[unescape(match.group(1))] = {
+                "master": match.group(2),
+                "x": int(place.group(2)) if place else None,
+                "y": int(place.group(3)) if place else None,
+                "orient": place.group(4) if place else None,
+            }
+    if not seen:
+        raise InputError("no COMPONENTS section in %s" % path)
+    return found
+
+
 class Spares:
-    def __init__(self, settings, masters, layout):
+    def __init__(self, settings, masters, layout, taken=None, retired=None, base=None):
         self.settings = settings
         self.masters = masters
         self.layout = layout
         self.units = layout["units"]
         self.faults = []
+        self.findings = []
         self.lines = []
+        self.taken = taken
+        self.retired_names = retired or {}
+        self.base = base
+        self.beyond = {}
 
     def fault(self, kind, message):
         self.faults.append("%s: %s" % (kind, message))
+
+    def finding(self, kind, message):
+        self.findings.append("%s: %s" % (kind, message))
 
     def say(self, text=""):
         self.lines.append(text)
@@ -350,14 +449,34 @@ class Spares:
         # Sort the cells
         prefix = settings["prefix"] + "_"
         spare_name = re.compile(r"^%s_([^_]+)_(\d+)_(.+)$" % re.escape(settings["prefix"]))
-        clusters = defaultdict(lambda: {"region": None, "spares": [], "hold": None})
+        clusters = defaultdict(lambda: {"region": None, "spares": [], "hold": None, "taken": []})
         self.cell_cluster = {}
+        self.taken_cluster = {}
+        taken = self.taken or {}
+        taken_names = {record["name"] for record in taken.values()}
+        retired = []
         logic = []
         other_area = 0.0
         spare_area = 0.0
+
+        # Place the taken spares in their clusters
+        for original in sorted(taken):
+            record = taken[original]
+            region, number, rest = spare_name.match(original).groups()
+            kind, index = re.match(r"^(.+)_(\d+)$", rest).groups()
+            cluster_name = "%s_%s_%s" % (settings["prefix"], region, number)
+            clusters[cluster_name]["region"] = region
+            clusters[cluster_name]["taken"].append((kind, int(index), original, record["name"]))
+            record.update(kind=kind, cluster=cluster_name, region=region)
+            self.taken_cluster[record["name"]] = cluster_name
+
         for name, component in components.items():
             master = self.masters.get(component["master"])
-            if name.startswith(prefix):
+            if name in taken and name not in taken_names:
+                self.fault("taken spare", "%s is still in the DEF under its spare name, but the edits rename it %s"
+                           % (name, taken[name]["name"]))
+                continue
+            if name.startswith(prefix) and name not in taken_names:
                 match = spare_name.match(name)
                 if not match:
                     self.fault("input", "component %s has the spare prefix but not the spare name form" % name)
@@ -388,16 +507,22 @@ class Spares:
             if master["width"] is None:
                 continue
             other_area += master["width"] * master["height"]
-            if component["x"] is not None:
+            if self.taken is not None and name.startswith(RETIRED_PREFIX):
+                retired.append(name)
+            elif component["x"] is not None:
                 logic.append(name)
             else:
                 self.fault("input", "logic cell %s is not placed" % name)
         self.clusters = clusters
         self.logic = logic
+        self.retired = retired
         if not any(cluster["spares"] for cluster in clusters.values()):
             self.fault("no spares", "no component named %s<region>_<NN>_<kind>_<index>" % prefix)
+        for name in sorted(set(self.retired_names) - set(components)):
+            self.fault("retired cell", "%s, retired from %s, is not in the DEF" % (name, self.retired_names[name]))
 
         self.check_clusters()
+        self.check_taken()
         self.check_nets()
         reach = self.check_reach()
         self.write_report(spare_area, other_area, reach)
@@ -419,6 +544,7 @@ class Spares:
                 self.fault("wrong master", "%s is a %s, not a %s"
                            % (cluster["hold"], components[cluster["hold"]]["master"], settings["hold"]))
             counts = Counter(kind for kind, _, _ in cluster["spares"])
+            counts.update(kind for kind, _, _, _ in cluster["taken"])
             for kind, (master, count) in settings["kinds"].items():
                 if counts[kind] != count:
                     self.fault("cluster count", "cluster %s has %d %s, not %d"
@@ -432,7 +558,9 @@ class Spares:
 
             # Check the cell regions
             points = []
-            for name in [name for _, _, name in cluster["spares"]] + ([cluster["hold"]] if cluster["hold"] else []):
+            names = [name for _, _, name in cluster["spares"]] + ([cluster["hold"]] if cluster["hold"] else [])
+            names += [name for _, _, _, name in cluster["taken"] if name in components]
+            for name in names:
                 component = components[name]
                 if component["x"] is None or not self.sized(component):
                     continue
@@ -449,6 +577,61 @@ class Spares:
                 self.centres[cluster_name] = (self.microns(sum(x for x, _ in points) / len(points)),
                                               self.microns(sum(y for _, y in points) / len(points)))
 
+    # Check the taken spares
+    # A taken spare must keep its master and place, because a metal-only ECO cannot move a cell.
+    def check_taken(self):
+        settings = self.settings
+        components = self.layout["components"]
+        margin = round(CLUSTER_MARGIN * self.units)
+        for cluster_name in sorted(self.clusters):
+            cluster = self.clusters[cluster_name]
+            for kind, index, original, name in sorted(cluster["taken"]):
+                label = name if name == original else "%s (taken from %s)" % (name, original)
+                component = components.get(name)
+                if component is None:
+                    self.fault("taken spare", "%s is not in the DEF" % label)
+                    continue
+                if kind not in settings["kinds"]:
+                    self.fault("taken spare", "%s is of kind %s, which SPARE_CELLS does not list" % (label, kind))
+                elif component["master"] != settings["kinds"][kind][0]:
+                    self.fault("taken spare", "%s is a %s, not a %s"
+                               % (label, component["master"], settings["kinds"][kind][0]))
+                if component["x"] is None:
+                    self.fault("taken spare", "%s is not placed" % label)
+                    continue
+
+                # Compare with the base DEF
+                if self.base is not None:
+                    before = self.base.get(original)
+                    if before is None:
+                        self.fault("taken spare", "%s is not in the base DEF" % label)
+                    else:
+                        if component["master"] != before["master"]:
+                            self.fault("taken spare", "%s is a %s, but %s was a %s in the base DEF"
+                                       % (label, component["master"], original, before["master"]))
+                        now = (component["x"], component["y"], component["orient"])
+                        if now != (before["x"], before["y"], before["orient"]):
+                            was = "unplaced" if before["x"] is None else "at (%.3f, %.3f) um %s" % (
+                                self.microns(before["x"]), self.microns(before["y"]), before["orient"])
+                            self.fault("taken spare", "%s is at (%.3f, %.3f) um %s, but %s was %s in the base DEF"
+                                       % (label, self.microns(now[0]), self.microns(now[1]), now[2], original, was))
+
+                # Check that it stands in its cluster
+                if not self.sized(component):
+                    continue
+                others = [components[other] for _, _, other in cluster["spares"]]
+                others += [components[cluster["hold"]]] if cluster["hold"] else []
+                boxes = [self.box(other) for other in others if other["x"] is not None and self.sized(other)]
+                if not boxes:
+                    continue
+                x1, y1, x2, y2 = self.box(component)
+                gap = (max(0, min(box[0] for box in boxes) - x2, x1 - max(box[2] for box in boxes))
+                       + max(0, min(box[1] for box in boxes) - y2, y1 - max(box[3] for box in boxes)))
+                if gap > margin:
+                    self.fault("taken spare", "%s at (%.2f, %.2f) um lies %.1f um outside the cells of cluster %s"
+                               % (label, self.microns(x1 + x2) / 2, self.microns(y1 + y2) / 2, self.microns(gap),
+                                  cluster_name))
+
     # Check the cluster nets
     def check_nets(self):
         settings = self.settings
@@ -459,9 +642,20 @@ class Spares:
         undriven = set()
         reaching = set()
         missing = set()
+        watched = {name for name in self.taken_cluster if name in components} | set(self.retired)
+
+        # Let a taken spare keep an input on its own cluster's tie net
+        def member(instance, pin, cluster_name):
+            if cell_cluster.get(instance) == cluster_name:
+                return True
+            if self.taken_cluster.get(instance) != cluster_name or instance not in components:
+                return False
+            master = self.masters.get(components[instance]["master"])
+            return bool(master) and pin in master["inputs"]
+
         for net, record in self.layout["nets"].items():
             touched = {cell_cluster[instance] for instance, _ in record["pins"] if instance in cell_cluster}
-            if not touched:
+            if not touched and not (watched and any(instance in watched for instance, _ in record["pins"])):
                 continue
             driven = False
             for instance, pin in record["pins"]:
@@ -476,17 +670,17 @@ class Spares:
                     continue
                 master = self.masters.get(component["master"])
                 driven = driven or bool(master and pin in master["outputs"])
-                if instance in cell_cluster:
+                if instance in cell_cluster or instance in watched:
                     pin_net[(instance, pin)] = net
             if not driven:
                 undriven.add(net)
             for cluster_name in sorted(touched):
                 inside = ["%s/%s" % (instance, pin) for instance, pin in record["pins"]
-                          if cell_cluster.get(instance) == cluster_name]
+                          if member(instance, pin, cluster_name)]
                 outside = ["port %s" % pin if instance == "PIN" else "%s/%s" % (instance, pin)
                            for instance, pin in record["pins"]
                            if (instance == "PIN" or instance in components)
-                           and cell_cluster.get(instance) != cluster_name]
+                           and not member(instance, pin, cluster_name)]
                 if outside:
                     reaching.add(net)
                     self.fault("connected to logic", "net %s joins %s of cluster %s to %s"
@@ -516,6 +710,33 @@ class Spares:
                             self.fault("wrong tie", "%s/%s is on net %s, not on the %s net of %s"
                                        % (name, pin, net, level, hold))
 
+        # Check the taken spare pins
+        # Any net may hold a taken spare's pins, but every input must be driven and every connect edit applied.
+        for original, record in sorted((self.taken or {}).items()):
+            name = record["name"]
+            if name not in components:
+                continue
+            master = self.masters.get(components[name]["master"])
+            for pin in sorted(master["inputs"] if master else []):
+                net = pin_net.get((name, pin))
+                if net is None:
+                    self.fault("floating input", "%s/%s is on no net" % (name, pin))
+                elif net in undriven:
+                    self.fault("floating input", "%s/%s is on net %s, which nothing drives" % (name, pin, net))
+            for pin, net in sorted(record["pins"].items()):
+                if pin_net.get((name, pin)) != net:
+                    now = pin_net.get((name, pin))
+                    self.fault("taken spare", "%s/%s is on %s, but the edits connect it to %s"
+                               % (name, pin, "net %s" % now if now else "no net", net))
+
+        # Check the retired cells
+        for name in self.retired:
+            for pin in sorted(self.masters[components[name]["master"]]["outputs"]):
+                if (name, pin) in pin_net:
+                    self.fault("output on a net", "retired cell %s/%s is on net %s"
+                               % (name, pin, pin_net[(name, pin)]))
+        self.pin_net = pin_net
+
     # Measure the spare reach
     def check_reach(self):
         components = self.layout["components"]
@@ -537,9 +758,12 @@ class Spares:
                     by_kind[kind].append(name)
         reach = {}
         limit = self.settings["reach"]
+        # Report the cells beyond the remaining spares as findings, because an ECO uses up spares.
+        report = self.fault if self.taken is None else self.finding
+        remaining = "" if self.taken is None else "remaining "
         for kind in self.settings["kinds"]:
             if not by_kind[kind]:
-                self.fault("out of reach", "no placed spare of kind %s" % kind)
+                report("out of reach", "no placed %sspare of kind %s" % (remaining, kind))
                 continue
             spares = numpy.unique(centres(by_kind[kind]), axis=0)
             distance = numpy.empty(len(logic))
@@ -553,10 +777,14 @@ class Spares:
             over = int(numpy.count_nonzero(distance > limit))
             reach[kind] = (self.logic[farthest], logic[farthest], float(distance[farthest]), over, len(by_kind[kind]))
             if over:
-                self.fault("out of reach", "%d logic cells lie farther than %.1f um from any %s spare, "
-                           "the farthest %s at (%.2f, %.2f) um by %.1f um"
-                           % (over, limit, kind, self.logic[farthest], logic[farthest][0], logic[farthest][1],
-                              distance[farthest]))
+                report("out of reach", "%d logic cells lie farther than %.1f um from any %s%s spare, "
+                       "the farthest %s at (%.2f, %.2f) um by %.1f um"
+                       % (over, limit, remaining, kind, self.logic[farthest], logic[farthest][0], logic[farthest][1],
+                          distance[farthest]))
+                rows = numpy.flatnonzero(distance > limit)
+                rows = rows[numpy.argsort(-distance[rows], kind="stable")]
+                self.beyond[kind] = [(self.logic[row], logic[row][0], logic[row][1], float(distance[row]))
+                                     for row in rows]
         return reach
 
     def write_report(self, spare_area, other_area, reach):
@@ -573,6 +801,9 @@ class Spares:
         holds = sum(1 for cluster in self.clusters.values() if cluster["hold"])
         self.say("spares: %d clusters, %d spares, %d hold cells, %d logic cells"
                  % (len(names), spares, holds, len(self.logic)))
+        if self.taken is not None:
+            self.say("spares: %d spares taken by the ECO and counted as logic, %d retired cells"
+                     % (len(self.taken), len(self.retired)))
 
         # List each cluster
         self.say()
@@ -584,12 +815,13 @@ class Spares:
             centre = self.centres.get(name)
             place = "(%8.2f, %8.2f) um" % centre if centre else "(unplaced)"
             listed = " ".join("%s %d" % (kind, counts[kind]) for kind in kinds + sorted(set(counts) - set(kinds)))
-            self.say("  %-*s  %-8s %s  %s, hold %d"
-                     % (width, name, cluster["region"], place, listed, 1 if cluster["hold"] else 0))
+            taken = ", taken %d" % len(cluster["taken"]) if cluster["taken"] else ""
+            self.say("  %-*s  %-8s %s  %s, hold %d%s"
+                     % (width, name, cluster["region"], place, listed, 1 if cluster["hold"] else 0, taken))
 
         # Count the spares by region and kind
         self.say()
-        self.say("Spares by region and kind")
+        self.say("Spares by region and kind" if self.taken is None else "Remaining spares by region and kind")
         table = defaultdict(Counter)
         for cluster in self.clusters.values():
             row = table[cluster["region"]]
@@ -607,6 +839,8 @@ class Spares:
             totals.update(table[region])
         for region, row in [(region, table[region]) for region in regions] + [("total", totals)]:
             self.say("  %-8s" % region + "".join(" %*d" % (max(5, len(column)), row[column]) for column in columns))
+        if self.taken is not None:
+            self.write_taken(names, kinds)
 
         # Compare the areas
         self.say()
@@ -624,33 +858,116 @@ class Spares:
                 continue
             name, (x, y), distance, over, count = reach[kind]
             verdict = "ok" if not over else "OVER, %d logic cells beyond" % over
+            if over and self.taken is not None:
+                verdict = "finding, %d logic cells beyond" % over
             self.say("  %-6s %4d spares  farthest %s at (%.2f, %.2f) um, %.1f um  %s"
                      % (kind, count, name, x, y, distance, verdict))
 
+        # Name the farthest cells beyond the remaining spares
+        if self.taken is None:
+            return
+        for kind in kinds:
+            cells = self.beyond.get(kind)
+            if not cells:
+                continue
+            self.say()
+            self.say("Logic cells beyond %.1f um of any remaining %s spare (%d, the farthest %d listed)"
+                     % (settings["reach"], kind, len(cells), min(len(cells), BEYOND_LISTED)))
+            for name, x, y, distance in cells[:BEYOND_LISTED]:
+                self.say("  %-40s (%8.2f, %8.2f) um  %6.1f um" % (name, x, y, distance))
+
+    # List the spares the ECO took and the cells it retired
+    def write_taken(self, names, kinds):
+        components = self.layout["components"]
+        self.say()
+        self.say("Taken spares (spare, kind, cluster, region, new name, nets from the edits)")
+        rows = [(original, record) for cluster_name in names
+                for _, _, original, _ in sorted(self.clusters[cluster_name]["taken"])
+                for record in [self.taken[original]]]
+        if not rows:
+            self.say("  none")
+        width = max([len(original) for original, _ in rows] + [5])
+        new_width = max([len(record["name"]) for _, record in rows] + [8])
+        for original, record in rows:
+            nets = " ".join("%s=%s" % (pin, net) for pin, net in sorted(record["pins"].items())) or "no connect edits"
+            self.say("  %-*s  %-6s %-16s %-8s %-*s  %s" % (width, original, record["kind"], record["cluster"],
+                                                         record["region"], new_width, record["name"], nets))
+
+        # Count the taken spares by region and kind
+        self.say()
+        self.say("Taken spares by region and kind")
+        table = defaultdict(Counter)
+        for _, record in rows:
+            table[record["region"]][record["kind"]] += 1
+        regions = list(self.settings["regions"]) + sorted(set(table) - set(self.settings["regions"]), key=str)
+        columns = kinds + sorted({kind for row in table.values() for kind in row} - set(kinds))
+        self.say("  %-8s" % "region" + "".join(" %*s" % (max(5, len(column)), column) for column in columns)
+                 + " taken")
+        totals = Counter()
+        for region in regions:
+            totals.update(table[region])
+        for region, row in [(region, table[region]) for region in regions] + [("total", totals)]:
+            self.say("  %-8s" % region + "".join(" %*d" % (max(5, len(column)), row[column]) for column in columns)
+                     + " %5d" % sum(row.values()))
+
+        # List the retired cells
+        self.say()
+        self.say("Retired cells (master, output)")
+        if not self.retired:
+            self.say("  none")
+        width = max([len(name) for name in self.retired] + [5])
+        for name in sorted(self.retired):
+            outputs = sorted(self.masters[components[name]["master"]]["outputs"])
+            used = ["%s on %s" % (pin, self.pin_net[(name, pin)]) for pin in outputs if (name, pin) in self.pin_net]
+            self.say("  %-*s  %-26s %s" % (width, name, components[name]["master"], ", ".join(used) or "open"))
+
 
 # Run the check and write the report
-def check(def_path, settings_path, lef_paths, report_path, quiet=False):
+def check(def_path, settings_path, lef_paths, report_path, quiet=False, taken_path=None, base_path=None):
     started = time.time()
     checker = None
+    findings = []
     try:
         settings = load_settings(settings_path)
         masters = read_lefs(lef_paths)
         layout = read_def(def_path)
-        checker = Spares(settings, masters, layout)
+        taken = retired = base = None
+        if taken_path:
+            taken, retired = trace_edits(read_edits(taken_path), settings["prefix"])
+            if base_path:
+                base = read_placements(base_path, set(taken))
+        checker = Spares(settings, masters, layout, taken, retired, base)
         checker.run()
-        lines, faults = checker.lines, checker.faults
+        lines, faults, findings = checker.lines, checker.faults, checker.findings
     except InputError as error:
         lines, faults = [], ["input: %s" % error]
-    lines = ["spares: %s" % def_path] + lines
+    head = ["spares: %s" % def_path]
+    if taken_path:
+        head.append("spares: taken spares from %s, base placement from %s" % (taken_path, base_path or "none"))
+    lines = head + lines
     lines.append("")
+
+    # Write every cell beyond the remaining spares to a list beside the report
+    if report_path and checker is not None and checker.beyond and taken_path:
+        beyond_path = os.path.splitext(report_path)[0] + "_beyond.tsv"
+        os.makedirs(os.path.dirname(os.path.abspath(beyond_path)), exist_ok=True)
+        with open(beyond_path, "w") as handle:
+            handle.write("kind\tcell\tx_um\ty_um\tdistance_um\n")
+            for kind, cells in checker.beyond.items():
+                for name, x, y, distance in cells:
+                    handle.write("%s\t%s\t%.2f\t%.2f\t%.1f\n" % (kind, name, x, y, distance))
+        lines.append("spares: %d findings, every cell beyond reach is listed in %s" % (len(findings), beyond_path))
+    elif taken_path:
+        lines.append("spares: %d findings" % len(findings))
     lines.append("spares: %d faults, checked in %.1f s" % (len(faults), time.time() - started))
+    notes = ["spares: finding: %s" % finding for finding in findings]
     errors = ["spares: error: %s" % fault for fault in faults]
     if report_path:
         os.makedirs(os.path.dirname(os.path.abspath(report_path)), exist_ok=True)
         with open(report_path, "w") as handle:
-            handle.write("\n".join(lines + errors) + "\n")
+            handle.write("\n".join(lines + notes + errors) + "\n")
     if not quiet:
-        print("\n".join(lines + errors))
+        print("\n".join(lines + notes + errors))
         print("spares: %s" % ("FAIL" if faults else "PASS"))
     return checker, errors
 
@@ -697,6 +1014,14 @@ def broken_copies(checker, def_path, folder):
     if len(tied) < 2:
         raise InputError("self-test: fewer than two spare inputs sit cleanly on their low nets")
 
+    def move(component, name, target):
+        line = re.compile(r"^(\s*-\s+%s\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*)-?\d+\s+-?\d+"
+                          % re.escape(component["raw"]), re.M)
+        match = line.search(text, components_at, nets_at)
+        if not match:
+            raise InputError("self-test: component %s is not in the DEF text" % name)
+        return text[:match.end(1)] + "%d %d" % target + text[match.end():]
+
     def take_off(source, name, pin):
         edited, count = re.subn(r"\(\s*%s\s+%s\s*\)" % (re.escape(name), re.escape(pin)), "", source[nets_at:], count=1)
         if count != 1:
@@ -742,23 +1067,46 @@ def broken_copies(checker, def_path, folder):
             break
     if target is None:
         raise InputError("self-test: no place in another region for %s" % name)
-    line = re.compile(r"^(\s*-\s+%s\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*)-?\d+\s+-?\d+"
-                      % re.escape(spare["raw"]), re.M)
-    match = line.search(text, components_at, nets_at)
-    if not match:
-        raise InputError("self-test: component %s is not in the DEF text" % name)
-    moved = text[:match.end(1)] + "%d %d" % target + text[match.end():]
-    write("spare moved into another region", moved, "outside its region", name)
-    del moved
+    write("spare moved into another region", move(spare, name, target), "outside its region", name)
 
     # Take a spare input off its tie net
     name, pin, low = tied[1]
     write("spare input off its tie net", take_off(text, name, pin), "floating input", "%s/%s" % (name, pin))
+    if checker.taken is None:
+        return copies
+
+    # Move a taken spare out of its cluster but keep it in its region
+    margin = 2 * round(CLUSTER_MARGIN * checker.units)
+    found = sorted(name for name in checker.taken_cluster
+                   if name in components and components[name]["x"] is not None and checker.sized(components[name]))
+    if not found:
+        raise InputError("self-test: no placed taken spare to move")
+    name = found[0]
+    spare = components[name]
+    x1, y1, x2, y2 = checker.box(spare)
+    cluster = checker.clusters[checker.taken_cluster[name]]
+    others = [checker.box(components[other]) for other in [other for _, _, other in cluster["spares"]]
+              + [cluster["hold"]] if other and components[other]["x"] is not None]
+    if not others:
+        raise InputError("self-test: cluster %s has no placed cell beside %s" % (checker.taken_cluster[name], name))
+    left, bottom = min(box[0] for box in others), min(box[1] for box in others)
+    right, top = max(box[2] for box in others), max(box[3] for box in others)
+    target = None
+    for logic_name in checker.logic:
+        component = components[logic_name]
+        x, y = component["x"], component["y"]
+        gap = (max(0, left - (x + x2 - x1), x - right) + max(0, bottom - (y + y2 - y1), y - top))
+        if gap > margin and checker.region_of((2 * x + x2 - x1) // 2, (2 * y + y2 - y1) // 2) == cluster["region"]:
+            target = (x, y)
+            break
+    if target is None:
+        raise InputError("self-test: no place outside its cluster for %s" % name)
+    write("taken spare moved", move(spare, name, target), "taken spare", name)
     return copies
 
 
-def copy_errors(def_path, settings_path, lef_paths, report_path):
-    return check(def_path, settings_path, lef_paths, report_path, quiet=True)[1]
+def copy_errors(def_path, settings_path, lef_paths, report_path, taken_path, base_path):
+    return check(def_path, settings_path, lef_paths, report_path, True, taken_path, base_path)[1]
 
 
 def main():
@@ -768,9 +1116,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--self-test", metavar="FOLDER", help="also check that broken copies written there fail")
+    parser.add_argument("--taken", metavar="EDITS", help="ECO edit list, whose connect and rename lines take spares")
+    parser.add_argument("--base", metavar="BASE_DEF", help="DEF before the ECO, to compare the taken spares with")
     arguments = parser.parse_args()
+    if arguments.base and not arguments.taken:
+        parser.error("--base needs --taken")
 
-    checker, errors = check(arguments.def_path, arguments.settings, arguments.lef, arguments.report)
+    checker, errors = check(arguments.def_path, arguments.settings, arguments.lef, arguments.report,
+                            taken_path=arguments.taken, base_path=arguments.base)
     status = 1 if errors else 0
     if not arguments.self_test:
         return status
@@ -789,7 +1142,8 @@ def main():
         print("self-test: checking %s (%s)" % (label, path))
     sys.stdout.flush()
     with ProcessPoolExecutor(max_workers=COPY_WORKERS) as pool:
-        runs = [pool.submit(copy_errors, path, arguments.settings, arguments.lef, path[:-4] + ".txt")
+        runs = [pool.submit(copy_errors, path, arguments.settings, arguments.lef, path[:-4] + ".txt",
+                            arguments.taken, arguments.base)
                 for label, path, kind, token in copies]
         results = [run.result() for run in runs]
     missed = 0

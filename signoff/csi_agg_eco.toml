@@ -1,12 +1,27 @@
-# Skien-CSIAGG sign-off configuration
+# Skien-CSIAGG sign-off configuration of the metal-only ECO
 
 include = "signoff/csi_agg.limits.toml"
 design = "design.json"
 
+# The ECO build: the changed RTL's synthesis and release 1.5's routed layout with the patch
 [files]
-synth = "build/synth/csi_agg.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "build/eco/synth/csi_agg.v"
+def = "build/eco/pnr/final.def"
+gds = "build/eco/pnr/final.gds"
+
+# Base layers of release 1.5
+# The patch changes wires and vias on met3 and below. The grid's masks and met4 stay as release 1.5 drew them.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["via3", "met4", "via4", "met5"]
+
+# Receive reset release
+[[extra_bench]]
+top = "rx_release_tb"
+files = ["tests/rx_release/rx_release_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
 
 # Modes
 [[mode]]
