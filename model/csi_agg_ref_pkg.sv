@@ -164,6 +164,7 @@ package csi_agg_ref_pkg;
     bit [31:0] header_flip;
     bit crc_bad;
     bit sync_bad;
+    bit across_release;
     bit overflow;
     int skew;
     int trailing;
@@ -439,7 +440,8 @@ package csi_agg_ref_pkg;
       int word_count;
       record = '{ecc: ECC_CLEAN, usable: 1, long_packet: 0, crc_bad: 0, unmatched: 0, lost: 0, overflow: 0};
       rx_log[packet.receiver].push_back(packet);
-      if (packet.sync_bad) begin
+      // A bad sync byte, or a burst already running when rst_rx_n released, gives no entry and no count
+      if (packet.sync_bad || packet.across_release) begin
         record.lost = 1;
         record.usable = 0;
         rx_records[packet.receiver].push_back(record);
