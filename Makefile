@@ -156,6 +156,30 @@ rx-release-gates-base: $(PNR_DIR)/final.v
 rx-release-gates-eco: $(ECO_PNR_DIR)/final.v
 	$(MAKE) rx-release-gates RX_RELEASE_NETLIST=$(ECO_PNR_DIR)/final.v RX_RELEASE_EXPECT=pass
 
+# Timing of the patch nets at every corner in both modes, on the sign-off run's parasitics, after a core of the
+# receivers clocked at 2 ns is seen to fail
+ECO_TIMING_DIR ?= $(ECO_PNR_DIR)/reports/timing
+ECO_TIMING_SPEF_DIR ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics
+ECO_TIMING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+eco_timing_env = ECO_TIMING_NETLIST=$(ECO_PNR_DIR)/final.v ECO_TIMING_SPEF=$(ECO_TIMING_SPEF_DIR)/$(1).spef \
+    ECO_TIMING_CORNER=$(1) ECO_TIMING_MODE=$(2) ECO_TIMING_TABLE=$(ECO_TIMING_DIR)/$(1)_$(2).tsv ECO_TIMING_TOP=$(TOP) \
+    ECO_TIMING_SRAM_LIB=$(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib ECO_EDITS=$(ECO_PNR_DIR)/eco_edits.tsv
+
+.PHONY: eco-timing
+eco-timing: $(ECO_PNR_DIR)/final.v scripts/eco_timing.tcl
+	@mkdir -p $(ECO_TIMING_DIR)/broken
+	sed 's/-name clk_rx -period 20.0/-name clk_rx -period 2.0/' $(SDC_FUNC) > $(ECO_TIMING_DIR)/broken/func_2ns.sdc
+	grep -q 'clk_rx -period 2.0' $(ECO_TIMING_DIR)/broken/func_2ns.sdc
+	if $(call eco_timing_env,ss_100C_1v60,func) ECO_TIMING_SDC=$(ECO_TIMING_DIR)/broken/func_2ns.sdc \
+	    ECO_TIMING_TABLE=$(ECO_TIMING_DIR)/broken/table.tsv sta -no_init -no_splash -exit scripts/eco_timing.tcl \
+	    > $(ECO_TIMING_DIR)/broken/run.log 2>&1; then \
+	    echo "eco-timing: the patch passed with clk_rx at 2 ns"; exit 1; fi
+	grep 'a patch net misses timing' $(ECO_TIMING_DIR)/broken/run.log
+	$(foreach corner,$(ECO_TIMING_CORNERS),$(foreach mode,func shift,$(call eco_timing_env,$(corner),$(mode)) \
+	    sta -no_init -no_splash -exit scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/$(corner)_$(mode).log 2>&1 \
+	    || { tail -n 5 $(ECO_TIMING_DIR)/$(corner)_$(mode).log; exit 1; }; \
+	    grep '^eco_timing: .*worst' $(ECO_TIMING_DIR)/$(corner)_$(mode).log;))
+
 signoff: gds eco
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
