@@ -31,9 +31,12 @@ define run_eco_step
 endef
 
 # Synthesis of the changed RTL
-# The recursive call keeps its own stamps, so the netlist is rewritten only when the RTL changes.
+# The recursive call keeps its own stamps, so the netlist is rewritten only when the RTL changes. Inside that call
+# the synthesis rule owns the netlist, and this rule must not add its forced prerequisite to it.
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(ECO_SYNTH_DIR)))
 $(ECO_SYNTH_NETLIST): FORCE
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(RTL_SOURCES)"
+endif
 
 # Equivalence of the changed RTL and its synthesis
 .PHONY: eco-equiv
