@@ -232,6 +232,62 @@ narrow channels. From detailed routing on, timing uses OpenRCX's extraction
 of each corner, not the layer RC, and the ECO repairs load, slew, hold and
 setup on it.
 
+Metal-only ECO
+--------------
+
+Release 1.6 changes function without touching the base layers of release
+1.5. The flow builds release 1.5's layout as above, from ``rtl/`` with
+``base/rtl/rx_lane_align.sv`` in place of its namesake, and then patches its
+final database under ``build/eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 52
+
+   * - Step
+     - Script
+     - Saves
+   * - Synthesis of ``rtl/``
+     - the synthesis script in ``tools/``
+     - ``build/eco/synth/<top>.v``
+   * - Mapping onto spares
+     - ``scripts/eco_map.py``
+     - ``build/eco/pnr/eco_edits.tsv`` and ``reports/eco_map.rpt``
+   * - Pin edits and names
+     - ``flow/eco_patch.tcl`` (``ECO_STEP=edit``)
+     - ``11_edit.odb``, ``.def``
+   * - Patch route
+     - ``flow/eco_patch.tcl`` (``ECO_STEP=route``)
+     - ``11_route.def``
+   * - Splice
+     - ``scripts/eco_splice.py``
+     - ``11_patch.def``
+   * - Final database
+     - ``flow/eco_patch.tcl`` (``ECO_STEP=final``)
+     - ``final.odb``, ``.def``, ``.v``, ``.sdc``, the SPEF of each corner
+   * - GDS merge and masks
+     - ``flow/gds.py``, ``scripts/eco_masks.py``
+     - ``final.gds`` and ``reports/masks.tsv``
+
+The mapping simulates random words through release 1.5's synthesis and the
+new one, with equal words on registers of equal name, and takes a register
+as changed where its next state or its reset differs. Each changed register
+goes to the nearest free spare of its kind, so that the longest span is as
+short as it can be, and takes its clock, reset and scan enable from the
+nearest net of the same tree whose wiring stays below met4. Its data, scan
+input and output stay on the register's own nets, so the spare takes the
+register's place in its scan chain. A register whose fan-in logic changed
+stops the mapping, because such a patch needs spare gates, which this
+script does not yet place.
+
+The spare then takes the register's name, and the retired cell is named
+``retired_<register>``, because the equivalence check pairs registers by name
+first. The patch route holds every other signal net as special wiring, so
+the router can only avoid it, blocks met4 and met5, and routes the changed
+nets on met1 to met3. Only their wiring goes into the release's DEF. The
+sign-off configuration ``signoff/csi_agg_eco.toml`` compares the result
+with release 1.5's DEF under ``[frozen]``.
+
 Make targets
 ------------
 
@@ -282,8 +338,19 @@ constraints and kit files that the stage reads.
      - Pictures of the placed and routed layout
    * - ``make ci``
      - The checks that CI runs, through the placed DEF
+   * - ``make eco``, ``make eco-equiv``, ``make eco-timing``
+     - The metal-only ECO with its masks and picture, the equivalence of
+       ``rtl/`` with its synthesis, and the patch nets' timing at every
+       corner in both modes on the sign-off run's parasitics
+   * - ``make rx-release-rtl``, ``make rx-release-base``, ``make
+       rx-release-mutants``, ``make rx-release-gates-eco``, ``make
+       rx-release-gates-base``
+     - The receive reset bench on ``rtl/`` (pass), on release 1.5's RTL
+       (must fail), on mutants of the changed resets, and on each release's
+       routed netlist
    * - ``make signoff``
-     - The layout to GDS, all project checks, then the whole sign-off
+     - The layout to GDS, the ECO, all project checks, then the whole
+       sign-off of the ECO build
    * - ``make layout-clean``
      - Removes the layout stages' databases and reports
 
