@@ -1414,6 +1414,21 @@ that lacks a kind or its tie cell, and on a logic cell beyond the reach.
 ``make signoff`` runs it on the final layout, and CI on the detailed
 placement.
 
+Spares taken
+~~~~~~~~~~~~
+
+Release 1.6 took 12 ``dffr1`` spares in the west region for the receivers'
+new reset values (three in each receiver), and no spare of another kind.
+Each taken spare carries the register's name, and the register cell it
+replaced stays in place as ``retired_<register>`` with its output open. With
+``--taken`` the spare report checks the taken spares against release 1.5's
+places and lists a logic cell beyond the reach of the remaining spares as a
+finding rather than a fault. After release 1.6 the farthest logic cell from
+a remaining ``dffr1`` lies 353.3 um away, in the receivers' corner of the
+west region, so a later reset-to-1 register there would be built from a
+``dffr0`` and two inverters, whose scan bit then shifts inverted. Every other
+kind keeps its 150 um reach.
+
 Hand-off views
 --------------
 

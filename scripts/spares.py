@@ -279,7 +279,8 @@ def read_edits(path):
             if EDIT_FIELDS.get(fields[0]) != len(fields) or not all(fields):
                 raise InputError("%s line %d is not a disconnect, connect, rename or reroute edit: %s"
                                  % (path, number, " ".join(line.split())[:160]))
-            edits.append(fields)
+            # Names in the edits carry the database's escapes, as the DEF's do
+            edits.append([fields[0]] + [unescape(field) for field in fields[1:]])
     return edits
 
 
