@@ -401,17 +401,19 @@ def check_sdc(args):
 
 # Static timing against the sign-off
 
-def read_figures(path):
+def read_figures(path, name):
     figures = {}
     with open(path) as handle:
         for row in csv.DictReader(handle):
-            figures[row["figure"]] = float(row["value"])
+            if row["name"] == name:
+                figures[row["figure"]] = float(row["value"])
     return figures
 
 
 def check_slack(args):
     check = Check("slack")
-    figures = read_figures(args.figures)
+    figures = read_figures(args.figures, args.name)
+    check.expect(len(figures) > 0, f"{args.figures} has no figures of {args.name}")
     rows = []
     for path in args.tables:
         with open(path) as handle:
@@ -577,6 +579,7 @@ def main():
 
     slack = commands.add_parser("slack", help="worst slack against the sign-off's figures")
     slack.add_argument("--figures", required=True)
+    slack.add_argument("--name", required=True, help="the sign-off configuration whose figures are compared")
     slack.add_argument("--modes", nargs="+", required=True)
     slack.add_argument("--corners", nargs="+", required=True)
     slack.add_argument("--tolerance", type=float, default=SLACK_TOLERANCE, help="ns")
