@@ -92,6 +92,7 @@ views:
 # buffers taken for the macro.
 VIEWS_CHECK := $(PYTHON) scripts/views/check_views.py
 VIEWS_FIGURES := runs/signoff.csv
+VIEWS_FIGURES_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 VIEWS_BROKEN_PIN := lane_data[0]
 VIEWS_BROKEN_MACRO := sky130_fd_sc_hd__buf_4
 VIEWS_BROKEN_CORNER := ss_100C_1v60
@@ -166,7 +167,7 @@ views-check:
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call run_views_timer,sta_slack,slack_$(mode)_$(corner),\
 	    $(call VIEWS_TIMER_ENV,$(corner)) CHECK_MODE=$(mode) CHECK_SDC=$(VIEWS_DIR)/$(TOP)_$(mode).sdc \
 	    CHECK_TABLE=$(VIEWS_CHECK_DIR)/slack_$(mode)_$(corner).tsv)))
-	$(VIEWS_CHECK) slack --figures $(VIEWS_FIGURES) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
+	$(VIEWS_CHECK) slack --figures $(VIEWS_FIGURES) --name $(VIEWS_FIGURES_NAME) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
 	    --tables $(VIEWS_CHECK_DIR)/slack_*.tsv
 	@echo "views-check: the func constraints with a 12.0 ns core clock must fail"
 	sed 's/^create_clock -name clk_core -period 12.500000 /create_clock -name clk_core -period 12.000000 /' \
@@ -175,7 +176,7 @@ views-check:
 	$(call run_views_timer,sta_slack,broken/slack_func_ss_100C_1v60,\
 	    $(call VIEWS_TIMER_ENV,ss_100C_1v60) CHECK_MODE=func CHECK_SDC=$(VIEWS_CHECK_DIR)/broken/func_12ns.sdc \
 	    CHECK_TABLE=$(VIEWS_CHECK_DIR)/broken/slack_func_ss_100C_1v60.tsv)
-	if $(VIEWS_CHECK) slack --figures $(VIEWS_FIGURES) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
+	if $(VIEWS_CHECK) slack --figures $(VIEWS_FIGURES) --name $(VIEWS_FIGURES_NAME) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
 	    --tables $(VIEWS_CHECK_DIR)/broken/slack_func_ss_100C_1v60.tsv \
 	    $(filter-out %/slack_func_ss_100C_1v60.tsv,$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/slack_$(mode)_$(corner).tsv))) \
 	    > $(VIEWS_CHECK_DIR)/broken/slack.log 2>&1; then \
