@@ -191,6 +191,7 @@ signoff: gds eco
 	echo "signoff: hand-off views and their read-back"; \
 	$(MAKE) views || failed="$$failed views"; \
 	$(MAKE) views-check || failed="$$failed views-check"; \
+	$(MAKE) views-abstract-base || failed="$$failed views-abstract-base"; \
 	echo "signoff: chip trial, its sign-off command and its flat timing"; \
 	$(MAKE) trial-signoff CHIP_TRIAL_SIGNOFF_OPTIONS="$(SIGNOFF_RUN_OPTIONS)" || failed="$$failed trial-signoff"; \
 	$(MAKE) trial-flat || failed="$$failed trial-flat"; \
