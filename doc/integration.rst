@@ -8,8 +8,11 @@ end, the USB device controller and the register bus. The behaviour at its
 ports is defined in *Skien-CSIAGG interface*, and its construction in
 *Skien-CSIAGG specification*. These notes give what you need to place the
 block in the chip, connect it and close the chip's timing around it. The
-figures are from run 39, the build of release 1.5 that passed the whole
-sign-off, unless another run is named. The tools that build the block are listed in *Tools*,
+figures are from run 41, the build of release 1.6 that passed the whole
+sign-off, unless another run is named. Release 1.6 is a metal-only ECO of
+release 1.5: its pins, abstract, outline, grid and every mask above met3 are
+release 1.5's, so a chip floorplanned round release 1.5 takes it unchanged,
+and only the timing models, the netlist, the SPEF and the GDS are new. The tools that build the block are listed in *Tools*,
 in the ``tools/`` folder.
 
 Pins
@@ -323,10 +326,12 @@ domain.
 
 The chain lengths are those of the stitching of runs 35 and 39, which
 orders the flops by place, so a new layout can move a few flops between the
-chains of one domain. No chain holds more than 1,000 flops, and the 476 spare
-flops are in none. The scan shift simulation of run 39 shifted a pattern
-through all 16 chains, through the clock gates' copies and the pin buffers
-as well.
+chains of one domain. No chain holds more than 1,000 flops, and the 464
+untaken spare flops are in none. The 12 spare flops that release 1.6 took
+stand in the chains in place of the registers they replace, with the same
+names, so the chain order and lengths above are unchanged. The scan shift
+simulation of run 41 shifted a pattern through all 16 chains, through the
+clock gates' copies and the pin buffers as well.
 
 Hold ``scan_mode`` high for the whole test, so that the reset synchronizers
 pass the reset pins straight through and the macros stay deselected.
@@ -401,7 +406,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views/``, and ``make views-check`` reads each one back (run 39). The
+``build/views/``, and ``make views-check`` reads each one back (run 41).
+``make views-abstract-base`` reads the abstract back against the one written
+from release 1.5's layout, and the two gave the same 658 rows of pins,
+shapes and antenna figures (run 41). The
 target never rebuilds the layout, and it fails if an input is missing or if
 any view is empty.
 
@@ -488,16 +496,16 @@ resolved and the clocks propagated.
 The models' setup and hold arcs hold the block's 5% derates, but their
 clock-to-output arcs do not, so time them with the same 0.95 and 1.05 derate
 on cell delays. Read back, the netlist with the SPEF and the mode's SDC gives
-the sign-off's setup and hold slack exactly (run 39). The read-back compares
+the sign-off's setup and hold slack exactly (run 41). The read-back compares
 every arc of all 295 signal pins (1,151 in ``func``, 1,171 in ``shift``) of
 each model and each merged model with the block's own timing at all three
 corners. The largest difference is 6.2 ps at ``ss``, 2.7 ps at ``tt`` and
-2.1 ps at ``ff``, against the check's 20 ps (run 39). The three clocks,
+2.1 ps at ``ff``, against the check's 20 ps (run 41, as in run 39). The three clocks,
 ``scan_en`` and ``scan_mode`` have no arc in ``func``, and the clocks and
 ``scan_mode`` none in ``shift``.
 
 The flow closes setup at ``ss_100C_1v60`` with max RC and hold at
-``ff_n40C_1v95`` with min RC. The power figure of run 39 (131.0 mW, 75.5 mW
+``ff_n40C_1v95`` with min RC. The power figure of run 41 (131.1 mW, 75.5 mW
 of it in the macros) and the IR drop rest on the assumed 5 mW a macro, and
 are estimates too.
 
@@ -507,7 +515,7 @@ Chip trial
 The chip trial (*Skien-CSIAGG chip trial*) is a top that takes the block by
 its hand-off views alone and puts the chip's stand-ins, grid and nets round
 it. It is a trial of the hand-off, not a product, and it showed the
-following (runs 31, 32, 35 and 39).
+following (runs 31, 32, 35, 39 and 41).
 
 * The abstract places: the block sits FIXED on a grid of 0.92 um in x and
   13.6 um in y from the die's origin, every port faces its block pin, and
@@ -516,7 +524,7 @@ following (runs 31, 32, 35 and 39).
   each of the block's 30 straps, from die edge to die edge, with met4 straps
   and met1 rails in the ring. The merged GDS passes DRC and LVS, and the
   chip's drop at the block's supply pins stays within its 2.5% share of
-  each rail (2.22% and 1.69%, run 39) with the die fed only at its east and
+  each rail (2.22% and 1.69%, runs 39 and 41) with the die fed only at its east and
   west edges.
 * Sixteen of the chip's own nets cross the block on met5 between its straps,
   3,044.3 um each, with no other layer over the block, and pass DRC, LVS and
@@ -539,8 +547,8 @@ following (runs 31, 32, 35 and 39).
   counts them from the block's registers.
 * Flat timing (the trial's netlist linked with the block's netlist and SPEF,
   ``make trial-flat``) agrees with the models within 20 ps on every pin arc
-  over both modes and three corners, within 3.9 ps at ss, 2.8 ps at tt and
-  1.7 ps at ff (run 39). Release 1.4, whose ``reg_wdata`` pins reached their
+  over both modes and three corners, within 4.4 ps at ss, 2.7 ps at tt and
+  1.6 ps at ff (run 41; 3.9, 2.8 and 1.7 ps in run 39). Release 1.4, whose ``reg_wdata`` pins reached their
   logic over 61 fF nets, differed by 21.7 ps on two hold arcs. The reset
   pins agree with the bound that Resets gives. Flat timing needs the
   coupling that the block's SPEF writes on its port nodes grounded on each

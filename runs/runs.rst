@@ -379,3 +379,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 
      - 0
      - 
+   * - 41
+     - Release 1.6: metal-only ECO on release 1.5, sign-off with --record, views, trial
+     - GDS; sign-off SIGNOFF PASS with frozen base layers; views; trial SIGNOFF PASS
+     - +0.287 (sign-off)
+     - 0
+     - +0.139 (sign-off)
+     - 0 patch routing violations
+     - 0
+     - 734,894 (cells, sign-off)
