@@ -388,3 +388,21 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 0 patch routing violations
      - 0
      - 734,894 (cells, sign-off)
+   * - 42
+     - Release 1.6: release sign-off of run 41's build
+     - sign-off with release bars, SIGNOFF PASS
+     - +0.287 (sign-off)
+     - 0
+     - +0.139 (sign-off)
+     - 
+     - 0
+     - 
+   * - 43
+     - Release 1.6: clean-checkout build of e369b43, base and ECO
+     - GDS, byte for byte equal to runs 39 (base) and 41 (ECO)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
