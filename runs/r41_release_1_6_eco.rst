@@ -138,7 +138,12 @@ holds met3 was seen to fail:
      - 0
      - no
 
-The li1 differences are the contacts' landing pads at the pins. Signal
+The li1 differences are the contacts' landing pads at the pins. met3 and
+via2 change because 22 of the 85 nets had met3 wiring in release 1.5, which
+a reroute takes away, and nine of them are the taken registers' own output
+and scan input nets, which no other net can stand for. Keeping met3 would
+need routes that branch off the held wiring of each net, which the patch
+route does not build. Signal
 wire grew by 6,273 um (met2 +3,341, met3 +2,923, met1 +9, met4 0).
 
 Timing of the patch nets
