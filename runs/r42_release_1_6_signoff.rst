@@ -1,5 +1,5 @@
-Runs 42 and 43: release sign-off and clean rebuild of release 1.6
-=================================================================
+Runs 42 to 44: release sign-off, clean rebuild and make signoff of release 1.6
+==============================================================================
 
 Run 42
 ------
@@ -60,3 +60,25 @@ its inputs are the bytes that runs 41 and 42 signed off.
 CI (``.ci/run`` on a clean clone of e369b43, with an empty ``HOME``) passed
 in 14 minutes 26 seconds, the receive reset test, its mutants and the
 changed RTL's equivalence among its steps.
+
+Run 44
+------
+
+``make signoff`` at 7d53f19, whose flow and configuration are the release's,
+ran on run 41's build as one target in 92 minutes: every own check
+(``eco-masks``, ``eco-check-clock-routed``, ``scan-shift-final``, the spare
+report with the taken spares and the five receive reset targets among them),
+the block's sign-off, the views with their read-back and
+``views-abstract-base``, the chip trial's sign-off, its flat timing and the
+drop shares.
+
+.. code-block:: text
+
+   SIGNOFF PASS csi_agg_eco: 31 passed; not applicable: rebuilt, levels, faults
+   views-abstract-base: equal, 658 rows read back from each
+   SIGNOFF PASS chip_trial: 30 passed; not applicable: frozen, rebuilt, goals, faults
+   trial-flat: 0 pin arcs differ, are timed on one side only or are missing
+   signoff: failed: rc-correlation
+
+The target ends failed on ``rc-correlation`` alone, the open item of
+``signoff/pending`` (64.5, 67.8 and 67.3% against 90%), as in release 1.5.

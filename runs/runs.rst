@@ -406,3 +406,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 
      - 
      - 
+   * - 44
+     - Release 1.6: make signoff as one target on run 41's build
+     - both sign-offs SIGNOFF PASS; own checks pass but rc-correlation (open)
+     - +0.287 (sign-off)
+     - 0
+     - +0.139 (sign-off)
+     - 
+     - 0
+     - 734,894 (cells, sign-off)
