@@ -213,11 +213,11 @@ switch $step {
     read_lef $SC_LEF
     read_lef $SRAM_LEF
     read_def [file join $PNR_DIR 11_patch.def]
+    set ::clock_tree_built 1
     read_constraints
     set_corner_parasitics
     set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
       -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
-    set ::clock_tree_built 1
 
     # Count what the router left
     set drc_report [file join $PNR_DIR reports 10_final.drc.rpt]

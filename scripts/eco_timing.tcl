@@ -11,6 +11,8 @@ read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 read_liberty $::env(ECO_TIMING_SRAM_LIB)
 read_verilog $netlist
 link_design $::env(ECO_TIMING_TOP)
+# The clocks run through the routed tree, so the constraints make them propagated
+set ::clock_tree_built 1
 if {[info exists ::env(ECO_TIMING_SDC)]} {
   read_sdc $::env(ECO_TIMING_SDC)
 } else {
