@@ -224,8 +224,8 @@ the chip's reset controller.
    * - ``rst_rx_n``
      - ``clk_rx``
      - 400 ns
-     - Keep ``lane_valid`` low while the reset is low and for three
-       ``clk_rx`` cycles after it rises.
+     - Lane input is ignored during the reset, and a burst that starts
+       before the fourth ``clk_rx`` cycle after its release is dropped.
    * - ``rst_reg_n``
      - ``clk_reg``
      - 400 ns

@@ -141,9 +141,10 @@ synchronizer needs to pass it into every other domain, with margin.
    * - Reset
      - Effect when asserted alone
    * - ``rst_core_n``
-     - Clears the whole core domain: the pool, the stream queues, the
-       scheduler, the counters and all registers (configuration returns to
-       its reset values). ``usb_valid`` falls at the next ``clk_core`` edge
+     - Clears the whole core domain but the presentation time of each
+       stream: the pool, the stream queues, the scheduler, the counters and
+       all registers (configuration returns to its reset values).
+       ``usb_valid`` falls at the next ``clk_core`` edge
        and stays low. A payload that was cut is discarded by the controller,
        which is reset by the same signal. The receive side of each CDC FIFO
        is cleared, and every receiver drops the packet in progress and waits
@@ -190,7 +191,8 @@ and the packet is lost.
 The two lanes of a receiver may start their bursts up to 4 ``clk_rx`` cycles
 apart (maximum lane skew). ``lane_valid`` stays high on each lane from its sync
 word to its last word without gaps. Between two bursts, both lanes of the
-receiver are low for at least 4 cycles.
+receiver are low for at least 4 cycles. A burst on one lane alone is lost, and
+so is a packet that starts less than five cycles after it.
 
 Packet format
 ~~~~~~~~~~~~~
@@ -315,11 +317,13 @@ that increments once for every cycle in which ``usb_sof`` is high, wrapping
 from 2047 to 0, and is sampled in the same cycle.
 
 Each stream keeps a frame ID bit (FID), 0 after reset. A frame start toggles
-it. The presentation time is the source time counter's value in the cycle after
+it. A second frame start with no line or frame end between replaces the first.
+The presentation time is the source time counter's value in the cycle after
 the stream writer takes the frame start from its receiver's CDC FIFO, which is
 within the FIFO's latency of the packet's end on the lanes. It is stored with the
 frame start flag, and the stream's FID and PTS change together when the
-first payload of the new frame is sent. The ERR bit is set in a payload's
+first payload of the new frame is sent. PTS is undefined until the stream's
+first frame start after a reset. The ERR bit is set in a payload's
 header when a line of the stream was dropped after the previous header of
 that stream was sent.
 
@@ -350,6 +354,8 @@ ignored.
 Each empty frame, and each frame end that arrives after its frame's last
 header was sent, takes one entry of its stream's queue as a header-only
 payload, so with room in the queue every such frame gets a payload of its own.
+A frame end that arrives while its frame's last line is still being sent stays
+with that line, whose entry then holds the header-only payload.
 An empty frame that finds the queue full waits beside it and enters the queue
 ahead of any later line. Further empty frames that arrive while it waits
 merge into it: FID toggles once for each frame start, one payload is sent with
@@ -379,7 +385,8 @@ deficit is zero or negative or the stream has nothing ready. A stream that is
 always ready ends each visit with a deficit between zero and minus one
 maximum payload, so over any R rounds it receives R times its quantum in link
 bytes, to within one maximum payload. The error does not grow with the
-length of the busy period.
+length of the busy period. While queues fill and empty, the order of visits is
+free within this bound.
 
 Register port
 -------------
@@ -391,12 +398,15 @@ The register port uses a four-phase handshake on ``clk_reg``.
 2. The block performs the access in the core domain and raises ``reg_ack``.
    After a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The host lowers ``reg_req``.
-4. The block lowers ``reg_ack``. The host may raise the next request in the
-   cycle after ``reg_ack`` is seen low.
+4. The block lowers ``reg_ack`` at the first ``clk_reg`` edge that samples
+   ``reg_req`` low. The host may raise the next request in the cycle after
+   ``reg_ack`` is seen low.
 
 ``reg_rdata`` is 0 while ``reg_ack`` is low, and after a write.
 ``reg_ack`` rises within 16 ``clk_reg`` cycles of ``reg_req`` while no reset
-is asserted. A write takes effect in the core domain before ``reg_ack`` rises.
+is asserted. A request held over a core reset completes within 16 ``clk_reg``
+cycles of the release of ``rst_core_n``. A write takes effect in the core
+domain before ``reg_ack`` rises.
 An unused address reads 0 and ignores writes.
 
 Register map
@@ -450,8 +460,8 @@ settled. Unused bits read 0. Stream registers are at
    * - 0x22 + 4R
      - ``RX_CRC``
      - RC
-     - long packets with a CRC error, including those cut by a CDC FIFO
-       overflow
+     - long packets with a CRC error, including those cut short on the lanes
+       or by a CDC FIFO overflow
    * - 0x23 + 4R
      - ``RX_UNMATCHED``
      - RC
@@ -496,9 +506,12 @@ settled. Unused bits read 0. Stream registers are at
 
 A stream's queue holds four entries. Each complete line and each header-only
 payload waiting to be sent takes one, so a header-only payload can make a later
-line drop for lack of room. Each line starts at
-a new chunk. The chunks that a stream holds are those of its queued lines, the
-line being written and the one chunk that its writer fetches ahead.
+line drop for lack of room. A line keeps its entry until its last word is
+granted. Each line starts at a new chunk. The chunks that a stream holds are
+those of its queued lines, the line being written and the one chunk that its
+writer fetches ahead. A line of N chunks therefore needs a quota of N + 1
+while it is being written. A line whose last chunk holds a single word may be
+kept with a quota of N.
 
 Collisions and ordering
 -----------------------
@@ -534,10 +547,11 @@ Collisions and ordering
    * - A stream is disabled with lines queued or a payload open
      - From the write on, the stream takes no new line and the line being
        written is dropped. An open payload runs to its ``usb_last``. Then
-       the queued lines are dropped and their chunks return to the free list
-       once no read of them is in flight. Frame flags still waiting are
-       cleared. ``STREAM_STATUS`` reads zero lines and zero chunks when this
-       is complete.
+       the queued lines, the unsent rest of a partly sent line among them,
+       are dropped and counted in ``STREAM_DROPS``. Their chunks return to
+       the free list once no read of them is in flight. Frame flags still
+       waiting are cleared. ``STREAM_STATUS`` reads zero lines and zero
+       chunks when this is complete.
    * - A stream is enabled again
      - It starts with an empty queue and keeps its FID.
    * - A counter increments in the cycle in which it is cleared

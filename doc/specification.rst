@@ -218,10 +218,13 @@ and no overflow was flagged, or drops it. SHORT entries for frame start and
 frame end go to the pool manager as frame markers for every enabled stream of
 that receiver and VC.
 
-While a line is open the writer always holds one chunk fetched ahead, whatever
-the line's length. It moves into that chunk only when a word needs it, and the
-spare chunk is returned at every line end. A line of N chunks therefore needs
-a quota of N + 1 while it is being written and N once it is queued.
+While a line is open the writer holds one chunk fetched ahead. It moves into
+that chunk only when a word needs it and then fetches a new spare, unless the
+word is the line's last and the line's END has already reached the writer.
+The spare chunk is returned at every line end. A line of N chunks therefore
+needs a quota of N + 1 while it is being written and N once it is queued. A
+line whose last chunk holds a single word may be kept with a quota of N,
+depending on the clock phases.
 
 A line is committed or dropped only after its last word has reached its bank,
 so no read can overtake a write of the same line. A line that cannot get a
@@ -284,11 +287,15 @@ markers, all in flops.
 A queue entry is either a line or a header-only payload. A frame start is
 stored as a flag with its presentation time on the last queued line, or on the
 stream while its queue is empty. A frame end is stored as a flag on the last
-queued line. Every empty frame, and every frame end that arrives after its
-frame's last header was granted, takes a queue entry of its own as a
-header-only payload. A second frame start with no line between replaces the
-first. A frame end is ignored only when another frame end came before it with
-no frame start between. The first frame end after reset is honoured.
+queued line, and a line keeps its entry until its last word is granted.
+Every empty frame, and every frame end that arrives after its frame's last
+line has left the queue, takes a queue entry of its own as a header-only
+payload. A frame end that arrives while that line is still being sent stays
+with it, and the line's entry becomes the header-only payload when the line's
+last word is granted. A second frame start with no line or frame end between
+replaces the first. A frame end is ignored only when another frame end came
+before it with no frame start between. The first frame end after reset is
+honoured.
 
 An empty frame that meets a full queue is held in a register of its stream
 beside the queue. It enters the queue as soon as an entry is free, ahead of
@@ -783,7 +790,8 @@ the block, a reset alone has these effects:
      - Inside the block
    * - ``rst_core_n``
      - Clears the whole core domain at once, the FIFOs' read sides and the
-       core half of the register crossing included. ``core_rst_rx`` clears
+       core half of the register crossing included, but not the presentation
+       time of each stream. ``core_rst_rx`` clears
        each FIFO's write pointer, aborts the packet in progress and makes the
        receiver wait until both lanes are low before the next sync.
        ``core_rst_reg`` makes ``reg_if`` take its request toggle back to
