@@ -192,8 +192,12 @@ four core cycles (50 ns), and the read pointer returns after at most four
 ``clk_rx`` cycles (80 ns). In a steady flow these 130 ns hold about seven of
 the 16 entries, so the other nine cover about 14 core cycles in which the
 writer pops nothing. The crossbar's round robin lets a writer lose at most
-three cycles in a row, and a chunk request waits at most four, so the margin
-is wide. Any overflow is counted in ``RX_UNMATCHED`` bits 31:16, and the
+three cycles in a row, a chunk request waits at most four, and a commit or
+drop waits at most four for the line port after its last word has reached
+its bank. No return of chunks holds a writer, however long the dropped line
+and however many drops follow each other, because the pool manager takes the
+returned chunks in front of the stream's chain at once. The longest wait is
+therefore about eight cycles, at any pool size. Any overflow is counted in ``RX_UNMATCHED`` bits 31:16, and the
 testbench fails a run in which that count is not zero.
 
 After ``rst_rx_n`` releases, a receiver takes no burst start until both of its
@@ -270,11 +274,17 @@ markers, all in flops.
    * - Release port
      - Frees at most one chunk per cycle. A last read leaving E2 has
        priority. Returns from drops, spares and disables share the other
-       cycles by round robin between streams, with one return slot each.
+       cycles by round robin between streams.
+   * - Return chain
+     - Each stream returns one chain of chunks. A drop puts its line and
+       spare, and a commit its spare, in front of that chain in the cycle it
+       is applied, by linking their last chunk to the chain's next one. The
+       stream returns no chunk in that cycle.
    * - Commit or drop
-     - One per cycle, from a stream with no return in progress. It is
-       answered at once and applied one cycle later from registers. A commit
-       to a full queue or to a disabled stream becomes a drop.
+     - One per cycle, picked by round robin among the writers, whether or not
+       the stream is returning chunks. It is answered at once and applied one
+       cycle later from registers. A commit to a full queue or to a disabled
+       stream becomes a drop.
    * - Disable
      - Requests of the stream are refused and its commits dropped while it
        drains. The open payload runs to its end, then the queued lines and
@@ -717,9 +727,15 @@ clock.
 Each domain has its own reset synchronizer. A reset of another domain reaches
 a domain as an active-high level through a two-stage ``sync_2ff`` on the local
 clock, named ``<from>_rst_<to>`` (``rx_rst_core``, ``core_rst_rx``,
-``reg_rst_core``, ``core_rst_reg``). That level acts only synchronously. It
-clears the local side of the crossing and aborts work in progress through the
-normal path. No foreign reset reaches a flop's asynchronous clear.
+``reg_rst_core``). That level acts only synchronously. It clears the local
+side of the crossing and aborts work in progress through the normal path.
+
+The core reset reaches the register port as ``core_rst_reg`` through a reset
+synchronizer on ``clk_reg`` instead, which the core reset sets at once and
+which releases after two ``clk_reg`` edges. A register acknowledge may already
+be in its synchronizer when the core reset falls, and it must not complete the
+access. This is the only foreign reset that reaches a flop's asynchronous
+clear.
 
 Crossings
 ~~~~~~~~~
@@ -729,7 +745,19 @@ acknowledge toggles) passes three synchronizer stages, one more than the reset
 level. When a domain resets, its pointers and toggles return to zero at once,
 and the other domain sees the reset level no later than it sees that change.
 In that cycle the level blocks pops, writes and completion, so a pointer or
-toggle that jumps back to zero is never taken as a transfer. Data that crosses
+toggle that jumps back to zero is never taken as a transfer.
+
+A change that was already crossing when the reset fell can arrive before the
+level. The register port therefore takes ``core_rst_reg`` at once, and from
+the first ``clk_reg`` edge after ``rst_core_n`` falls no access completes
+until the core has left reset. An access that was not acknowledged at the pin
+when the reset fell is held and sent again, and a write is then applied a
+second time. The reply register and its clock gate follow the synchronized
+toggle alone, and ``reg_rdata`` is gated by ``reg_ack``, so a reset that falls
+within a flop's setup time of that edge can only decide whether ``reg_ack``
+rises, never leave read data on the port without it. A FIFO pointer that was
+crossing needs no such care, because the lanes have no acknowledge and a
+reset drops the packet in progress. Data that crosses
 behind a handshake (FIFO storage, held address and write data, held read data)
 is held in flops without reset, so a reset cannot change it while the other
 side may still sample it.
@@ -763,7 +791,7 @@ needs four of its periods to clear.
    * - ``rst_core_n``
      - Register side of the handshake, whose request is held
      - ``clk_reg``
-     - 4 x 40 = 160 ns
+     - 1 x 40 = 40 ns
    * - ``rst_rx_n``
      - Read side of each FIFO, and each writer's open line
      - ``clk_core``
@@ -773,8 +801,9 @@ needs four of its periods to clear.
      - ``clk_core``
      - 4 x 12.5 = 50 ns
 
-The longest is 160 ns, for a core reset seen by the register port. The
-minimum of 400 ns in the interface covers it 2.5 times. It also covers the
+The register port takes the core reset at once and clears its side at the
+next edge. The longest is 80 ns, for a core reset seen by the receivers. The
+minimum of 400 ns in the interface covers it five times. It also covers the
 shift mode, where every clock runs at 20 MHz and four periods take 200 ns.
 The returned chunks of a dropped line need not be back before the reset ends,
 because a new line of the same writer waits for its chunks like any other.
@@ -794,8 +823,9 @@ the block, a reset alone has these effects:
        time of each stream. ``core_rst_rx`` clears
        each FIFO's write pointer, aborts the packet in progress and makes the
        receiver wait until both lanes are low before the next sync.
-       ``core_rst_reg`` makes ``reg_if`` take its request toggle back to
-       zero, and the held request is sent again once ``core_rst_reg`` falls.
+       ``core_rst_reg`` rises at once, blocks every completion and makes
+       ``reg_if`` take its request toggle back to zero, and the held request
+       is sent again once ``core_rst_reg`` falls.
        A write that had already run before the reset therefore runs again
        after it.
    * - ``rst_rx_n``
@@ -1676,10 +1706,11 @@ Counterexamples).
        of the protocol.
      -
 
-The RTL deviates from D3 in one point. A writer may start its next line, and
-be granted chunks for it, while its previous line is still being returned.
-Only its next commit or drop waits for the return. Stalling the writer for a
-whole return, up to one chunk per cycle, could overflow the 16-entry CDC FIFO.
+The RTL deviates from D3 in one point. A writer may start, commit and drop
+further lines while its previous line is still being returned, because each
+stream's returns form one chain that takes new chunks in front. Stalling the
+writer for a whole return, up to one chunk per cycle, could overflow the
+16-entry CDC FIFO.
 The message model assumes one writer per stream and does not cover this case
 (*Chunk protocol models*, What the models leave out). Run ``models`` of the
 testbench repeats the models' scenarios T1 to T6 on the RTL, T3 among them,

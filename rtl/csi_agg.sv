@@ -55,7 +55,14 @@ module csi_agg
   sync_2ff #(.WIDTH(1)) u_sync_rx_rst_core (.clk(clk_core), .rst_n(core_rst_n), .d(~rx_rst_n), .q(rx_rst_core));
   sync_2ff #(.WIDTH(1)) u_sync_reg_rst_core (.clk(clk_core), .rst_n(core_rst_n), .d(~reg_rst_n), .q(reg_rst_core));
   sync_2ff #(.WIDTH(1)) u_sync_core_rst_rx (.clk(clk_rx), .rst_n(rx_rst_n), .d(~core_rst_n), .q(core_rst_rx));
-  sync_2ff #(.WIDTH(1)) u_sync_core_rst_reg (.clk(clk_reg), .rst_n(reg_rst_n), .d(~core_rst_n), .q(core_rst_reg));
+
+  // Take the core reset into the register port at once
+  // A register acknowledge may already be crossing when the core reset falls, so the port must see the reset
+  // before that acknowledge arrives. It is released through two clk_reg flops like the other levels.
+  logic core_run_reg_n;
+
+  reset_sync u_sync_core_rst_reg (.clk(clk_reg), .rst_in_n(core_rst_n), .scan_mode(scan_mode), .rst_n(core_run_reg_n));
+  assign core_rst_reg = !core_run_reg_n;
 
   // Configuration and status
   logic [STREAMS-1:0] cfg_enable;
@@ -173,6 +180,7 @@ module csi_agg
   logic [RECEIVERS-1:0][COUNT_BITS-1:0] line_chunks;
   logic [RECEIVERS-1:0] line_spare;
   logic [RECEIVERS-1:0][CHUNK_BITS-1:0] line_spare_chunk;
+  logic [RECEIVERS-1:0][CHUNK_BITS-1:0] line_tail;
   logic [RECEIVERS-1:0][LENGTH_BITS-1:0] line_length;
   logic [RECEIVERS-1:0] line_ack;
   logic [RECEIVERS-1:0] marker_valid;
@@ -231,6 +239,7 @@ module csi_agg
     .line_chunks(line_chunks[0]),
     .line_spare(line_spare[0]),
     .line_spare_chunk(line_spare_chunk[0]),
+    .line_tail(line_tail[0]),
     .line_length(line_length[0]),
     .line_ack(line_ack[0]),
     .marker_valid(marker_valid[0]),
@@ -293,6 +302,7 @@ module csi_agg
     .line_chunks(line_chunks[1]),
     .line_spare(line_spare[1]),
     .line_spare_chunk(line_spare_chunk[1]),
+    .line_tail(line_tail[1]),
     .line_length(line_length[1]),
     .line_ack(line_ack[1]),
     .marker_valid(marker_valid[1]),
@@ -355,6 +365,7 @@ module csi_agg
     .line_chunks(line_chunks[2]),
     .line_spare(line_spare[2]),
     .line_spare_chunk(line_spare_chunk[2]),
+    .line_tail(line_tail[2]),
     .line_length(line_length[2]),
     .line_ack(line_ack[2]),
     .marker_valid(marker_valid[2]),
@@ -417,6 +428,7 @@ module csi_agg
     .line_chunks(line_chunks[3]),
     .line_spare(line_spare[3]),
     .line_spare_chunk(line_spare_chunk[3]),
+    .line_tail(line_tail[3]),
     .line_length(line_length[3]),
     .line_ack(line_ack[3]),
     .marker_valid(marker_valid[3]),
@@ -584,6 +596,7 @@ module csi_agg
     .line_chunks(line_chunks),
     .line_spare(line_spare),
     .line_spare_chunk(line_spare_chunk),
+    .line_tail(line_tail),
     .line_length(line_length),
     .line_ack(line_ack),
     .marker_valid(marker_valid),

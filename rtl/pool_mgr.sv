@@ -27,6 +27,7 @@ module pool_mgr
   input  logic [RECEIVERS-1:0][COUNT_BITS-1:0] line_chunks,
   input  logic [RECEIVERS-1:0] line_spare,
   input  logic [RECEIVERS-1:0][CHUNK_BITS-1:0] line_spare_chunk,
+  input  logic [RECEIVERS-1:0][CHUNK_BITS-1:0] line_tail,
   input  logic [RECEIVERS-1:0][LENGTH_BITS-1:0] line_length,
   output logic [RECEIVERS-1:0] line_ack,
 
@@ -130,20 +131,19 @@ module pool_mgr
     alloc_deny[alloc_pick] = alloc_any && !alloc_ok[alloc_pick];
   end
 
-  // Chunks on their way back, one return slot per stream
+  // Chunks on their way back, one chain per stream
+  // A line operation puts its chunks in front of the stream's chain at once, so no writer waits for a return.
   logic [CHUNK_BITS-1:0] return_chunk [STREAMS];
   logic [COUNT_BITS-1:0] return_left [STREAMS];
-  logic [STREAMS-1:0] return_spare_valid;
-  logic [CHUNK_BITS-1:0] return_spare [STREAMS];
   logic [STREAMS-1:0] return_busy;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      return_busy[s] = return_left[s] != '0 || return_spare_valid[s];
+      return_busy[s] = return_left[s] != '0;
     end
   end
 
-  // Pick one line operation among the streams that return no chunks
+  // Pick one line operation, round robin
   // The writer is answered at once and the operation is applied a cycle later from registers, so a stream with an
   // operation in flight counts as busy.
   logic [1:0] line_last;
@@ -158,10 +158,11 @@ module pool_mgr
   logic [COUNT_BITS-1:0] op_chunks;
   logic op_spare;
   logic [CHUNK_BITS-1:0] op_spare_chunk;
+  logic [CHUNK_BITS-1:0] op_tail;
   logic [LENGTH_BITS-1:0] op_length;
 
   always_comb begin
-    line_blocked = return_busy;
+    line_blocked = '0;
     if (op_valid) begin
       line_blocked[op_stream] = 1'b1;
     end
@@ -201,6 +202,7 @@ module pool_mgr
       op_chunks <= line_chunks[line_pick];
       op_spare <= line_spare[line_pick];
       op_spare_chunk <= line_spare_chunk[line_pick];
+      op_tail <= line_tail[line_pick];
       op_length <= line_length[line_pick];
     end
   end
@@ -251,14 +253,32 @@ module pool_mgr
   assign drain_step = drain_any && !line_any && !op_valid;
   assign drain_entry = queue[drain_stream][0];
 
+  // Chunks that a line operation gives back: a dropped line with its spare, or the spare of a committed line
+  // The writer links its spare behind its last chunk when it fetches it, so either is one chain.
+  logic [CHUNK_BITS-1:0] op_return_head;
+  logic [COUNT_BITS-1:0] op_return_count;
+  logic op_return;
+
+  assign op_return_head = op_drop ? op_head : op_spare_chunk;
+  assign op_return_count = op_drop ? op_chunks + COUNT_BITS'(op_spare) : COUNT_BITS'(op_spare);
+  assign op_return = op_valid && op_return_count != '0;
+
   // Release port: a read that has left E2 first, else one returned chunk, round robin between streams
+  // A stream whose chain takes new chunks in this cycle returns none.
   logic [STREAM_BITS-1:0] return_turn;
+  logic [STREAMS-1:0] return_ready;
   logic return_any;
   logic [STREAM_BITS-1:0] return_stream;
-  logic return_from_line;
   logic free_valid;
   logic [CHUNK_BITS-1:0] free_chunk;
   logic [STREAM_BITS-1:0] free_stream;
+
+  always_comb begin
+    return_ready = return_busy;
+    if (op_valid) begin
+      return_ready[op_stream] = 1'b0;
+    end
+  end
 
   always_comb begin
     return_any = 1'b0;
@@ -266,14 +286,12 @@ module pool_mgr
     for (int offset = STREAMS; offset >= 1; offset--) begin
       logic [STREAM_BITS-1:0] candidate;
       candidate = return_turn + STREAM_BITS'(offset);
-      if (return_busy[candidate]) begin
+      if (return_ready[candidate]) begin
         return_any = 1'b1;
         return_stream = candidate;
       end
     end
   end
-
-  assign return_from_line = return_left[return_stream] != '0;
 
   always_comb begin
     free_valid = release_valid;
@@ -281,7 +299,7 @@ module pool_mgr
     free_stream = release_stream;
     if (!release_valid && return_any) begin
       free_valid = 1'b1;
-      free_chunk = return_from_line ? return_chunk[return_stream] : return_spare[return_stream];
+      free_chunk = return_chunk[return_stream];
       free_stream = return_stream;
     end
   end
@@ -307,6 +325,11 @@ module pool_mgr
       if (alloc_take && alloc_link[alloc_pick]) begin
         next_table[alloc_link_chunk[alloc_pick]] <= lowest_free;
       end
+
+      // Link the returned chunks in front of the chain still on its way back
+      if (op_return && return_busy[op_stream]) begin
+        next_table[op_tail] <= return_chunk[op_stream];
+      end
     end
   end
 
@@ -314,30 +337,20 @@ module pool_mgr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_turn <= '0;
-      return_spare_valid <= '0;
       for (int s = 0; s < STREAMS; s++) begin
         return_chunk[s] <= '0;
         return_left[s] <= '0;
-        return_spare[s] <= '0;
       end
     end else begin
       if (!release_valid && return_any) begin
         return_turn <= return_stream;
-        if (return_from_line) begin
-          return_chunk[return_stream] <= next_table[return_chunk[return_stream]];
-          return_left[return_stream] <= return_left[return_stream] - 1'b1;
-        end else begin
-          return_spare_valid[return_stream] <= 1'b0;
-        end
+        return_chunk[return_stream] <= next_table[return_chunk[return_stream]];
+        return_left[return_stream] <= return_left[return_stream] - 1'b1;
       end
 
-      if (op_valid) begin
-        if (op_drop) begin
-          return_chunk[op_stream] <= op_head;
-          return_left[op_stream] <= op_chunks;
-        end
-        return_spare_valid[op_stream] <= op_spare;
-        return_spare[op_stream] <= op_spare_chunk;
+      if (op_return) begin
+        return_chunk[op_stream] <= op_return_head;
+        return_left[op_stream] <= return_left[op_stream] + op_return_count;
       end else if (drain_step && drain_entry.is_line) begin
         return_chunk[drain_stream] <= drain_entry.head;
         return_left[drain_stream] <= drain_entry.chunks;

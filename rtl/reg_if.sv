@@ -25,6 +25,7 @@ module reg_if (
   logic        request_toggle;
   logic        busy;
   logic        launch;
+  logic        ready;
   logic        complete;
   logic        release_ack;
   logic        ack_synced;
@@ -36,11 +37,16 @@ module reg_if (
   logic        start;
   logic        capture_clk;
   logic [31:0] read_hold;
+  logic [31:0] reply_data;
 
   // Register clock side
 
+  // Complete only while the core is out of reset
+  // core_rst_reg rises as soon as the core reset does, so an acknowledge that was already crossing when the reset
+  // fell cannot complete the access. It is held and sent again after the release.
   assign launch      = reg_req && !busy && !reg_ack && !core_rst_reg;
-  assign complete    = busy && !core_rst_reg && (ack_synced == request_toggle);
+  assign ready       = busy && (ack_synced == request_toggle);
+  assign complete    = ready && !core_rst_reg;
   assign release_ack = reg_ack && !reg_req;
 
   // Hold the request for the core, without reset
@@ -82,22 +88,26 @@ module reg_if (
   end
 
   // Sample the read data once the acknowledge says it is stable
+  // The gate and the data follow the synchronized toggle alone, and the port shows them only with reg_ack, so a
+  // reset that lands on the edge never leaves read data on the port without its acknowledge.
   clock_gate u_reply_gate (
     .clk         (clk_reg),
-    .enable      (complete || release_ack),
+    .enable      (ready || release_ack),
     .test_enable (scan_en),
     .gated_clk   (reply_clk)
   );
 
   always_ff @(posedge reply_clk or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      reg_rdata <= 32'd0;
-    end else if (complete && !core_we) begin
-      reg_rdata <= read_hold;
+      reply_data <= 32'd0;
+    end else if (ready && !core_we) begin
+      reply_data <= read_hold;
     end else begin
-      reg_rdata <= 32'd0;
+      reply_data <= 32'd0;
     end
   end
+
+  assign reg_rdata = reply_data & {32{reg_ack}};
 
   // Toggle crossings, one stage more than the reset crossings
   sync_2ff #(.WIDTH(1), .STAGES(3)) u_ack_sync (

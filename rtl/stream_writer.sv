@@ -39,6 +39,7 @@ module stream_writer
   output logic [COUNT_BITS-1:0] line_chunks,
   output logic line_spare,
   output logic [CHUNK_BITS-1:0] line_spare_chunk,
+  output logic [CHUNK_BITS-1:0] line_tail,
   output logic [LENGTH_BITS-1:0] line_length,
   input  logic line_ack,
 
@@ -324,6 +325,7 @@ module stream_writer
   assign line_chunks = chunks;
   assign line_spare = have_ahead;
   assign line_spare_chunk = ahead;
+  assign line_tail = have_ahead ? ahead : current;
   assign line_length = length;
 
   // Queue two words for the banks
