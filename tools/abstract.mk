@@ -58,35 +58,3 @@ views-check-abstract:
 	    echo "views-check-abstract: the check passed an abstract with met5 obstructed whole"; exit 1; fi
 	grep -F "FAIL met5 is obstructed outside the grid's straps" $(ABSTRACT_CHECK_DIR)/broken/met5_blocked.log
 	@echo "views-check-abstract: passed: $$(sed -n 's/^abstract: PASS, //p' $(ABSTRACT_CHECK_DIR)/abstract.log), and both bad abstracts failed"
-
-# Abstract of the ECO build against that of the base layout
-# The base's abstract is written from its own final database by the same session, and both are read back by the
-# abstract reader. The tables must hold the same rows, in any order; a copy of the base's with one pin shifted
-# must differ first.
-VIEWS_BASE_DIR ?= $(BUILD)/views_base
-VIEWS_BASE_ODB ?= $(PNR_DIR)/final.odb
-
-.PHONY: views-abstract-base
-views-abstract-base:
-	@for input in $(VIEWS_BASE_ODB) $(VIEWS_DIR)/$(TOP).lef; do \
-	    if [ ! -s $$input ]; then echo "views-abstract-base: missing input $$input"; exit 1; fi; \
-	done
-	rm -rf $(VIEWS_BASE_DIR)
-	mkdir -p $(VIEWS_BASE_DIR)/logs $(VIEWS_BASE_DIR)/compare
-	@echo "views-abstract-base: the base layout's abstract"
-	VIEWS_STEP=physical VIEWS_ODB=$(VIEWS_BASE_ODB) VIEWS_DIR=$(VIEWS_BASE_DIR) TECH_DIR=$(TECH_DIR) PNR_DIR=$(PNR_DIR) \
-	    NUM_CORES=$(VIEWS_THREADS) $(LAYOUT) -threads $(VIEWS_THREADS) -no_splash -exit flow/views.tcl \
-	    > $(VIEWS_BASE_DIR)/logs/physical.log 2>&1 || { tail -n 20 $(VIEWS_BASE_DIR)/logs/physical.log; exit 1; }
-	$(call read_abstract,$(VIEWS_BASE_DIR)/$(TOP).lef,$(VIEWS_BASE_DIR)/compare/base.tsv)
-	$(call read_abstract,$(VIEWS_DIR)/$(TOP).lef,$(VIEWS_BASE_DIR)/compare/release.tsv)
-	@echo "views-abstract-base: the base's abstract with $(ABSTRACT_BROKEN_PIN) shifted must differ"
-	$(VIEWS_CHECK) shift-pin --lef $(VIEWS_BASE_DIR)/$(TOP).lef --pin '$(ABSTRACT_BROKEN_PIN)' --dx 5 \
-	    --out $(VIEWS_BASE_DIR)/compare/shifted_pin.lef
-	$(call read_abstract,$(VIEWS_BASE_DIR)/compare/shifted_pin.lef,$(VIEWS_BASE_DIR)/compare/shifted.tsv)
-	if cmp -s <(sort $(VIEWS_BASE_DIR)/compare/base.tsv) <(sort $(VIEWS_BASE_DIR)/compare/shifted.tsv); then \
-	    echo "views-abstract-base: a shifted pin read back equal"; exit 1; fi
-	@echo "views-abstract-base: the release's abstract against the base's"
-	diff <(sort $(VIEWS_BASE_DIR)/compare/base.tsv) <(sort $(VIEWS_BASE_DIR)/compare/release.tsv) \
-	    > $(VIEWS_BASE_DIR)/compare/diff.txt || { head -n 20 $(VIEWS_BASE_DIR)/compare/diff.txt; \
-	    echo "views-abstract-base: the abstracts differ"; exit 1; }
-	@echo "views-abstract-base: equal, $$(wc -l < $(VIEWS_BASE_DIR)/compare/release.tsv) rows read back from each"

@@ -17,7 +17,6 @@ KIT_REF ?= $(PDK_ROOT)/sky130A/libs.ref
 
 # Sources, packages first
 RX_RELEASE_RTL := $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
-RX_RELEASE_BASE_RTL := $(patsubst rtl/rx_lane_align.sv,base/rtl/rx_lane_align.sv,$(RX_RELEASE_RTL))
 RX_RELEASE_GATE_CELLS := $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 
 # Quiet copy of the kit's SRAM model
@@ -75,7 +74,7 @@ define rx_release_verilator
 	echo "rx-release: $(1): verilator run took $$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f') s"
 endef
 
-.PHONY: rx-release-rtl rx-release-base rx-release-gates rx-release-mutants
+.PHONY: rx-release-rtl rx-release-gates rx-release-mutants
 
 # Current RTL, both simulators must pass
 rx-release-rtl: $(RX_RELEASE_SRAM)
@@ -86,20 +85,6 @@ rx-release-rtl: $(RX_RELEASE_SRAM)
 	verilator_verdict=$$(verdict $(RX_RELEASE_DIR)/rtl/verilator/sim.log); \
 	echo "rx-release: rtl: poppy $$poppy_verdict, verilator $$verilator_verdict"; \
 	[ $$poppy_verdict = pass ] && [ $$verilator_verdict = pass ]
-
-# Release 1.5 receiver, both simulators must see the bench fail
-rx-release-base: $(RX_RELEASE_SRAM)
-	$(call rx_release_poppy,base,$(RX_RELEASE_MODELS),$(RX_RELEASE_BASE_RTL),$(RX_RELEASE_DIR)/base/poppy.log)
-	$(call rx_release_verilator,base,$(RX_RELEASE_MODELS),$(RX_RELEASE_BASE_RTL),$(RX_RELEASE_DIR)/base/verilator)
-	@$(rx_release_verdict); \
-	for log in $(RX_RELEASE_DIR)/base/poppy.log $(RX_RELEASE_DIR)/base/verilator/sim.log; do \
-	    echo "rx-release: base: $$log:"; grep -m 12 'BENCH FAIL' $$log | sed 's/^/    /' || true; \
-	    grep 'BENCH FAIL .* errors in' $$log | sed 's/^/    /' || true; \
-	done; \
-	poppy_verdict=$$(verdict $(RX_RELEASE_DIR)/base/poppy.log); \
-	verilator_verdict=$$(verdict $(RX_RELEASE_DIR)/base/verilator/sim.log); \
-	echo "rx-release: base: poppy $$poppy_verdict, verilator $$verilator_verdict (fail expected)"; \
-	[ $$poppy_verdict = fail ] && [ $$verilator_verdict = fail ]
 
 # Routed netlist with the kit's cell models and no timing
 # The netlist's ports must match the bench's instance, so they are checked against the RTL's port names first.

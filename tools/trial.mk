@@ -3,7 +3,7 @@
 CHIP_TRIAL_TOP := chip_trial
 CHIP_TRIAL_DIR ?= $(BUILD)/trial
 TRIAL_BLOCK_VIEWS ?= $(BUILD)/views
-TRIAL_BLOCK_REPORT ?= $(BUILD)/signoff/csi_agg_eco/report.json
+TRIAL_BLOCK_REPORT ?= $(BUILD)/signoff/csi_agg/report.json
 CHIP_TRIAL_THREADS := 4
 CHIP_TRIAL_EXTRACTOR := openroad
 CHIP_TRIAL_SYNTH_DIR := $(CHIP_TRIAL_DIR)/synth
