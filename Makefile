@@ -12,11 +12,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
 # Sources
-# Release 1.6 is a metal-only ECO on release 1.5's base layers, so the layout is built from release 1.5's
-# receiver alignment (base/rtl) and the ECO build from rtl/ alone.
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
-BASE_RTL_SOURCES := $(patsubst rtl/rx_lane_align.sv,base/rtl/rx_lane_align.sv,$(RTL_SOURCES))
-SYNTH_RTL ?= $(BASE_RTL_SOURCES)
+SYNTH_RTL ?= $(RTL_SOURCES)
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -47,7 +44,9 @@ TECH_OUTPUTS := $(TECH_DIR)/dont_use.txt $(TECH_DIR)/clock_buffers.txt $(TECH_DI
 all: synth
 
 # Tool rules and tool names
-include $(sort $(wildcard tools/*.mk))
+# Release 1.6's metal-only ECO (tools/layout_eco.mk with its scripts, base/ and signoff/csi_agg_eco.toml) built on
+# release 1.5's layout, which this checkout no longer lays out, so it runs only at its own commit.
+include $(filter-out tools/layout_eco.mk,$(sort $(wildcard tools/*.mk)))
 include trial/bench.mk trial/flat.mk scripts/ir_share.mk scripts/clock_coupling.mk scripts/pin_nets.mk scripts/spares.mk
 
 tech: $(TECH_OUTPUTS)
@@ -106,11 +105,8 @@ model:
 # CI runs the function checks, the flow through detailed placement with its floorplan and spare-cell checks and
 # equivalence, and the early sign-off on the placed DEF. Each sign-off run has its own folder, since a run empties it.
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/csi_agg_eco.toml
+SIGNOFF_CONFIG := signoff/csi_agg.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-
-# The release is the ECO build, so the hand-off views are written from its database
-VIEWS_ODB = $(ECO_PNR_DIR)/final.odb
 # The chip trial's checks, its design and bench checks and its early check among them, need the block's hand-off
 # views (the gate-level model is the block's netlist), which only a layout build gives. CI compares the trial's
 # generated testbench with its source, and make signoff runs the trial whole.
@@ -122,76 +118,46 @@ ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) trial-bench
 	$(MAKE) ci-resets
-	$(MAKE) rx-release-rtl rx-release-base rx-release-mutants
+	$(MAKE) rx-release-rtl rx-release-mutants
 
 ci-layout: place check-floorplan
 	$(MAKE) $(PNR_DIR)/6_detail.def
 	$(MAKE) spares-report SPARES_DEF=$(PNR_DIR)/6_detail.def
 	$(MAKE) equiv
 	$(MAKE) equiv-placed EQUIV_PLACED_NETLIST=$(PNR_DIR)/5_stitch.v EQUIV_PLACED_DIR=$(BUILD)/ci/equiv_placed
-	$(MAKE) eco-equiv
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_stitch.def --out $(BUILD)/signoff/ci_early
 
 # Whole sign-off
-# Builds release 1.5's layout to GDS from this checkout and the ECO on it, runs the project's own checks and then
-# the sign-off command on the ECO build, writes and reads back the hand-off views, builds and signs off the chip
-# trial on them with its flat timing, and holds both levels' static drops to their shares. Every check runs even
-# when an earlier one fails, and the target fails at the end if any of them did.
+# Builds the layout to GDS from this checkout, runs the project's own checks and then the sign-off command, writes
+# and reads back the hand-off views, builds and signs off the chip trial on them with its flat timing, and holds
+# both levels' static drops to their shares. Every check runs even when an earlier one fails, and the target fails
+# at the end if any of them did.
 # SIGNOFF_RUN_OPTIONS=--record renews runs/signoff.csv from the run.
 SIGNOFF_RUN_OPTIONS ?=
-OWN_CHECKS := check-floorplan check-clock check-margin eco-check-clock-routed scan-shift-final xcheck rc-correlation \
-    spares-report eco-masks rx-release-rtl rx-release-base rx-release-mutants rx-release-gates-base rx-release-gates-eco
-OWN_CHECK_VARIABLES = RC_DEF=$(ECO_PNR_DIR)/final.def SPARES_DEF=$(ECO_PNR_DIR)/final.def \
-    SPARES_TAKEN=$(ECO_PNR_DIR)/eco_edits.tsv SPARES_BASE=$(PNR_DIR)/final.def SPARES_DIR=$(ECO_PNR_DIR)/reports/spares
+OWN_CHECKS := check-floorplan check-clock check-clock-routed check-margin scan-shift-final xcheck rc-correlation \
+    spares-report rx-release-rtl rx-release-mutants rx-release-gates-final
 
-.PHONY: signoff scan-shift-final rx-release-gates-base rx-release-gates-eco
-scan-shift-final: $(ECO_PNR_DIR)/final.v
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/final.v SCAN_DIR=$(BUILD)/scan/final
+.PHONY: signoff scan-shift-final rx-release-gates-final
+scan-shift-final: $(PNR_DIR)/final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v SCAN_DIR=$(BUILD)/scan/final
 
-# The receive reset bench on each release's routed netlist
-rx-release-gates-base: $(PNR_DIR)/final.v
-	$(MAKE) rx-release-gates RX_RELEASE_NETLIST=$(PNR_DIR)/final.v RX_RELEASE_EXPECT=fail
-rx-release-gates-eco: $(ECO_PNR_DIR)/final.v
-	$(MAKE) rx-release-gates RX_RELEASE_NETLIST=$(ECO_PNR_DIR)/final.v RX_RELEASE_EXPECT=pass
+# The receive reset bench on the routed netlist
+rx-release-gates-final: $(PNR_DIR)/final.v
+	$(MAKE) rx-release-gates RX_RELEASE_NETLIST=$(PNR_DIR)/final.v RX_RELEASE_EXPECT=pass
 
-# Timing of the patch nets at every corner in both modes, on the sign-off run's parasitics, after a core of the
-# receivers clocked at 2 ns is seen to fail
-ECO_TIMING_DIR ?= $(ECO_PNR_DIR)/reports/timing
-ECO_TIMING_SPEF_DIR ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics
-ECO_TIMING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-eco_timing_env = ECO_TIMING_NETLIST=$(ECO_PNR_DIR)/final.v ECO_TIMING_SPEF=$(ECO_TIMING_SPEF_DIR)/$(1).spef \
-    ECO_TIMING_CORNER=$(1) ECO_TIMING_MODE=$(2) ECO_TIMING_TABLE=$(ECO_TIMING_DIR)/$(1)_$(2).tsv ECO_TIMING_TOP=$(TOP) \
-    ECO_TIMING_SRAM_LIB=$(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib ECO_EDITS=$(ECO_PNR_DIR)/eco_edits.tsv
-
-.PHONY: eco-timing
-eco-timing: $(ECO_PNR_DIR)/final.v scripts/eco_timing.tcl
-	@mkdir -p $(ECO_TIMING_DIR)/broken
-	sed 's/-name clk_rx -period 20.0/-name clk_rx -period 2.0/' $(SDC_FUNC) > $(ECO_TIMING_DIR)/broken/func_2ns.sdc
-	grep -q 'clk_rx -period 2.0' $(ECO_TIMING_DIR)/broken/func_2ns.sdc
-	if $(call eco_timing_env,ss_100C_1v60,func) ECO_TIMING_SDC=$(ECO_TIMING_DIR)/broken/func_2ns.sdc \
-	    ECO_TIMING_TABLE=$(ECO_TIMING_DIR)/broken/table.tsv sta -no_init -no_splash -exit scripts/eco_timing.tcl \
-	    > $(ECO_TIMING_DIR)/broken/run.log 2>&1; then \
-	    echo "eco-timing: the patch passed with clk_rx at 2 ns"; exit 1; fi
-	grep 'a patch net misses timing' $(ECO_TIMING_DIR)/broken/run.log
-	$(foreach corner,$(ECO_TIMING_CORNERS),$(foreach mode,func shift,$(call eco_timing_env,$(corner),$(mode)) \
-	    sta -no_init -no_splash -exit scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/$(corner)_$(mode).log 2>&1 \
-	    || { tail -n 5 $(ECO_TIMING_DIR)/$(corner)_$(mode).log; exit 1; }; \
-	    grep '^eco_timing: .*worst' $(ECO_TIMING_DIR)/$(corner)_$(mode).log;))
-
-signoff: gds eco
+signoff: gds route-picture
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    echo "signoff: own check $$check"; \
-	    $(MAKE) $$check $(OWN_CHECK_VARIABLES) || failed="$$failed $$check"; \
+	    $(MAKE) $$check RC_DEF=$(PNR_DIR)/final.def || failed="$$failed $$check"; \
 	done; \
 	echo "signoff: sign-off command"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed sign-off"; \
 	echo "signoff: hand-off views and their read-back"; \
 	$(MAKE) views || failed="$$failed views"; \
 	$(MAKE) views-check || failed="$$failed views-check"; \
-	$(MAKE) views-abstract-base || failed="$$failed views-abstract-base"; \
 	echo "signoff: chip trial, its sign-off command and its flat timing"; \
 	$(MAKE) trial-signoff CHIP_TRIAL_SIGNOFF_OPTIONS="$(SIGNOFF_RUN_OPTIONS)" || failed="$$failed trial-signoff"; \
 	$(MAKE) trial-flat || failed="$$failed trial-flat"; \
@@ -202,7 +168,7 @@ signoff: gds eco
 
 # README picture
 # Drawn from the layout's final DEF at a small size; the committed copy is this target's output.
-DOC_PICTURE_DEF ?= $(ECO_PNR_DIR)/final.def
+DOC_PICTURE_DEF ?= $(PNR_DIR)/final.def
 .PHONY: doc-picture
 doc-picture:
 	mkdir -p doc/images

@@ -14,7 +14,7 @@ cells = 170
 trial = "build/trial"
 views = "build/views"
 tech = "build/tech"
-block_report = "build/signoff/csi_agg_eco/report.json"
+block_report = "build/signoff/csi_agg/report.json"
 
 [files]
 synth = "$trial/synth/chip_trial.v"
