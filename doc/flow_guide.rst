@@ -73,9 +73,10 @@ What it reuses unchanged
      - Notes
    * - Stage scripts
      - ``scan_insert.tcl``, ``pdn.tcl``, ``place.tcl``,
-       ``scan_stitch.tcl``, ``detail_place.tcl``, ``cts.tcl``, ``grt.tcl``,
-       ``drt.tcl``, ``eco.tcl``, ``eco_upsize.tcl``, ``finish.tcl``,
-       ``views.tcl``, ``gds.py`` and ``picture.tcl`` in ``flow/``
+       ``scan_stitch.tcl``, ``spares.tcl``, ``detail_place.tcl``,
+       ``cts.tcl``, ``grt.tcl``, ``drt.tcl``, ``eco.tcl``,
+       ``eco_upsize.tcl``, ``eco_fix.tcl``, ``finish.tcl``, ``views.tcl``,
+       ``gds.py`` and ``picture.tcl`` in ``flow/``
      - Plain router commands in order. They take names, cells, layers and
        limits from the settings.
    * - Shared procedures
@@ -90,7 +91,9 @@ What it reuses unchanged
        ``clock_buffers.txt``, ``clock_inverters.txt``
      - The platform's own list, and the bars of the settings, each with its
        reason. Review the bars for the new block, because some of them come
-       from this block's congestion.
+       from this block's congestion. The clock-cell lists hold the buffers
+       and inverters that the settings name for the clock tree, its pad
+       cells among them, and the tree stage stops on a cell that they lack.
    * - Layer RC
      - ``build/tech/rc_max.tcl``, ``rc_nom.tcl``, ``rc_min.tcl``
      - Written from the kit's extraction rules. They miss the correlation
@@ -114,10 +117,11 @@ Settings
 
 ``flow/settings.tcl`` is arranged by stage of the flow. Its groups are the
 design and kit, the technology set-up, the floorplan, the power grid, scan,
-routing layers, global and detailed placement, the placement targets, the
-timing corners, the stage margins, the reset, scan enable and port buffers,
-the clock tree, the timing repair after the tree, global and detailed route,
-finish and pictures. The values that a new block sets first are these:
+spare cells, routing layers, global and detailed placement, the placement
+targets, the timing corners, the stage margins, the reset, scan enable and
+port buffers, the clock tree, the timing repair after the tree, global and
+detailed route, the layout fixes, finish and pictures. The values that a new
+block sets first are these:
 
 .. list-table::
    :header-rows: 1
@@ -140,9 +144,14 @@ finish and pictures. The values that a new block sets first are these:
        of its chain, so the plan and the SDC must agree.
    * - ``TIMING_CORNERS``, ``CORNER_LIB_FILES``, ``CORNER_RC``
      - Setup is judged at the first corner and hold at the last.
+   * - ``SPARE_COLUMN_REGIONS``, ``SPARE_NORTH_REGION``
+     - The spare regions from west to east across the macro columns, each
+       ending at the next halo edge of a column, and the band above the
+       highest macro. The spare stage stops when the columns have fewer edges
+       than the regions need.
    * - ``PLACE_WNS_STOP``, ``STAGE_SETUP_MARGINS``
-     - The setup slack at which each stage stops, with a looser target for
-       placement while the outline is on trial
+     - The setup slack at which each stage stops. Detailed placement stops
+       at its stage margin (``PLACE_WNS_MARGIN``).
    * - ``CLOCK_INSERTION_LIMIT``, ``CLOCK_SKEW_LIMIT``
      - The limits of the clock check
 
@@ -190,35 +199,47 @@ and the DEF and Verilog where a later step or a check reads them.
      - ``flow/scan_stitch.tcl``
      - ``5_stitch.odb``, ``.def``, ``.v``, and ``reports/scan_chains.rpt``
    * - 8
+     - Spare-cell clusters on a lattice over the stitched placement, by the
+       spare cells, pitch and regions of the settings
+     - ``flow/spares.tcl``
+     - ``5_spares.odb``, ``.def``
+   * - 9
      - Detailed placement
      - ``flow/detail_place.tcl``
-     - ``6_detail.odb``, ``.def``, ``.v``
-   * - 9
+     - ``6_detail.odb``, ``.def``, ``.v``, and ``reports/6_detail.verdict``
+   * - 10
      - Clock trees: the core clock's by its own plan, the others by the tree
-       builder
+       builder, with the cells of the clock-cell lists
      - ``flow/cts.tcl``, ``flow/clock_plan.py``, ``flow/clock_tree.tcl``
      - ``7_cts.odb``, ``.def``, ``clock_sinks.txt``, ``clock_plan.txt``
-   * - 10
+   * - 11
      - Global route
      - ``flow/grt.tcl``
      - ``8_grt.odb``, ``.def``
-   * - 11
+   * - 12
      - Detailed route
      - ``flow/drt.tcl``
      - ``9_route.odb``, ``.def``, and the SPEF of each corner
-   * - 12
+   * - 13
      - Timing ECO on the extracted routes
      - ``flow/eco.tcl``, ``flow/eco_upsize.tcl``
      - ``9_eco.odb``, ``.def``, ``.v``
-   * - 13
+   * - 14
+     - Layout fixes on the ECO's database: each cell of
+       ``ECO_FIX_MIRRORED_CELLS`` mirrored in place and its nets routed
+       again
+     - ``flow/eco_fix.tcl``
+     - ``9_fix.odb``, ``.def``, and ``reports/9_fix.drc.rpt`` when a cell is
+       listed
+   * - 15
      - Fill and final database
      - ``flow/finish.tcl``
      - ``final.odb``, ``.def``, ``.v``, ``.sdc``, and the SPEF of each corner
-   * - 14
+   * - 16
      - GDS merge
      - ``flow/gds.py``
      - ``final.gds``
-   * - 15
+   * - 17
      - Hand-off views
      - ``flow/views.tcl``
      - ``build/views/``
@@ -230,7 +251,9 @@ violation. Global route repairs only antennas, because its estimate reads
 long nets worse than the router builds them and a repair there crowds the
 narrow channels. From detailed routing on, timing uses OpenRCX's extraction
 of each corner, not the layer RC, and the ECO repairs load, slew, hold and
-setup on it.
+setup on it. With the list of mirrored cells empty, which is the default,
+the fix stage saves the ECO's database unchanged. A listed cell that the
+layout does not hold stops it.
 
 Metal-only ECO
 --------------
@@ -311,13 +334,13 @@ constraints and kit files that the stage reads.
    * - ``make floorplan``
      - Stages 3 to 5
    * - ``make place``, ``make detail-place``
-     - Stages 6 and 7, then stage 8 with the floorplan check on its DEF
+     - Stages 6 to 8, then stage 9 with the floorplan check on its DEF
    * - ``make cts``, ``make global-route``, ``make route``
-     - Stages 9, 10 and 11
+     - Stages 10, 11 and 12
    * - ``make eco``, ``make finish``, ``make gds``
-     - Stages 12, 13 and 14
+     - Stage 13, stages 14 and 15, and stage 16
    * - ``make views``
-     - Stage 15, on the final database as it stands
+     - Stage 17, on the final database as it stands
    * - ``make check-floorplan``, ``make check-margin``, ``make check-clock``
      - The floorplan and scan check on the stitched DEF, the placement
        margin, and the clock tree's insertion, skew, read skew and polarity
@@ -368,10 +391,10 @@ Starting the next block
 #. Run ``make tech synth cells`` and review the don't-use bars and the cell
    count against the specification's planned size.
 #. Run ``make place check-floorplan`` and ``make detail-place`` until the
-   outline, the pins and the fences hold, with placement stopping at the
-   trial target.
-#. At RTL freeze, set ``CORE_SIZE`` and the placement target to the stage
-   margin, then take the layout to GDS and run ``make signoff``.
+   outline, the pins and the fences hold and placement meets its stage
+   margin.
+#. At RTL freeze, set ``CORE_SIZE``, then take the layout to GDS and run
+   ``make signoff``.
 
 The clock tree stage expects each macro to have a read clock pin and a fenced
 group of read registers, as the pool macros of this block do. A block whose

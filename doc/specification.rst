@@ -1315,11 +1315,11 @@ the repair rounds left 45 slew and 17 load misses and one leaf over the
 limit, and one sizing round left none.
 
 A last stage after the ECO, ``flow/eco_fix.tcl``, mirrors in place each
-cell that it lists and routes its nets again. It mends
-markers of the kit's deck that the router does not see. In run 38 the router
-reached ``SET_B`` of the spare flop ``spare_east_20_dffr1_0`` with an mcon
-beside the cell's own, which the deck read as one contact over 0.17 um
-(``ct.1_b``). Mirrored, the cell took the route on its met1 pin shape.
+cell that the layout settings list (``ECO_FIX_MIRRORED_CELLS``, empty by
+default) and routes its nets again. It mends markers of the kit's deck that
+the router does not see, such as an mcon that the router puts beside a cell's
+own and that the deck reads as one contact over 0.17 um (``ct.1_b``).
+Mirrored, such a cell takes the route on its met1 pin shape.
 
 ECO provisions
 --------------
@@ -1518,8 +1518,8 @@ clock uncertainty included, must be at least 1.0 ns after detailed placement
 and 0.5 ns after clock tree synthesis. The global route and the first detailed
 route are only reported. Routing ends with a timing ECO, and from there the
 slack must not be negative. The placement margin covers the skew that the
-tree may add (up to 0.6 ns) and the detours of routing. While the outline is
-still on trial, placement stops at -0.6 ns instead of +1.0 ns.
+tree may add (up to 0.6 ns) and the detours of routing, and the flow stops
+when detailed placement misses it.
 
 The constraints derate cells and nets by 5% early and late, and the macros'
 own delays by 10%, because the macros have only a typical view. A maximum

@@ -78,6 +78,22 @@ proc build_fanout_tree {net leaf_size branch_size leaf_buffer branch_buffer} {
 }
 
 set_thread_count [env_or NUM_CORES 4]
+
+# Check the tree's cells against the clock-cell lists
+set listed {}
+foreach list_name {clock_buffers clock_inverters} {
+  set handle [open [file join $TECH_DIR $list_name.txt]]
+  lappend listed {*}[read $handle]
+  close $handle
+}
+set tree_cells [lsort -unique [concat $CLOCK_TREE_CELLS [env_or CTS_BUFFERS $CTS_BUFFERS]]]
+foreach cell $tree_cells {
+  if {$cell ni $listed} {
+    error "cts: clock tree cell $cell is not in the clock-cell lists of $TECH_DIR"
+  }
+}
+puts "cts: [llength $tree_cells] clock tree cells, all in the clock-cell lists of $TECH_DIR"
+
 load_corner_stage 6_detail
 set block [ord::get_db_block]
 set_placement_padding -masters [get_lib_cells */$CONB_PADDING_CELL] -left $CONB_PADDING_SITES -right $CONB_PADDING_SITES

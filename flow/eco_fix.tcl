@@ -9,17 +9,12 @@ read_constraints
 set block [ord::get_db_block]
 
 # Mirror the listed cells in x where they stand
-# The router reaches some li1 pins with an mcon beside the cell's own, which its LEF does
-# not show, and the kit's deck reads the two as one contact over 0.17 um (ct.1_b). A
-# mirrored cell offers the router other access points. spare_east_20_dffr1_0's SET_B
-# took such an mcon in run 38.
-set mirrored_cells {spare_east_20_dffr1_0}
 set mirror {R0 MY MY R0 MX R180 R180 MX}
 set changed {}
-foreach name $mirrored_cells {
+foreach name $ECO_FIX_MIRRORED_CELLS {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco fix: no cell $name"
+    error "eco fix: ECO_FIX_MIRRORED_CELLS names $name, which is not in the layout"
   }
   set box [$inst getBBox]
   set before [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

@@ -108,8 +108,7 @@ proc report_setup {stage} {
   close $handle
   foreach {label value total} [list "all paths" $wns $tns "without scan ports" $functional_wns $functional_tns] {
     puts [format "%s: setup WNS %.3f ns, TNS %.3f ns at the slow corner, %s" $stage $value $total $label]
-    puts [format "%s: trial target WNS >= %.2f ns %s, stage margin %.2f ns %s, %s" $stage \
-      $::PLACE_WNS_TRIAL [expr {$value >= $::PLACE_WNS_TRIAL ? "met" : "missed"}] \
+    puts [format "%s: stage margin %.2f ns %s, %s" $stage \
       $::PLACE_WNS_MARGIN [expr {$value >= $::PLACE_WNS_MARGIN ? "met" : "missed"}] $label]
   }
   return $functional_wns

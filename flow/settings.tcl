@@ -159,10 +159,13 @@ set SPARE_HIGH_PINS {RESET_B SET_B}
 # for legalization (25 um left one cell 0.2 um over the reach after detailed placement).
 set SPARE_REACH 150.0
 set SPARE_PITCH 120.0
-# Regions by the macro columns and their halos: the north band above the highest macro
-# row, which holds the register port, and below it west of the west column, the west
-# column with its gaps, the centre channel, and the east column with all east of it.
-set SPARE_REGIONS {west writers channel east north}
+# Regions by the macro columns and their halos. Below the north band they run from west
+# to east, each but the last ending at the next halo edge of a column (west side, then
+# east side), so west lies west of the west column, writers is that column with its gaps,
+# channel is the centre channel and east is the east column with all east of it. The
+# north band above the highest macro holds the register port, and an empty name gives none.
+set SPARE_COLUMN_REGIONS {west writers channel east}
+set SPARE_NORTH_REGION north
 
 # Routing layers
 set MIN_ROUTING_LAYER met1
@@ -181,10 +184,8 @@ set CONB_PADDING_CELL sky130_fd_sc_hd__conb_1
 set CONB_PADDING_SITES 1
 
 # Placement targets
-# The stage stops at the trial target until the trial ends, then at the stage margin.
-set PLACE_WNS_TRIAL -0.6
 set PLACE_WNS_MARGIN 1.0
-set PLACE_WNS_STOP $PLACE_WNS_TRIAL
+set PLACE_WNS_STOP $PLACE_WNS_MARGIN
 
 # Clock gate fences
 # A gate of the core clock whose registers spread wider than the span gets them fenced
@@ -312,6 +313,11 @@ set CLOCK_TREE_LEAF_PAD_PATTERN clock_leaf_pad_*
 set CLOCK_TREE_LEAF_PAD_CELLS {sky130_fd_sc_hd__clkdlybuf4s50_1 0.7 sky130_fd_sc_hd__clkdlybuf4s25_1 0.5 sky130_fd_sc_hd__clkdlybuf4s15_1 0.39 sky130_fd_sc_hd__clkbuf_1 0.22 sky130_fd_sc_hd__clkbuf_4 0.15}
 set CLOCK_TREE_TRIM_CELLS {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 set CLOCK_TREE_PAD_TOLERANCE 0.08
+# The technology set-up writes the tree's buffers and inverters, its pads among them, to the
+# clock-cell lists, and the tree stage stops on a cell that the lists lack.
+set CLOCK_TREE_CELLS [lsort -unique [concat $CTS_ROOT_BUFFER $CTS_BUFFERS $TAP_TREE_CELL $CLOCK_TREE_BRANCH \
+  $CLOCK_TREE_REPEATER $CLOCK_TREE_TAP_INVERTER $CLOCK_TREE_TAP_BUFFER $CLOCK_TREE_LEAF $CLOCK_TREE_LEAF_SIZES \
+  [dict keys $CLOCK_TREE_PAD_CELLS] [dict keys $CLOCK_TREE_LEAF_PAD_CELLS] $CLOCK_TREE_TRIM_CELLS]]
 set MACRO_READ_CLOCK_PIN clk1
 set MACRO_CLOCK_PINS {clk0 clk1}
 # The clock report counts these cells as the tree's own.
@@ -357,6 +363,13 @@ set DRT_END_ITERATION 64
 set DRT_ROUTE_ATTEMPTS 2
 # Wall-clock limit on detailed routing in seconds, 0 for none
 set DRT_TIME_LIMIT 0
+
+# Layout fixes
+# The router reaches some li1 pins with an mcon beside the cell's own, which the LEF does
+# not show, and the kit's deck reads the two as one contact over 0.17 um (ct.1_b). The fix
+# stage mirrors each cell listed here in x where it stands, which gives the router other
+# access points, and routes its nets again. One spare flop's SET_B needed this in run 38.
+set ECO_FIX_MIRRORED_CELLS {}
 
 # Finish
 set FILL_CELLS {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

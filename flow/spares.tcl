@@ -9,42 +9,46 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 # Find the macro columns and the north band
-set west_column {}
-set east_column {}
-set macro_top 0
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+# A macro that overlaps the column to its west in x joins it.
 lassign $MACRO_PLACE_HALO halo_x halo_y
+set boxes {}
 foreach inst [macro_instances] {
   set box [$inst getBBox]
-  set column [expr {[$box xMax] <= $middle ? "west_column" : "east_column"}]
-  if {[set $column] eq {}} {
-    set $column [list [$box xMin] [$box xMax]]
+  lappend boxes [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set columns {}
+set macro_top 0
+foreach box [lsort -integer -index 0 $boxes] {
+  lassign $box x1 x2 y2
+  if {[llength $columns] > 0 && $x1 < [lindex $columns end 1]} {
+    lset columns end 1 [expr {max([lindex $columns end 1], $x2)}]
   } else {
-    lassign [set $column] x1 x2
-    set $column [list [expr {min($x1, [$box xMin])}] [expr {max($x2, [$box xMax])}]]
+    lappend columns [list $x1 $x2]
   }
-  set macro_top [expr {max($macro_top, [$box yMax])}]
+  set macro_top [expr {max($macro_top, $y2)}]
 }
-if {$west_column eq {} || $east_column eq {}} {
-  error "spares: no macro column on one side of the core"
+set edges {}
+foreach column $columns {
+  lassign $column x1 x2
+  lappend edges [expr {$x1 - [dbu $halo_x]}] [expr {$x2 + [dbu $halo_x]}]
 }
-set bounds [list [expr {[lindex $west_column 0] - [dbu $halo_x]}] [expr {[lindex $west_column 1] + [dbu $halo_x]}] \
-  [expr {[lindex $east_column 0] - [dbu $halo_x]}]]
+set needed [expr {[llength $SPARE_COLUMN_REGIONS] - 1}]
+if {[llength $edges] < $needed} {
+  error "spares: SPARE_COLUMN_REGIONS needs $needed column edges, the [llength $columns] macro columns give [llength $edges]"
+}
+set bounds [lrange $edges 0 [expr {$needed - 1}]]
 set north_edge [expr {$macro_top + [dbu $halo_y]}]
+puts "spares: [llength $columns] macro columns, regions [join $SPARE_COLUMN_REGIONS {, }] and north band '$SPARE_NORTH_REGION'"
 
 proc region_of {x y} {
-  if {$y >= $::north_edge} {
-    return north
+  if {$::SPARE_NORTH_REGION ne "" && $y >= $::north_edge} {
+    return $::SPARE_NORTH_REGION
   }
-  lassign $::bounds west_edge writers_edge east_edge
-  if {$x < $west_edge} {
-    return west
-  } elseif {$x < $writers_edge} {
-    return writers
-  } elseif {$x < $east_edge} {
-    return channel
+  foreach region $::SPARE_COLUMN_REGIONS edge $::bounds {
+    if {$edge eq "" || $x < $edge} {
+      return $region
+    }
   }
-  return east
 }
 
 # Move a cluster point away from its region's edges
@@ -53,7 +57,7 @@ proc region_of {x y} {
 proc keep_inside {x y} {
   set region [region_of $x $y]
   set edges [concat [list [$::core xMin]] $::bounds [list [$::core xMax]]]
-  set index [lsearch {west writers channel east} $region]
+  set index [lsearch $::SPARE_COLUMN_REGIONS $region]
   set margin [dbu 25.0]
   set moved_x $x
   if {$index >= 0} {
@@ -62,9 +66,9 @@ proc keep_inside {x y} {
     set moved_x [expr {min(max($x, $left + $margin), $right - $margin)}]
   }
   set moved_y $y
-  if {$region eq "north"} {
+  if {$index < 0} {
     set moved_y [expr {max($y, $::north_edge + [dbu 10.0])}]
-  } elseif {$y > $::north_edge - [dbu 10.0]} {
+  } elseif {$::SPARE_NORTH_REGION ne "" && $y > $::north_edge - [dbu 10.0]} {
     set moved_y [expr {$::north_edge - [dbu 10.0]}]
   }
   if {[region_of $moved_x $moved_y] eq $region && [is_clear $moved_x $moved_y]} {
@@ -264,7 +268,7 @@ foreach inst [$block getInsts] {
     set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
-foreach region $SPARE_REGIONS {
+foreach region [concat $SPARE_COLUMN_REGIONS $SPARE_NORTH_REGION] {
   puts [format "spares: region %s, %d clusters" $region [expr {[info exists region_count($region)] ? $region_count($region) : 0}]]
 }
 puts [format "spares: %d clusters, %d cells, %.0f um2, %.2f%% of the %.0f um2 of other cells" [llength $clusters] $created \

@@ -13,8 +13,9 @@ import numpy
 
 from check_floorplan import read_settings
 
-NEEDED_SETTINGS = ("SPARE_PREFIX", "SPARE_CELLS", "SPARE_HOLD_CELL", "SPARE_HIGH_PINS", "SPARE_REACH", "SPARE_REGIONS",
-                   "MACRO_MASTER", "MACRO_PLACE_HALO", "TAP_CELL_NAME", "ENDCAP_CELL_NAME")
+NEEDED_SETTINGS = ("SPARE_PREFIX", "SPARE_CELLS", "SPARE_HOLD_CELL", "SPARE_HIGH_PINS", "SPARE_REACH",
+                   "SPARE_COLUMN_REGIONS", "SPARE_NORTH_REGION", "MACRO_MASTER", "MACRO_PLACE_HALO", "TAP_CELL_NAME",
+                   "ENDCAP_CELL_NAME")
 ROTATED = {"E", "W", "FE", "FW"}
 
 # Match physical-only cells
@@ -88,13 +89,20 @@ def load_settings(path):
     def as_list(value):
         return value if isinstance(value, list) else [value]
 
+    column_regions = as_list(settings["SPARE_COLUMN_REGIONS"])
+    north = as_list(settings["SPARE_NORTH_REGION"])
+    if not column_regions or len(north) > 1:
+        raise InputError("SPARE_COLUMN_REGIONS is empty or SPARE_NORTH_REGION is not one name")
+
     return {
         "prefix": settings["SPARE_PREFIX"],
         "kinds": kinds,
         "hold": settings["SPARE_HOLD_CELL"],
         "high_pins": set(as_list(settings["SPARE_HIGH_PINS"])),
         "reach": reach,
-        "regions": as_list(settings["SPARE_REGIONS"]),
+        "column_regions": column_regions,
+        "north": north[0] if north else None,
+        "regions": column_regions + north,
         "macro": settings["MACRO_MASTER"],
         "halo": halo,
         "tap": settings["TAP_CELL_NAME"],
@@ -388,16 +396,12 @@ class Spares:
     # Name the region of a point
     # Keep this rule the same as region_of in flow/spares.tcl, which names the clusters.
     def region_of(self, x, y):
-        if y >= self.north_edge:
-            return "north"
-        west_edge, writers_edge, east_edge = self.bounds
-        if x < west_edge:
-            return "west"
-        if x < writers_edge:
-            return "writers"
-        if x < east_edge:
-            return "channel"
-        return "east"
+        if self.settings["north"] and y >= self.north_edge:
+            return self.settings["north"]
+        for region, edge in zip(self.settings["column_regions"], self.bounds):
+            if x < edge:
+                return region
+        return self.settings["column_regions"][-1]
 
     def run(self):
         settings = self.settings
@@ -427,25 +431,26 @@ class Spares:
             self.fault("input", "no ROW lines")
 
         # Find the macro columns and the north band
+        # A macro that overlaps the column to its west in x joins it.
         self.bounds = None
         if layout["rows"] and settings["macro"] not in unknown:
-            middle = (min(row[0] for row in layout["rows"]) + max(row[2] for row in layout["rows"])) // 2
-            columns = {"west": None, "east": None}
-            macro_top = 0
-            for component in components.values():
-                if component["master"] != settings["macro"] or component["x"] is None:
-                    continue
-                x1, _, x2, y2 = self.box(component)
-                side = "west" if x2 <= middle else "east"
-                column = columns[side]
-                columns[side] = (x1, x2) if column is None else (min(column[0], x1), max(column[1], x2))
-                macro_top = max(macro_top, y2)
-            if columns["west"] is None or columns["east"] is None:
-                self.fault("input", "no placed %s column on one side of the core" % settings["macro"])
+            boxes = sorted(self.box(component) for component in components.values()
+                           if component["master"] == settings["macro"] and component["x"] is not None)
+            columns = []
+            for x1, _, x2, _ in boxes:
+                if columns and x1 < columns[-1][1]:
+                    columns[-1][1] = max(columns[-1][1], x2)
+                else:
+                    columns.append([x1, x2])
+            halo_x, halo_y = (round(value * self.units) for value in settings["halo"])
+            edges = [edge for x1, x2 in columns for edge in (x1 - halo_x, x2 + halo_x)]
+            needed = len(settings["column_regions"]) - 1
+            if len(edges) < needed:
+                self.fault("input", "SPARE_COLUMN_REGIONS needs %d column edges, the %d placed %s columns give %d"
+                           % (needed, len(columns), settings["macro"], len(edges)))
             else:
-                halo_x, halo_y = (round(value * self.units) for value in settings["halo"])
-                self.bounds = (columns["west"][0] - halo_x, columns["west"][1] + halo_x, columns["east"][0] - halo_x)
-                self.north_edge = macro_top + halo_y
+                self.bounds = tuple(edges[:needed])
+                self.north_edge = max((box[3] for box in boxes), default=0) + halo_y
 
         # Sort the cells
         prefix = settings["prefix"] + "_"
@@ -537,8 +542,8 @@ class Spares:
         for cluster_name in sorted(self.clusters):
             cluster = self.clusters[cluster_name]
             if cluster["region"] not in settings["regions"]:
-                self.fault("outside its region", "cluster %s names region %s, which is not in SPARE_REGIONS"
-                           % (cluster_name, cluster["region"]))
+                self.fault("outside its region", "cluster %s names region %s, which neither SPARE_COLUMN_REGIONS nor "
+                           "SPARE_NORTH_REGION holds" % (cluster_name, cluster["region"]))
             if cluster["hold"] is None:
                 self.fault("no hold cell", "cluster %s has no %s_hold" % (cluster_name, cluster_name))
             elif components[cluster["hold"]]["master"] != settings["hold"]:

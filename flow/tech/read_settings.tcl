@@ -8,6 +8,7 @@ set tech_settings {
   DONT_USE_PATTERNS REQUIRED_CELLS
   RC_NEIGHBOUR_SHARE RC_ABOVE_SHARE RC_SIGNAL_LAYERS RC_CLOCK_LAYERS
   MACRO_DROPPED_SLEW MACRO_DROPPED_SLEW_COUNT MACRO_INPUT_GATE_AREA MACRO_MIN_INPUT_PINS
+  CLOCK_TREE_CELLS
 }
 set reader [interp create]
 $reader eval [list source [file join [file dirname [info script]] .. settings.tcl]]
