@@ -30,9 +30,10 @@ improve_placement
 
 # Repair setup to the stage margin on the final places
 # The scan port paths that meet the crossing bounds cannot be repaired, and the repair sets
-# them apart on its own.
+# them apart on its own. The worst paths, the scheduler's deficit sums, are mostly logic
+# (8.3 ns in 32 gates), so the repair may swap pins and rebuild cones of logic.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $PLACE_WNS_MARGIN -skip_pin_swap
+repair_timing -setup -setup_margin $PLACE_WNS_MARGIN
 detailed_placement
 check_placement -verbose
 
