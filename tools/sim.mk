@@ -7,7 +7,7 @@ TB_TOP := csi_agg_tb
 TB_SOURCES := model/csi_agg_ref_pkg.sv tb/csi_agg_tb.sv
 TB_HEADERS := $(wildcard tb/*.svh)
 TB_RUNS ?= workload stagger errors samevc banks backpressure registers resets corereset disable frames models \
-    rxsweep coresweep firstcycle saturate
+    rxsweep coresweep firstcycle saturate regreset dropline
 SIM_PERIOD := +period_ns=12.5
 SIM_SEED ?= 1
 SIM_THREADS ?= 2
@@ -28,7 +28,8 @@ VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno
     --top-module $(TB_TOP) -Itb
 VERILATOR_BIN := $(SIM_DIR)/verilator/V$(TB_TOP)
 
-.PHONY: sim sim-poppy sim-verilator sim-random sim-random-poppy sim-random-verilator sim-resets ci-resets xcheck
+.PHONY: sim sim-poppy sim-verilator sim-random sim-random-poppy sim-random-verilator sim-resets ci-resets xcheck \
+    sim-pool128
 
 sim: sim-poppy sim-verilator sim-random
 
@@ -152,6 +153,32 @@ sim-resets:
 ci-resets:
 	$(MAKE) sim-poppy TB_RUNS="$(RESET_RUNS)"
 	$(MAKE) sim-random-poppy
+
+# Runs at 128 chunks in Poppy
+# POOL_CHUNKS is a package parameter, so the runs read an edited copy of the RTL, as pool-trial does, and each
+# log must report the size that the copy was given.
+POOL_RUNS ?= dropline regreset
+POOL_SIM_CHUNKS := 128
+POOL_SIM_DIR ?= $(SIM_DIR)/pool$(POOL_SIM_CHUNKS)
+POOL_SIM_SOURCES ?= $(RTL_SOURCES)
+POOL_SIM_RTL = $(addprefix $(POOL_SIM_DIR)/rtl/,$(notdir $(filter %_pkg.sv,$(POOL_SIM_SOURCES)) \
+    $(filter-out %_pkg.sv,$(POOL_SIM_SOURCES))))
+
+sim-pool128:
+	rm -rf $(POOL_SIM_DIR)/rtl
+	mkdir -p $(POOL_SIM_DIR)/rtl
+	cp $(POOL_SIM_SOURCES) $(POOL_SIM_DIR)/rtl/
+	sed -i -E 's/(parameter int POOL_CHUNKS = )[0-9]+;/\1$(POOL_SIM_CHUNKS);/' $(POOL_SIM_DIR)/rtl/csi_agg_pkg.sv
+	@grep -q 'parameter int POOL_CHUNKS = $(POOL_SIM_CHUNKS);' $(POOL_SIM_DIR)/rtl/csi_agg_pkg.sv || \
+	    { echo "sim: POOL_CHUNKS was not set to $(POOL_SIM_CHUNKS) in $(POOL_SIM_DIR)/rtl/csi_agg_pkg.sv"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory sim-poppy TB_RUNS="$(POOL_RUNS)" SIM_RTL="$(POOL_SIM_RTL)" SIM_DIR=$(POOL_SIM_DIR) \
+	    || status=1; \
+	for run in $(POOL_RUNS); do \
+	    grep -q '^\[tb\] POOL_CHUNKS $(POOL_SIM_CHUNKS)$$' $(POOL_SIM_DIR)/poppy/$$run.log || \
+	        { echo "sim: $$run did not run at POOL_CHUNKS $(POOL_SIM_CHUNKS)"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ]
 
 # Four-state check of the control outputs after reset
 XCHECK_SIM := $(POPPY) sim --top $(TB_TOP) --timescale 1ns/1ps -Itb --seed $(SIM_SEED) --threads $(SIM_THREADS)
