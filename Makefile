@@ -118,6 +118,7 @@ ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) trial-bench
 	$(MAKE) ci-resets
+	$(MAKE) sim-pool128
 	$(MAKE) rx-release-rtl rx-release-mutants
 
 ci-layout: place check-floorplan

@@ -84,7 +84,9 @@
       "+test=corereset",
       "+test=disable",
       "+test=frames",
-      "+test=models"
+      "+test=models",
+      "+test=regreset",
+      "+test=dropline"
     ]
   },
   "spec": "doc/specification.rst",

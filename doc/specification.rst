@@ -1799,9 +1799,22 @@ selected by a plusarg (``+test=NAME``).
      - 65,588 header errors on every receiver at the shortest spacing,
        ``RX_PACKETS`` and ``RX_ECC`` held at 0xFFFF, then cleared by writes
      - pass
+   * - ``regreset``
+     - ``rst_core_n`` at 6 to 25 ``clk_core`` cycles into a write and then
+       a read of ``SCRATCH``, at phases drawn from the seed. An access not
+       acknowledged at the pin when the reset fell must be acknowledged only
+       after the release, within 16 ``clk_reg`` cycles of it, and take
+       effect again
+     - pass
+   * - ``dropline``
+     - A line with a CRC error, then lines of 4 and 2,048 bytes at the
+       shortest gap: on one stream whose quota is the whole pool, on four
+       cameras in step with a quarter each, and with a second dropped line
+       right behind the first. No FIFO may overflow
+     - pass
 
-The results are from the simulator at seed 1, and they are the same at
-``POOL_CHUNKS`` 32, 64 and 128. The runs from ``randomall`` on also pass in
+The results are from the simulator at seed 1 at ``POOL_CHUNKS`` 32, and
+every run gives the same at 128 (``make sim-pool128``). The runs from ``randomall`` on also pass in
 Verilator, and the random-start runs at seeds 1, 2 and 3 in both simulators.
 The reference model follows each stream's four queue entries from the ports.
 It lets empty frames merge only beside a queue that is surely full, and checks

@@ -1873,6 +1873,242 @@
     pool_leak_check("saturation");
   endtask
 
+  // Core reset across a register access
+  // The host raises reg_req at one of the five phases that clk_reg takes against clk_core, and rst_core_n falls
+  // a given number of clk_core edges later, at a further offset drawn from the seed. Core edges lie on .35 and
+  // .85 ns and clk_reg edges on .3 ns, so an offset in steps of 0.5 ns never meets a clk_reg edge, and whether
+  // reg_ack had risen at the fall is decided by no race.
+  localparam int RESET_DELAY_FIRST = 6;
+  localparam int RESET_DELAY_LAST = 25;
+  localparam int CORE_RELEASE_EDGES = 3;
+  localparam int HOLD_LIMIT = 100;
+
+  realtime ack_rise_ns = -1;
+
+  always @(posedge reg_ack)
+    ack_rise_ns = $realtime;
+
+  task automatic reset_across_access(bit write, int delay, output bit held);
+    bit [31:0] stored = {write ? 16'hC0DE : 16'h5EED, 8'h00, 8'(delay)};
+    bit [31:0] rdata;
+    bit [31:0] value;
+    bit acknowledged;
+    int phase = prng_range(0, 4);
+    realtime offset = 0.5 * prng_range(1, 23);
+    realtime request_ns;
+    realtime fall_ns;
+    realtime rise_ns;
+    realtime deadline_ns;
+    realtime ack_ns;
+    int waited;
+    string access;
+    string summary;
+    string problems;
+
+    // Store the value that a read finds before the reset
+    if (!write)
+      reg_write(ADDR_SCRATCH, stored);
+
+    // Raise the request at the drawn phase
+    repeat (phase + 1)
+      @(posedge clk_reg);
+    while (reg_ack === 1'b1)
+      @(posedge clk_reg);
+    #1;
+    request_write = write;
+    reg_we = write;
+    reg_addr = ADDR_SCRATCH;
+    reg_wdata = write ? stored : 32'h0;
+    reg_req = 1;
+    request_ns = $realtime;
+    access = $sformatf("%s, delay %0d (phase %0d, offset %.1f ns), reg_req at %.1f ns", write ? "write" : "read",
+                       delay, phase, offset, request_ns);
+    fork
+      begin
+        // Hold the request until reg_ack, then finish the handshake
+        waited = 0;
+        do begin
+          @(posedge clk_reg);
+          waited++;
+          if (reg_ack !== 1'b1 && reg_rdata !== 32'h0)
+            model.fail($sformatf("regreset %s: reg_rdata 0x%08h while reg_ack is low at %.1f ns", access, reg_rdata,
+                                 $realtime));
+        end while (reg_ack !== 1'b1 && waited < HOLD_LIMIT);
+        rdata = reg_rdata;
+        if (reg_ack !== 1'b1)
+          model.fail($sformatf("regreset %s: no reg_ack in %0d clk_reg cycles", access, HOLD_LIMIT));
+        #1;
+        reg_req = 0;
+        waited = 0;
+        do begin
+          @(posedge clk_reg);
+          waited++;
+        end while (reg_ack === 1'b1 && waited < HOLD_LIMIT);
+        #1;
+        reg_we = 0;
+        reg_addr = 0;
+        reg_wdata = 0;
+      end
+      begin
+        // Assert the core reset for the minimum length. A held access must then see reg_ack within 16 clk_reg
+        // cycles of the release, which takes three clk_core edges.
+        repeat (delay)
+          @(posedge clk_core);
+        #(offset);
+        acknowledged = reg_ack === 1'b1 || ack_rise_ns > request_ns;
+        fall_ns = $realtime;
+        rst_core_n = 0;
+        #(RESET_MIN);
+        rst_core_n = 1;
+        rise_ns = $realtime;
+        repeat (CORE_RELEASE_EDGES)
+          @(posedge clk_core);
+        repeat (ACK_LIMIT)
+          @(posedge clk_reg);
+        deadline_ns = $realtime;
+      end
+    join
+    ack_ns = ack_rise_ns;
+    held = !acknowledged;
+    reg_read(ADDR_SCRATCH, value);
+
+    // Judge the access by reg_ack at the fall of the reset
+    problems = "";
+    if (ack_ns < request_ns)
+      problems = {problems, "; reg_ack never rose"};
+    else if (held && ack_ns < rise_ns)
+      problems = {problems, $sformatf("; reg_ack rose at %.1f ns, %.1f ns into the core reset", ack_ns,
+                                      ack_ns - fall_ns)};
+    else if (held && ack_ns > deadline_ns)
+      problems = {problems, $sformatf("; reg_ack rose at %.1f ns, %.1f ns after the release, later than %.1f ns",
+                                      ack_ns, ack_ns - rise_ns, deadline_ns)};
+    if (held && !write && rdata !== 32'h0)
+      problems = {problems, $sformatf("; the read returned 0x%08h from before the reset", rdata)};
+    if (!held && !write && rdata !== stored)
+      problems = {problems, $sformatf("; the read returned 0x%08h, expected 0x%08h", rdata, stored)};
+    if (held && write && value !== stored)
+      problems = {problems, $sformatf("; SCRATCH reads 0x%08h after the reset, so the write was not sent again",
+                                      value)};
+    else if ((!held || !write) && value !== 32'h0)
+      problems = {problems, $sformatf("; SCRATCH reads 0x%08h after the reset, expected 0", value)};
+    summary = $sformatf("%s, reset %.1f to %.1f ns, reg_ack rose at %.1f ns, %s 0x%08h, SCRATCH 0x%08h after",
+                        access, fall_ns, rise_ns, ack_ns, write ? "wrote" : "read", write ? stored : rdata, value);
+    $display("[tb] regreset %s: %s", held ? "not acknowledged" : "acknowledged", summary);
+    if (problems != "")
+      model.fail($sformatf("regreset %s: %s%s", held ? "not acknowledged" : "acknowledged", summary, problems));
+  endtask
+
+  task automatic test_reg_reset();
+    sof_period = 1 << 30;
+    start_up();
+    for (int write = 1; write >= 0; write--) begin
+      int held_count = 0;
+      int acknowledged_count = 0;
+      $display("[tb] rst_core_n %0d to %0d clk_core cycles after a %s request", RESET_DELAY_FIRST, RESET_DELAY_LAST,
+               write ? "write" : "read");
+      for (int delay = RESET_DELAY_FIRST; delay <= RESET_DELAY_LAST; delay++) begin
+        bit held;
+        reset_across_access(write, delay, held);
+        if (held)
+          held_count++;
+        else
+          acknowledged_count++;
+      end
+      $display("[tb] %ss: %0d delays not acknowledged when the reset fell, %0d acknowledged",
+               write ? "write" : "read", held_count, acknowledged_count);
+      if (held_count == 0)
+        model.fail($sformatf("regreset: no %s was still unacknowledged when the reset fell", write ? "write" : "read"));
+    end
+    pool_leak_check("core resets across register accesses");
+  endtask
+
+  // Large dropped line ahead of two good ones
+  // A is dropped for its CRC and gives back nearly the whole quota, one chunk a cycle, while B and C follow at the
+  // shortest gap on the same receiver. The single stream's A is 15,360 bytes at every pool size (30 chunks at 32,
+  // 120 at 128), and each of four cameras drops a line of two chunks below its quota. Both leave B its chunk and
+  // the one fetched ahead while A's chunks are still on their way back. The last case sends a short line with a
+  // bad CRC right behind A, so a drop follows a drop.
+  localparam int DROPPED_BYTES = 15360;
+  localparam int SHORT_BYTES = 4;
+  localparam int GOOD_BYTES = 2048;
+
+  task automatic drop_line(int cameras, bit twice = 0);
+    int quota = pool_chunks / cameras;
+    int chunk_bytes = 16384 / pool_chunks;
+    int dropped = cameras == 1 ? DROPPED_BYTES : (quota - 2) * chunk_bytes;
+    int count = twice ? 4 : 3;
+    int drops = twice ? 2 : 1;
+    string where = $sformatf("dropline, %0d %s of quota %0d, A of %0d chunks%s", cameras,
+                             cameras == 1 ? "stream" : "streams", quota, dropped / chunk_bytes,
+                             twice ? " and a short dropped line behind it" : "");
+    csi_packet lines[RECEIVERS][4];
+    realtime start;
+    bit [31:0] value;
+    int errors_before;
+    $display("[tb] %s (%0d bytes), B of %0d and C of %0d bytes", where, dropped, SHORT_BYTES, GOOD_BYTES);
+    for (int s = 0; s < cameras; s++)
+      configure_stream(s, camera(s, 0, DT_YUV422, s + 1, quota, 4092));
+
+    // Send A, B and C on every camera at once, four idle cycles apart. A line lost in the case before leaves its
+    // fill measurement open, so it is closed here.
+    fill_armed = 0;
+    start = $realtime + 1000;
+    for (int r = 0; r < cameras; r++) begin
+      int tag = 10 * cameras + 5 * twice;
+      int k = 0;
+      lines[r][k] = make_line(r, 0, DT_YUV422, r, tag, dropped);
+      lines[r][k].crc_bad = 1;
+      lines[r][k].build();
+      if (twice) begin
+        k++;
+        lines[r][k] = make_line(r, 0, DT_YUV422, r, tag + 3, SHORT_BYTES);
+        lines[r][k].crc_bad = 1;
+        lines[r][k].build();
+      end
+      lines[r][k + 1] = make_line(r, 0, DT_YUV422, r, tag + 1, SHORT_BYTES);
+      lines[r][k + 2] = make_line(r, 0, DT_YUV422, r, tag + 2, GOOD_BYTES);
+      for (int k = 0; k < count; k++) begin
+        lines[r][k].gap = 3;
+        send(lines[r][k], start);
+      end
+    end
+
+    drain(where);
+
+    // Check the receivers and streams
+    errors_before = model.errors;
+    for (int r = 0; r < RECEIVERS; r++) begin
+      int expected = r < cameras ? drops : 0;
+      reg_read(rx_addr(r, RX_UNMATCHED), value);
+      if (value[31:16] != 0)
+        model.fail($sformatf("%s: receiver %0d counted %0d CDC FIFO overflows", where, r, value[31:16]));
+      reg_read(rx_addr(r, RX_CRC), value);
+      if (value != expected)
+        model.fail($sformatf("%s: RX_CRC of receiver %0d is %0d, expected %0d", where, r, value, expected));
+    end
+    for (int s = 0; s < cameras; s++) begin
+      reg_read(stream_addr(s, ST_DROPS), value);
+      if (value != drops)
+        model.fail($sformatf("%s: STREAM_DROPS of stream %0d is %0d, expected %0d", where, s, value, drops));
+      reg_read(stream_addr(s, ST_LINES), value);
+      if (value != 2 || model.streams[s].lines_delivered != 2)
+        model.fail($sformatf("%s: stream %0d committed %0d lines and delivered %0d, expected B and C", where, s,
+                             value, model.streams[s].lines_delivered));
+    end
+    if (model.errors == errors_before)
+      $display("[tb] %s: no FIFO overflow, %0d drops counted in RX_CRC and STREAM_DROPS, B and C delivered", where,
+               drops);
+    check_counters(where);
+    pool_leak_check(where);
+  endtask
+
+  task automatic test_drop_line();
+    start_up();
+    drop_line(1);
+    drop_line(4);
+    drop_line(1, 1);
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload": test_workload();
@@ -1892,6 +2128,8 @@
       "rxsweep", "coresweep": test_fifo_sweep(test_name == "coresweep");
       "firstcycle": test_first_cycle();
       "saturate": test_saturate();
+      "regreset": test_reg_reset();
+      "dropline": test_drop_line();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         model.errors++;
