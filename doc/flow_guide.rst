@@ -258,10 +258,14 @@ layout does not hold stops it.
 Metal-only ECO
 --------------
 
-Release 1.6 changes function without touching the base layers of release
-1.5. The flow builds release 1.5's layout as above, from ``rtl/`` with
-``base/rtl/rx_lane_align.sv`` in place of its namesake, and then patches its
-final database under ``build/eco/``.
+Release 1.6 changed function without touching the base layers of release
+1.5, with the steps below. They patch release 1.5's final database, which
+this checkout no longer lays out, so their scripts, their make rules
+(``tools/layout_eco.mk``, which the Makefile does not include), the receiver
+copy in ``base/`` and ``signoff/csi_agg_eco.toml`` stay outside the build and
+CI. They run at release 1.6's commit (e369b43), where the flow builds release
+1.5's layout from ``rtl/`` with ``base/rtl/rx_lane_align.sv`` in place of its
+namesake and then patches its final database under ``build/eco/``.
 
 .. list-table::
    :header-rows: 1

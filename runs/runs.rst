@@ -415,3 +415,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 
      - 0
      - 734,894 (cells, sign-off)
+   * - 45
+     - Release 1.6 rebuilt at c435569, patch nets timed on propagated clocks
+     - patch timing at 3 corners, 2 modes, all met
+     - +7.098 (patch nets)
+     - 0
+     - +0.218 (patch nets)
+     - 
+     - 
+     - 
