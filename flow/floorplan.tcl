@@ -172,9 +172,10 @@ foreach x $column_x {
 
 # Thin the top of the centre channel beside the north-east macro
 # The channel's traffic turns east into the top read channel there, and the router
-# stalled on shorts at that corner.
-set corner_x1 [expr {[lindex $column_x 0] + $macro_width + $halo_x}]
-set corner_x2 [expr {[lindex $column_x 1] - $halo_x}]
+# stalled on shorts at that corner. The thinned area takes in both macros' halo strips,
+# since cells packed the strip beside the north-east macro and overflowed it by a track.
+set corner_x1 [expr {[lindex $column_x 0] + $macro_width}]
+set corner_x2 [lindex $column_x 1]
 set corner_y1 [expr {[lindex $row_y 3] + $macro_height - 60.0}]
 create_blockage -region [list $corner_x1 $corner_y1 $corner_x2 $core_ury] -max_density $READ_CHANNEL_MAX_DENSITY
 
