@@ -84,9 +84,7 @@
       "+test=corereset",
       "+test=disable",
       "+test=frames",
-      "+test=models",
-      "+test=regreset",
-      "+test=dropline"
+      "+test=models"
     ]
   },
   "spec": "doc/specification.rst",

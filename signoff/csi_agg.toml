@@ -15,6 +15,21 @@ files = ["tests/rx_release/rx_release_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
+# Runs of the testbench beyond the twelve that its bench list takes
+[[extra_bench]]
+top = "csi_agg_tb"
+files = ["model/csi_agg_ref_pkg.sv", "tb/csi_agg_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=regreset", "+seed=1"]
+
+[[extra_bench]]
+top = "csi_agg_tb"
+files = ["model/csi_agg_ref_pkg.sv", "tb/csi_agg_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=dropline", "+seed=1"]
+
 # Modes
 [[mode]]
 name = "func"
