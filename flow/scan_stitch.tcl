@@ -147,13 +147,15 @@ foreach {port planned} $SCAN_CHAIN_PLAN {
     set ordered [concat [order_stripe $falling $band] [order_stripe $rising $band]]
 
     # Keep synchronizer flops off the end of the chain
+    # The database escapes the brackets of bus names, and a bracket that the settings list
+    # gives a pattern would open a character set, so both are compared as plain brackets.
     set tail [expr {[llength $ordered] - 1}]
     set position $tail
     while {$position >= 0} {
-      set name [[lindex $ordered $position] getName]
+      set name [string map {\\ {}} [[lindex $ordered $position] getName]]
       set first_stage 0
       foreach pattern $SCAN_SYNC_STAGES {
-        if {[string match $pattern $name]} {
+        if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
           set first_stage 1
         }
       }
