@@ -147,17 +147,15 @@ foreach inst $macros {
 
 # Keep logic out of the write channels and thin it in the read channels
 # The placer packs the channels between the macros otherwise, and global routing then
-# overflows at their mouths. Soft blockages still let buffers and repair cells in. Each
-# channel takes in the halo strips beside its macros, because a strip left at full
-# density at the middle read channel's west mouth kept the router from closing there.
+# overflows at their mouths. Soft blockages still let buffers and repair cells in.
 set edges [list $core_lly]
 foreach y $row_y {
   lappend edges $y [expr {$y + $macro_height}]
 }
 lappend edges $core_ury
 foreach x $column_x {
-  set x1 [expr {$x - $halo_x}]
-  set x2 [expr {$x + $macro_width + $halo_x}]
+  set x1 $x
+  set x2 [expr {$x + $macro_width}]
   for {set gap 0} {$gap < 5} {incr gap} {
     set y1 [expr {[lindex $edges [expr {2 * $gap}]] + ($gap > 0 ? $halo_y : 0)}]
     set y2 [expr {[lindex $edges [expr {2 * $gap + 1}]] - ($gap < 4 ? $halo_y : 0)}]
