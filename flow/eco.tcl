@@ -79,17 +79,52 @@ proc eco_round {round edits} {
   return [route_changes $round]
 }
 
+# Unroute the nets that the router's markers name
+proc unroute_marker_nets {report} {
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach line [regexp -all -inline -line {srcs:.*$} $text] {
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      lappend names [string range $source 4 end]
+    }
+  }
+  global_route -start_incremental
+  set unrouted 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  global_route -end_incremental
+  return $unrouted
+}
+
 # Route the changes, again while violations remain
 # A route can stall on a few markers that a fresh call clears, and extraction refuses
-# a layout that still holds any, so the next round could not be priced.
+# a layout that still holds any, so the next round could not be priced. Each later call
+# first routes the nets at the markers anew, with a seed of its own, because in a crowded
+# channel mouth plain calls stalled at 28, 19 and 18 markers.
 # The router gets no wall-clock limit. Its passes repeat exactly, but where a limit cut
 # them depended on the machine's load, and every later round followed that cut.
 proc route_changes {round} {
   global PNR_DIR eco_name
   set drc_report [file join $PNR_DIR reports $eco_name.drc.rpt]
   for {set attempt 1} {$attempt <= $::ECO_ROUTE_ATTEMPTS} {incr attempt} {
+    if {$attempt > 1} {
+      puts "$eco_name round $round, route $attempt: unrouted [unroute_marker_nets $drc_report] nets at the markers"
+    }
     detailed_route -output_drc $drc_report -droute_end_iter $::DRT_END_ITERATION \
-      -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1
+      -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1 \
+      -or_seed [expr {$attempt - 1}]
     set violations [route_violations $drc_report]
     puts "$eco_name round $round, route $attempt: routing violations $violations"
     if {$violations == 0} {
