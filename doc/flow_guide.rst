@@ -365,19 +365,13 @@ constraints and kit files that the stage reads.
      - Pictures of the placed and routed layout
    * - ``make ci``
      - The checks that CI runs, through the placed DEF
-   * - ``make eco``, ``make eco-equiv``, ``make eco-timing``
-     - The metal-only ECO with its masks and picture, the equivalence of
-       ``rtl/`` with its synthesis, and the patch nets' timing at every
-       corner in both modes on the sign-off run's parasitics
-   * - ``make rx-release-rtl``, ``make rx-release-base``, ``make
-       rx-release-mutants``, ``make rx-release-gates-eco``, ``make
-       rx-release-gates-base``
-     - The receive reset bench on ``rtl/`` (pass), on release 1.5's RTL
-       (must fail), on mutants of the changed resets, and on each release's
-       routed netlist
+   * - ``make rx-release-rtl``, ``make rx-release-mutants``, ``make
+       rx-release-gates-final``
+     - The receive reset bench on ``rtl/``, on mutants of its resets, and on
+       the routed netlist
    * - ``make signoff``
-     - The layout to GDS, the ECO, all project checks, then the whole
-       sign-off of the ECO build
+     - The layout to GDS, all project checks, then the whole sign-off, the
+       views and the chip trial
    * - ``make layout-clean``
      - Removes the layout stages' databases and reports
 

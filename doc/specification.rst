@@ -1267,9 +1267,9 @@ Routing and ECO
 ---------------
 
 The top 60 um of the centre channel beside ``u_bank7`` is limited to 30%
-placement density, like the read strips. The channel's traffic turns east
-into the top read channel there, and the router stalled on shorts at that
-corner. The limit took the global-route overflow before repair from 2,262 to
+placement density, like the read strips, across the full width between the
+two macros. The channel's traffic turns east into the top read channel there,
+and the router stalled on shorts at that corner. The limit took the global-route overflow before repair from 2,262 to
 7 gcells and let detailed routing close in 207 s.
 
 Global route keeps every layer at its full capacity and stops on any
@@ -1295,7 +1295,9 @@ kit's rules still read 177 ps more on one path and missed a slew violation
 from the last extraction, places only the new and resized cells, and routes
 again the nets whose pins changed. The router is called again while
 violations remain, because a route can stall on a few markers that a fresh
-call clears, and extraction refuses a layout that still holds any. The
+call clears, and extraction refuses a layout that still holds any. Each
+later call first unroutes the nets that the markers name and routes with a
+seed of its own, since a call from the same state repeats the same search. The
 router runs without a wall-clock limit: its passes repeat exactly, but a
 limit cut the first route where the machine's load put it, and the ECO's
 final setup then moved by up to 54 ps between builds of one routed database
