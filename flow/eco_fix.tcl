@@ -2,6 +2,13 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
+# Take this layout's own fixes
+# They stand apart from the settings, so that a listed cell reruns this stage alone.
+set fixes [file join [file dirname [info script]] layout_fixes.tcl]
+if {[file exists $fixes]} {
+  source $fixes
+}
+
 set_thread_count [env_or NUM_CORES 4]
 load_corner_stage 9_eco
 set ::clock_tree_built 1
