@@ -251,9 +251,12 @@ violation. Global route repairs only antennas, because its estimate reads
 long nets worse than the router builds them and a repair there crowds the
 narrow channels. From detailed routing on, timing uses OpenRCX's extraction
 of each corner, not the layer RC, and the ECO repairs load, slew, hold and
-setup on it. With the list of mirrored cells empty, which is the default,
-the fix stage saves the ECO's database unchanged. A listed cell that the
-layout does not hold stops it.
+setup on it. The settings give ``ECO_FIX_MIRRORED_CELLS`` empty, and a
+layout's own list stands in ``flow/layout_fixes.tcl``, which only the fix
+stage reads and stamps, so a listed cell reruns the fix stage and those after
+it. With the list empty the stage saves the ECO's database unchanged, and a
+listed cell that the layout does not hold stops it. A new block starts
+without ``flow/layout_fixes.tcl``.
 
 Metal-only ECO
 --------------

@@ -1317,8 +1317,9 @@ the repair rounds left 45 slew and 17 load misses and one leaf over the
 limit, and one sizing round left none.
 
 A last stage after the ECO, ``flow/eco_fix.tcl``, mirrors in place each
-cell that the layout settings list (``ECO_FIX_MIRRORED_CELLS``, empty by
-default) and routes its nets again. It mends markers of the kit's deck that
+cell that ``flow/layout_fixes.tcl`` lists (``ECO_FIX_MIRRORED_CELLS``,
+empty in the settings) and routes its nets again. Release 1.7 mirrors the
+spare flop ``spare_east_55_dffr1_0``. It mends markers of the kit's deck that
 the router does not see, such as an mcon that the router puts beside a cell's
 own and that the deck reads as one contact over 0.17 um (``ct.1_b``).
 Mirrored, such a cell takes the route on its met1 pin shape.

@@ -4,10 +4,11 @@ POPPY := poppy
 VERILATOR := verilator
 SIM_DIR ?= $(BUILD)/tb
 TB_TOP := csi_agg_tb
-TB_SOURCES := model/csi_agg_ref_pkg.sv tb/csi_agg_tb.sv
+TB_SOURCES ?= model/csi_agg_ref_pkg.sv tb/csi_agg_tb.sv
+TB_INCLUDE ?= tb
 TB_HEADERS := $(wildcard tb/*.svh)
 TB_RUNS ?= workload stagger errors samevc banks backpressure registers resets corereset disable frames models \
-    rxsweep coresweep firstcycle saturate regreset dropline
+    rxsweep coresweep firstcycle saturate
 SIM_PERIOD := +period_ns=12.5
 SIM_SEED ?= 1
 SIM_THREADS ?= 2
@@ -52,7 +53,7 @@ sim-poppy: $(SRAM_SIM_MODEL)
 	for run in $(TB_RUNS); do \
 	    log=$(SIM_DIR)/poppy/$$run.log; \
 	    echo "sim: poppy run $$run"; \
-	    if timeout $(SIM_TIMEOUT) $(POPPY) sim --top $(TB_TOP) --timescale 1ns/1ps -Itb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	    if timeout $(SIM_TIMEOUT) $(POPPY) sim --top $(TB_TOP) --timescale 1ns/1ps -I$(TB_INCLUDE) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
 	        $(SIM_MODELS) $(SIM_RTL) $(TB_SOURCES) +test=$$run +seed=$(SIM_SEED) $(SIM_PERIOD) > $$log 2>&1 \
 	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	        pass=$$((pass + 1)); echo "sim: $$run passed"; \
@@ -154,9 +155,16 @@ ci-resets:
 	$(MAKE) sim-poppy TB_RUNS="$(RESET_RUNS)"
 	$(MAKE) sim-random-poppy
 
+# Runs of the extra testbench in Poppy
+EXTRA_SIM = TB_TOP=$(EXTRA_TB_TOP) TB_SOURCES="model/csi_agg_ref_pkg.sv $(EXTRA_TB)" TB_INCLUDE=tests/extra
+
+.PHONY: sim-extra
+sim-extra:
+	$(MAKE) --no-print-directory sim-poppy $(EXTRA_SIM) TB_RUNS="$(EXTRA_RUNS)" SIM_DIR=$(SIM_DIR)/extra
+
 # Runs at 128 chunks in Poppy
 # POOL_CHUNKS is a package parameter, so the runs read an edited copy of the RTL, as pool-trial does, and each
-# log must report the size that the copy was given.
+# log must report the size that the copy was given. The extra testbench holds every run.
 POOL_RUNS ?= dropline regreset
 POOL_SIM_CHUNKS := 128
 POOL_SIM_DIR ?= $(SIM_DIR)/pool$(POOL_SIM_CHUNKS)
@@ -172,7 +180,7 @@ sim-pool128:
 	@grep -q 'parameter int POOL_CHUNKS = $(POOL_SIM_CHUNKS);' $(POOL_SIM_DIR)/rtl/csi_agg_pkg.sv || \
 	    { echo "sim: POOL_CHUNKS was not set to $(POOL_SIM_CHUNKS) in $(POOL_SIM_DIR)/rtl/csi_agg_pkg.sv"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory sim-poppy TB_RUNS="$(POOL_RUNS)" SIM_RTL="$(POOL_SIM_RTL)" SIM_DIR=$(POOL_SIM_DIR) \
+	$(MAKE) --no-print-directory sim-poppy $(EXTRA_SIM) TB_RUNS="$(POOL_RUNS)" SIM_RTL="$(POOL_SIM_RTL)" SIM_DIR=$(POOL_SIM_DIR) \
 	    || status=1; \
 	for run in $(POOL_RUNS); do \
 	    grep -q '^\[tb\] POOL_CHUNKS $(POOL_SIM_CHUNKS)$$' $(POOL_SIM_DIR)/poppy/$$run.log || \
