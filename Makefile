@@ -101,6 +101,30 @@ $(TECH_DIR)/.stamps/tech.sha256: $(TECH_DIR)/.stamps/settings.txt
 model:
 	model/murphi/run.sh --mutants
 
+# Extra testbench
+# The testbench and its runs are locked, so runs added since (regreset, dropline) stand in a bench of their own:
+# the locked testbench with its module and its runs file renamed, generated here and committed.
+EXTRA_TB := tests/extra/csi_agg_extra_tb.sv
+EXTRA_TB_TOP := csi_agg_extra_tb
+EXTRA_RUNS := regreset dropline
+define extra_tb_text
+	{ echo '// Extra testbench, generated from tb/csi_agg_tb.sv by make extra-bench'; \
+	  sed -e '1d' -e 's/^module csi_agg_tb;/module $(EXTRA_TB_TOP);/' \
+	      -e 's/`include "csi_agg_tests.svh"/`include "csi_agg_extra_tests.svh"/' tb/csi_agg_tb.sv; } > $(1)
+	grep -q '^module $(EXTRA_TB_TOP);' $(1)
+	grep -q 'include "csi_agg_extra_tests.svh"' $(1)
+endef
+
+.PHONY: extra-bench extra-bench-check
+extra-bench:
+	$(call extra_tb_text,$(EXTRA_TB))
+
+extra-bench-check:
+	@mkdir -p $(BUILD)/extra
+	$(call extra_tb_text,$(BUILD)/extra/csi_agg_extra_tb.sv)
+	diff $(BUILD)/extra/csi_agg_extra_tb.sv $(EXTRA_TB) || { echo "extra-bench-check: $(EXTRA_TB) is not made from tb/csi_agg_tb.sv"; exit 1; }
+	@echo "extra-bench-check: $(EXTRA_TB) matches its generator"
+
 # Sign-off and continuous integration
 # CI runs the function checks, the flow through detailed placement with its floorplan and spare-cell checks and
 # equivalence, and the early sign-off on the placed DEF. Each sign-off run has its own folder, since a run empties it.
@@ -118,6 +142,8 @@ ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) trial-bench
 	$(MAKE) ci-resets
+	$(MAKE) extra-bench-check
+	$(MAKE) sim-extra
 	$(MAKE) sim-pool128
 	$(MAKE) rx-release-rtl rx-release-mutants
 

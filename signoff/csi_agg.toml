@@ -15,18 +15,18 @@ files = ["tests/rx_release/rx_release_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
-# Runs of the testbench beyond the twelve that its bench list takes
+# Runs added since the testbench was locked, in the extra testbench
 [[extra_bench]]
-top = "csi_agg_tb"
-files = ["model/csi_agg_ref_pkg.sv", "tb/csi_agg_tb.sv"]
-inc = ["tb"]
+top = "csi_agg_extra_tb"
+files = ["model/csi_agg_ref_pkg.sv", "tests/extra/csi_agg_extra_tb.sv"]
+inc = ["tests/extra"]
 timescale = "1ns/1ps"
 plusargs = ["+test=regreset", "+seed=1"]
 
 [[extra_bench]]
-top = "csi_agg_tb"
-files = ["model/csi_agg_ref_pkg.sv", "tb/csi_agg_tb.sv"]
-inc = ["tb"]
+top = "csi_agg_extra_tb"
+files = ["model/csi_agg_ref_pkg.sv", "tests/extra/csi_agg_extra_tb.sv"]
+inc = ["tests/extra"]
 timescale = "1ns/1ps"
 plusargs = ["+test=dropline", "+seed=1"]
 
