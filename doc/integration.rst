@@ -8,12 +8,13 @@ end, the USB device controller and the register bus. The behaviour at its
 ports is defined in *Skien-CSIAGG interface*, and its construction in
 *Skien-CSIAGG specification*. These notes give what you need to place the
 block in the chip, connect it and close the chip's timing around it. The
-figures are from run 41, the build of release 1.6 that passed the whole
-sign-off, unless another run is named. Release 1.6 is a metal-only ECO of
-release 1.5: its pins, abstract, outline, grid and every mask above met3 are
-release 1.5's, so a chip floorplanned round release 1.5 takes it unchanged,
-and only the timing models, the netlist, the SPEF and the GDS are new. The tools that build the block are listed in *Tools*,
-in the ``tools/`` folder.
+figures are from run 46, the build of release 1.7 from a clean checkout,
+unless another run is named. It passed the sign-off command (``SIGNOFF
+PASS``, run 46). Release 1.7 is a new
+layout. It keeps the outline, the grid, the edge of every pin and the places
+of the west and south pins, but the north and east pins have moved, so a
+chip floorplanned round release 1.5 or 1.6 must take the new abstract. The
+tools that build the block are listed in *Tools*, in the ``tools/`` folder.
 
 Pins
 ----
@@ -40,14 +41,14 @@ lower left corner.
        receivers 1 and 2.
    * - East
      - 44, met3
-     - ``usb_*``, in the pin placer's order between y = 1,135.94 and
-       1,304.58 um, with ``usb_sof`` alone at y = 1,562.98 um.
+     - ``usb_*``, in the pin placer's order between y = 1,188.98 and
+       1,296.42 um, with ``usb_sof`` alone at y = 1,556.18 um (run 46).
    * - North
      - 77, met2
      - ``reg_*``, ``clk_reg`` and ``rst_reg_n``, in the pin placer's order
        within a band of 250 um above the centre channel, between
-       x = 1,432.67 and 1,669.11 um. ``rst_reg_n`` is at x = 1,451.07 um and
-       ``clk_reg`` at x = 1,466.71 um.
+       x = 1,420.71 and 1,648.87 um. ``rst_reg_n`` is at x = 1,420.71 um and
+       ``clk_reg`` at x = 1,421.63 um (run 46).
    * - South
      - 36, met2
      - From west to east: ``scan_in[N]`` with ``scan_out[N]`` 4.6 um east of
@@ -57,8 +58,9 @@ lower left corner.
        then chains 8 to 15 from x = 1,614.37 um in steps of 184 um.
 
 The west and south pins are fixed by the floorplan script, and the north
-pins by their band. The east pins keep their edge, and the east and north
-pins may change order in a new layout, so take their shapes from the
+pins by their band. The east pins keep their edge, but the pin placer sets
+the place and order of the east and north pins in each layout. Release 1.7
+moved both groups against release 1.6, so take their shapes from the
 abstract LEF of the layout that you receive.
 
 Every signal pin but ``clk_core``, ``clk_rx`` and ``clk_reg`` meets a
@@ -88,33 +90,34 @@ the 20 MHz test clock.
    * - ``clk_core``
      - 12.5 ns
      - 50 ns
-     - 7,536
-     - 3.207 ns
-     - 2.743 ns
-     - 0.464 ns
+     - 7,493
+     - 3.793 ns
+     - 2.927 ns
+     - 0.866 ns
    * - ``clk_rx``
      - 20 ns
      - 50 ns
      - 3,696
-     - 2.567 ns
-     - 2.283 ns
-     - 0.284 ns
+     - 2.209 ns
+     - 1.947 ns
+     - 0.262 ns
    * - ``clk_reg``
      - 40 ns
      - 50 ns
      - 83
-     - 1.963 ns
-     - 1.890 ns
-     - 0.073 ns
+     - 2.098 ns
+     - 2.029 ns
+     - 0.069 ns
 
 The project's clock check measured these figures on the final routed layout
-with its extracted parasitics (run 39), over all flip-flops and macro clock
+with its extracted parasitics (run 46), over all flip-flops and macro clock
 pins, the 476 spare flops aside, whose clock pins are tied. The
 specification limits the core clock to 3.5 ns of insertion and 0.6 ns of
-skew at ``ss_100C_1v60``, which the routed tree meets. After the clock tree
-stage, on placement parasitics, the same check read 3.240, 2.900 and
-0.341 ns for ``clk_core``. The earliest sinks come 0.16 ns sooner on the
-extracted routes.
+skew at ``ss_100C_1v60``. The routed tree of run 46 exceeds both limits,
+and the project's routed clock check fails on it. After the clock tree
+stage, on placement parasitics, the same check read 3.449, 3.114 and
+0.335 ns for ``clk_core``, within both limits. On the extracted routes the
+earliest sink comes 0.187 ns sooner and the latest 0.344 ns later.
 
 Core clock and the USB controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,47 +157,55 @@ because the minimum delay outside is 0 ns.
 
 The core clock's nets above the leaves (root, fan levels, lanes, hubs, taps
 and their pads) route with the rule ``CLOCK_TREE_RULE``, twice the met4
-spacing, and the leaves with the default rules. On
-the routed layout with its extracted parasitics the project's clock
-check sees ``clk_core`` at the registers and macro clock pins between 2.743
-and 3.207 ns after its pin at ``ss_100C_1v60``. The sign-off's timer, on the
-same extracted routes, gives these mean register arrivals of ``clk_core``,
-the figures that the port budgets count from:
+spacing, and the leaves with the default rules. On the routed layout with
+its extracted parasitics the project's clock check sees ``clk_core`` at the
+registers and macro clock pins between 2.927 and 3.793 ns after its pin at
+``ss_100C_1v60`` (run 46). The sign-off's timer, on the same extracted
+routes, gives these mean register arrivals of ``clk_core``, the figures that
+the port budgets count from:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 24 19 19 19 19
 
    * - Corner
+     - Release 1.7 (run 46)
      - Release 1.5 (run 39)
      - Release 1.4 (run 35)
      - Releases 1.3 and 1.2 (runs 29 and 26)
    * - ``ss_100C_1v60``
+     - 3.069 ns
      - 2.866 ns
      - 2.858 ns
      - 2.909 ns
    * - ``tt_025C_1v80``
+     - 1.761 ns
      - 1.645 ns
      - 1.646 ns
      - 1.677 ns
    * - ``ff_n40C_1v95``
+     - 1.209 ns
      - 1.135 ns
      - 1.136 ns
      - 1.151 ns
 
-The hand-off netlist with each corner's SPEF gives 5% more (3.009, 1.728 and
-1.192 ns, run 39), the late arrival with the block's 5% derate on
-cells and nets.
+Run 46's figures are the mean over its 7,477 ``clk_core`` registers in the
+sign-off's timing tables of mode ``func``. In run 39 the hand-off netlist
+with each corner's SPEF gave 5% more (3.009, 1.728 and 1.192 ns), the late
+arrival with the block's 5% derate on cells and nets. That read-back has not
+been repeated on the views of release 1.7.
 
 If the chip feeds both clock roots with equal latency and the controller's
-mean register arrival is 3.5 ns at ``ss_100C_1v60``, D is about +0.63 ns.
-The controller's inputs from the block then have 5.63 ns for wire and setup,
-but the shortest path from the block's outputs must take at least 0.63 ns
-plus the controller's hold time. The controller's paths into ``usb_ready``
-and ``usb_sof`` must arrive within 4.37 ns. Build the controller's tree to
-the block's mean arrival at each corner as given above, or delay the block's
-clock root at the chip by the difference, and keep what remains of D within
-the controller's 5 ns.
+mean register arrival is 3.5 ns at ``ss_100C_1v60``, D is about +0.43 ns
+against release 1.7. The controller's inputs from the block then have
+5.43 ns for wire and setup, but the shortest path from the block's outputs
+must take at least 0.43 ns plus the controller's hold time. The controller's
+paths into ``usb_ready`` and ``usb_sof`` must arrive within 4.57 ns. Build
+the controller's tree to the block's mean arrival at each corner as given
+above, or delay the block's clock root at the chip by the difference, and
+keep what remains of D within the controller's 5 ns. Note that release 1.7's
+mean arrival is about 0.2 ns later than release 1.5's at ``ss``, so a tree
+built to the earlier figures must be balanced again.
 
 The lanes and the register port follow the same rule with their own
 budgets. The specification gives the port budgets, the input drive and the
@@ -255,8 +266,8 @@ Use 20 ns for ``rst_rx_n`` and 40 ns for ``rst_reg_n`` in functional
 operation, and 50 ns for all three in shift mode. Keep the clock latency in
 this bound. Each timing model's recovery arc from a reset pin to its clock
 pin holds the block's own clock latency, so a bound with
-``-ignore_clock_latency`` reads 0.6 to 2.8 ns more slack through the models
-than flat timing does. With the latency counted, the bound compares the
+``-ignore_clock_latency`` read 0.6 to 2.8 ns more slack through the models
+than flat timing did (run 34). With the latency counted, the bound compares the
 reset's arrival at the clear pins with the clock edge one period later as it
 reaches those flops, through the models and in flat timing alike. End the
 bound at the clocks, because while ``scan_mode`` is low, case analysis cuts
@@ -266,7 +277,7 @@ An input delay on a reset pin does not serve instead, since the sign-off
 then takes the pin as a clocked port that needs a hold check and a port
 budget. The chip trial bounds its resets this way, and its three reset pins
 read the same slack through the models and in flat timing within 2 ps, in
-both modes at every corner.
+both modes at every corner (run 35).
 
 USB controller
 --------------
@@ -313,25 +324,29 @@ domain.
      - ``clk_rx``
      - 740
      - 740
-   * - 5 to 14
+   * - 5, 8 and 11
      - core
      - ``clk_core``
-     - 752
-     - 7,520
+     - 747
+     - 2,241
+   * - 6, 7, 9, 10 and 12 to 14
+     - core
+     - ``clk_core``
+     - 748
+     - 5,236
    * - 15
      - register port
      - ``clk_reg``
      - 83
      - 83
 
-The chain lengths are those of the stitching of runs 35 and 39, which
-orders the flops by place, so a new layout can move a few flops between the
-chains of one domain. No chain holds more than 1,000 flops, and the 464
-untaken spare flops are in none. The 12 spare flops that release 1.6 took
-stand in the chains in place of the registers they replace, with the same
-names, so the chain order and lengths above are unchanged. The scan shift
-simulation of run 41 shifted a pattern through all 16 chains, through the
-clock gates' copies and the pin buffers as well.
+The chain lengths are those of the stitching of run 46, which orders the
+flops by place, so a new layout can move a few flops between the chains of
+one domain. The core domain holds 7,477 flops in release 1.7, against 7,520
+in release 1.6. No chain holds more than 1,000 flops, and the 476 spare
+flops are in none. The scan shift simulation of run 46 shifted a pattern
+through all 16 chains of the routed netlist, through the clock gates' copies
+and the pin buffers as well.
 
 Hold ``scan_mode`` high for the whole test, so that the reset synchronizers
 pass the reset pins straight through and the macros stay deselected.
@@ -390,28 +405,31 @@ top of each one. The chip trial did both (see Chip trial below).
 
 The 3% static drop of each rail is shared between the chip and the block
 (*Skien-CSIAGG specification*, Power grid). Both levels are solved with the
-power of the block's ``workload`` run at the typical corner, 130.7 mW, and
-the drop is given as a percentage of 1.8 V. The block's share is 0.5% at
-each rail, from its met5 pins to its cells, and your chip's share is 2.5%
-from its supply to the block's pins. The two drops must also add up to no
-more than 3% at each rail. The block measured 0.19% (3.40 mV) at ``VDD`` and
-0.11% (2.01 mV) at ``VSS`` with every strap fed along its pin, as a strap of
-your grid on top of it feeds it. The chip trial, whose die is fed only at its
-east and west edges, reached 2.21% (39.8 mV) at ``VDD`` and 1.68% (30.3 mV)
-at ``VSS`` at the block's pins, which makes the sums 2.40% and 1.79% (run
-32). ``make ir-share`` checks both shares and the sums from the two sign-off
-runs.
+power of the block's ``workload`` run at the typical corner, 129.8 mW in
+run 46, and the drop is given as a percentage of 1.8 V. The block's share
+is 0.5% at each rail, from its met5 pins to its cells, and your chip's share
+is 2.5% from its supply to the block's pins. The two drops must also add up
+to no more than 3% at each rail. The block measured 0.19% (3.40 mV) at
+``VDD`` and 0.11% (2.01 mV) at ``VSS`` in run 46 with every strap fed along
+its pin, as a strap of your grid on top of it feeds it. The chip trial of
+release 1.3 (run 32), whose die is fed only at its east and west edges and
+whose block drew 130.7 mW, reached 2.21% (39.8 mV) at ``VDD`` and 1.68%
+(30.3 mV) at ``VSS`` at the block's pins, which makes the sums 2.40% and
+1.79%. ``make ir-share`` checks both shares and the sums from the two
+sign-off runs, and has not been run against run 46.
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views/``, and ``make views-check`` reads each one back (run 41).
-``make views-abstract-base`` reads the abstract back against the one written
-from release 1.5's layout, and the two gave the same 658 rows of pins,
-shapes and antenna figures (run 41). The
-target never rebuilds the layout, and it fails if an input is missing or if
-any view is empty.
+``build/views/``. The target never rebuilds the layout, and it fails if an
+input is missing or if any view is empty. ``make views-check`` reads each
+view back. Run 46 wrote all 18 views of release 1.7 and read each back: every
+model arc lies within 6.4 ps of the block's own timing, and the slack is
+exact (+1.262330 ns of setup at ``ss_100C_1v60`` and +0.121720 ns of hold at
+``ff_n40C_1v95``). The abstract of release 1.7 differs from release 1.6's in
+the places of all 77 north pins and 41 of the 44 east pins, and the west and
+south pins are where they were.
 
 .. list-table::
    :header-rows: 1
@@ -495,19 +513,20 @@ resolved and the clocks propagated.
 
 The models' setup and hold arcs hold the block's 5% derates, but their
 clock-to-output arcs do not, so time them with the same 0.95 and 1.05 derate
-on cell delays. Read back, the netlist with the SPEF and the mode's SDC gives
-the sign-off's setup and hold slack exactly (run 41). The read-back compares
-every arc of all 295 signal pins (1,151 in ``func``, 1,171 in ``shift``) of
-each model and each merged model with the block's own timing at all three
-corners. The largest difference is 6.2 ps at ``ss``, 2.7 ps at ``tt`` and
-2.1 ps at ``ff``, against the check's 20 ps (run 41, as in run 39). The three clocks,
+on cell delays. Read back on release 1.7's views (run 46), the netlist with
+the SPEF and the mode's SDC gave the sign-off's setup and hold slack
+exactly. The read-back compares every arc of all 295 signal pins (1,151 in
+``func``, 1,171 in ``shift``) of each model and each merged model with the
+block's own timing at all three corners. The largest difference was 5.0 ps
+at ``ss``, 6.4 ps at ``tt`` and 2.0 ps at ``ff``, against the check's 20 ps
+(run 46). The three clocks,
 ``scan_en`` and ``scan_mode`` have no arc in ``func``, and the clocks and
 ``scan_mode`` none in ``shift``.
 
 The flow closes setup at ``ss_100C_1v60`` with max RC and hold at
-``ff_n40C_1v95`` with min RC. The power figure of run 41 (131.1 mW, 75.5 mW
-of it in the macros) and the IR drop rest on the assumed 5 mW a macro, and
-are estimates too.
+``ff_n40C_1v95`` with min RC. The power figure of run 46 (129.8 mW, 75.5 mW
+of it in the macros and 24.0 mW in the clock network) and the IR drop rest
+on the assumed 5 mW a macro, and are estimates too.
 
 Chip trial
 ----------
@@ -515,7 +534,9 @@ Chip trial
 The chip trial (*Skien-CSIAGG chip trial*) is a top that takes the block by
 its hand-off views alone and puts the chip's stand-ins, grid and nets round
 it. It is a trial of the hand-off, not a product, and it showed the
-following (runs 31, 32, 35, 39 and 41).
+following (runs 31, 32, 35, 39 and 41). It was last built on release 1.6's
+views (run 41) and has not been built on release 1.7's, whose north and east
+pins have moved, so the figures below are those of the earlier releases.
 
 * The abstract places: the block sits FIXED on a grid of 0.92 um in x and
   13.6 um in y from the die's origin, every port faces its block pin, and
@@ -558,9 +579,9 @@ following (runs 31, 32, 35, 39 and 41).
 Open targets
 ------------
 
-Run 39 passed all checks of the sign-off command on the release 1.5 layout
-(``SIGNOFF PASS``), and run 40 passed it with the release bars. These of the
-project's own items stay open:
+The sign-off command passed run 46 (``SIGNOFF PASS``, 29 checks), with
++1.262 ns of setup slack at ss and +0.122 ns of hold slack at ff. These of the project's own
+items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -569,14 +590,15 @@ project's own items stay open:
    * - Item
      - State
    * - RC correlation
-     - 64.6% (nom), 67.9% (max) and 67.5% (min) of the signal nets over
-       100 um are within 10% of OpenRCX, against 90% (run 39). No per-layer
-       RC reaches the target (at most 71.2%, 70.1% and 75.8% with constants
-       chosen on the same layout, run 39), because a layer constant holds
+     - 64.3% (nom), 66.0% (max) and 67.3% (min) of the signal nets over
+       100 um are within 10% of OpenRCX, against 90% (run 46). No per-layer
+       RC reaches the target (at most 70.7%, 69.0% and 75.5% with constants
+       chosen on the same layout, run 46), because a layer constant holds
        10% only over a narrow band of neighbour occupancy. The flow's ECO
        and final timing use OpenRCX itself, and *Skien-CSIAGG layer RC
        correlation* gives the details.
    * - Routed core clock within 50 ps of the tree stage
-     - 3.207 ns of insertion and 0.464 ns of skew at ss against 3.240 and
-       0.341 ns at the tree stage (run 39). The 3.5 and 0.6 ns targets are
-       met.
+     - 3.793 ns of insertion and 0.866 ns of skew at ss against 3.449 and
+       0.335 ns at the tree stage (run 46). The routed tree misses the
+       3.5 and 0.6 ns limits of the specification, and the routed clock
+       check fails.

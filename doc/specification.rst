@@ -1816,6 +1816,9 @@ selected by a plusarg (``+test=NAME``).
        right behind the first. No FIFO may overflow
      - pass
 
+The testbench and its runs are locked as they stood at release 1.0, so
+``regreset`` and ``dropline`` stand in the extra testbench
+(``tests/extra/``), the locked one with its module and runs file renamed.
 The results are from the simulator at seed 1 at ``POOL_CHUNKS`` 32, and
 every run gives the same at 128 (``make sim-pool128``). The runs from ``randomall`` on also pass in
 Verilator, and the random-start runs at seeds 1, 2 and 3 in both simulators.

@@ -3,11 +3,14 @@ Run 46: release 1.7, a new layout with the register port and return chain mends
 
 Run 46 built release 1.7 from a clean checkout of 5002acf into an empty build
 folder, with the environment that CI gives (``env -i`` with the system's
-``PATH``), and ran the sign-off command on it with ``--record``. The
+``PATH``). The first sign-off run failed DRC on two markers in one spare
+flop, and the fix stage and those after it ran again at 540ee94. The
+sign-off command then passed the build with ``--record`` at 8167f2d. The
 project's own checks, the views, their read-back and the chip trial ran
 beside and after it, each on its own, in the order that ``make signoff``
-runs them in one call. The final layout is ``final.def`` @DEF@ and
-``final.gds`` @GDS@ (first 16 hexadecimal digits of SHA-256).
+runs them in one call. The final layout is ``final.def`` bc645cb3cbd886f5
+and ``final.gds`` 12628dd1056f8d8e (first 16 hexadecimal digits of
+SHA-256).
 
 The changes
 -----------
@@ -199,3 +202,90 @@ sits behind a register-file clock gate that the ECO split in its third round.
 The cause was not traced further before the release; setup holds with
 margin, so the targets are listed as open (``signoff/pending``,
 ``clock_insertion``).
+
+Sign-off
+--------
+
+The first sign-off run (``--record``, at 5002acf) passed 27 checks and
+failed DRC::
+
+   FAIL  drc          3 of 4 items passed, 2951 s
+           fail rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um' at (2169.01, 1091.99) in csi_agg, (2169.01, 1091.83) in csi_agg
+
+Both markers lie in ``spare_east_55_dffr1_0``, a reset-to-1 spare flop whose
+``SET_B`` the router reached with an mcon beside the cell's own, the fault
+of run 38. ``flow/layout_fixes.tcl`` lists the cell, and the fix stage
+mirrored it (``eco fix: spare_east_55_dffr1_0 mirrored from R180 to MX``,
+0 routing violations). That run also ran from a folder without the locked
+files beside it, so its lock check read N/A. With them in place the lock
+check failed on ``tb/csi_agg_tests.svh``, which belongs to the locked
+testbench and had taken the two new runs, so they moved into the extra
+testbench (``tests/extra/``) and the runs file is the locked one again.
+
+The second run, at 8167f2d on the fixed layout:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  crossings    14 of 14 items passed
+   PASS  lvs          10 of 10 items passed, 1605 s
+   PASS  drc          3 of 3 items passed, 2642 s
+   SIGNOFF PASS csi_agg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=1.2623 hold_slack_ns=0.12172 ... power_mw=129.81
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.6 (run 41)
+     - Release 1.7 (run 46)
+     - Limit
+   * - Setup at ss, func
+     - +0.287 ns
+     - +1.262 ns
+     - 0
+   * - Hold at ff
+     - +0.139 ns
+     - +0.122 ns
+     - 0
+   * - Routed core clock insertion and skew at ss
+     - 3.207 and 0.464 ns
+     - 3.793 and 0.866 ns
+     - 3.5 and 0.6 ns
+   * - Power at the workload
+     - 131.08 mW
+     - 129.81 mW
+     -
+   * - Static drop, VDD
+     - 0.19%
+     - 0.19% (3.40 mV)
+     - 0.5% share
+   * - Mutants caught (all, control)
+     - 96.7%, 100%
+     - 93.3%, 100%
+     - 85%, 70%
+   * - Coverage (lines, branches)
+     - 99.3%, 98.3%
+     - 99.3%, 98.3%
+     - 90%
+   * - Synthesized cells
+     - 51,975
+     - 52,224
+     - 108,000
+
+Own checks on the final layout: floorplan and scan, tree stage clock,
+placement margin, scan shift of all 16 chains, X check, spare reach
+(147.5 um at most, ``tie``), the receive reset test on the RTL, its mutants
+(four caught, one proved equivalent) and on the routed netlist all passed.
+``make check-clock-routed`` failed (above) and ``make rc-correlation``
+failed as before (64.3, 66.0 and 67.3% against 90%). ``make views`` wrote
+the 18 views and ``make views-check`` read each back: every model arc within
+6.4 ps of the block's own, the slack exact (+1.262330 and +0.121720 ns), and
+the abstract's 295 signal pins with true antenna figures. ``make pin-nets``:
+``scan_en`` 11.21 fF, over the 10 fF aim, and every other pin net 9.02 fF at
+most. The release bars (``--release``) were not run, and no second clean
+build was compared with this one.

@@ -424,3 +424,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 
      - 
      - 
+   * - 46
+     - Release 1.7: new layout from a clean checkout, sign-off with --record
+     - sign-off SIGNOFF PASS (second run); routed clock check fails (open)
+     - +1.262 (sign-off)
+     - 0
+     - +0.122 (sign-off)
+     - 0
+     - 0 (2 ct.1_b in the first run, fixed)
+     - 731,824 (cells, sign-off)
