@@ -289,3 +289,19 @@ the abstract's 295 signal pins with true antenna figures. ``make pin-nets``:
 ``scan_en`` 11.21 fF, over the 10 fF aim, and every other pin net 9.02 fF at
 most. The release bars (``--release``) were not run, and no second clean
 build was compared with this one.
+
+The chip trial
+--------------
+
+``make trial`` built the chip trial on run 46's views, and its sign-off
+(``--record``) passed 28 checks and failed one::
+
+   FAIL  mutants      1 of 2 items passed, 1797 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL chip_trial (not signed off): 28 passed; failed: mutants
+
+The survivors are ``u_sched.quantum`` without its reset, the scan bypass of
+``u_sync_core_rst_reg`` inverted, a receive FIFO synchronizer without its
+reset, and two bits of the scheduler's plan. The trial's bench, generated
+from the block's, needs tests for them; this is open. ``make trial-flat`` and
+``make ir-share`` had not finished when this record was written.
