@@ -534,9 +534,10 @@ Chip trial
 The chip trial (*Skien-CSIAGG chip trial*) is a top that takes the block by
 its hand-off views alone and puts the chip's stand-ins, grid and nets round
 it. It is a trial of the hand-off, not a product, and it showed the
-following (runs 31, 32, 35, 39 and 41). It was last built on release 1.6's
-views (run 41) and has not been built on release 1.7's, whose north and east
-pins have moved, so the figures below are those of the earlier releases.
+following (runs 31, 32, 35, 39 and 41). Run 46 built it on release 1.7's
+views, whose north and east pins have moved, and its sign-off passed 28
+checks and failed the mutant check (25 of 30 caught against 85%). The
+figures below are those of the earlier releases.
 
 * The abstract places: the block sits FIXED on a grid of 0.92 um in x and
   13.6 um in y from the die's origin, every port faces its block pin, and
