@@ -131,8 +131,12 @@ foreach net [clock_leaves_over_limit] {
     }
   }
   # Copy the leaf's own pad and hang the copy behind it
+  # A clock gate takes its clock on CLK, a buffer on A
   set pad_note ""
-  set input [$copy findITerm A]
+  set input [$copy findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$copy findITerm A]
+  }
   set input_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   if {$input_net ne "NULL" && [llength [$input_net getITerms]] == 3} {
     set pad ""
