@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import math
 import sys
 
 sys.setrecursionlimit(100000)
@@ -69,7 +70,8 @@ def cluster(items, size, limit):
 
 
 def centre(items):
-    return (sum(item[1] for item in items) / len(items), sum(item[2] for item in items) / len(items))
+    # Sums of floats are exactly rounded, since sum() itself rounds differently from Python 3.12 on
+    return (math.fsum(item[1] for item in items) / len(items), math.fsum(item[2] for item in items) / len(items))
 
 
 class Grid:
@@ -204,7 +206,7 @@ def route_tree(grid, params, root, targets):
             return wire_ff + load[child]
 
         ordered = sorted(children[node], key=lambda child: (-farthest[child], -load[child], child))
-        total = sum(target["pin"] for target in hanging[node]) + sum(value(child) for child in ordered)
+        total = math.fsum(target["pin"] for target in hanging[node]) + math.fsum(value(child) for child in ordered)
         for child in sorted(ordered[1:], key=lambda child: (-load[child], child)):
             if total <= params["DRIVE_LIMIT_FF"]:
                 break
