@@ -1201,12 +1201,26 @@ enable come from the original's nets. The equivalence check of the placed
 netlist covers the copies, and scan stitching traces the clock through them.
 The ECO splits a leaf driver, buffer or gate, whose registers see more than
 0.22 ns of clock slew on the extracted routes, with a copy on the same
-inputs, so no level is added. A leaf behind a pad of its own gets a copy of
-the pad too, placed beside the leaf's copy, so that both halves keep their
-tap's balance. The ECO's first round then compares every padded leaf's
-output arrival on the extracted routes with the median leaf's, and a leaf
-more than 0.16 ns later (twice the tree's pad tolerance) takes a faster pad,
-or none.
+inputs, so no level is added. A leaf behind a pad of its own, a clock gate
+included, gets a copy of the pad too, placed beside the leaf's copy, so that
+both halves keep their tap's balance. Until run 46 the split looked for a
+gate's clock input on ``A`` and found none, so three gates and their copies
+shared one ``clkbuf_1`` pad and came out 0.5 to 0.6 ns late.
+
+The tree stage balances on estimated wires, and the routed trunks come out
+faster or slower than that by up to 0.25 ns a hub (run 46). The ECO's first
+round therefore balances the tree again on the extracted routes, against the
+median of the registers' leaf drivers' output arrivals:
+
+- A hub whose registers' median stands more than 0.08 ns (the tree's pad
+  tolerance) off that median gets the pad cell in front of it that brings it
+  nearest, where that gains at least half the tolerance.
+- A padded leaf more than 0.16 ns later than the median takes a faster pad,
+  or none.
+- A padded leaf more than 0.16 ns earlier takes the slowest pad that, timed
+  after the swap, leaves it no more than 0.08 ns past the median.
+
+A pad that drives another pad is judged only through the pad below it.
 
 The nets above the leaves (the root, fan levels, lanes, hubs, taps and the
 pads in front of them) route with the rule ``CLOCK_TREE_RULE``: twice the
