@@ -53,7 +53,7 @@ sim-poppy: $(SRAM_SIM_MODEL)
 	for run in $(TB_RUNS); do \
 	    log=$(SIM_DIR)/poppy/$$run.log; \
 	    echo "sim: poppy run $$run"; \
-	    if timeout $(SIM_TIMEOUT) $(POPPY) sim --top $(TB_TOP) --timescale 1ns/1ps -I$(TB_INCLUDE) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	    if timeout $(SIM_TIMEOUT) $(POPPY) sim --top $(TB_TOP) --timescale 1ns/1ps $(addprefix -I,$(TB_INCLUDE)) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
 	        $(SIM_MODELS) $(SIM_RTL) $(TB_SOURCES) +test=$$run +seed=$(SIM_SEED) $(SIM_PERIOD) > $$log 2>&1 \
 	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	        pass=$$((pass + 1)); echo "sim: $$run passed"; \
@@ -161,6 +161,18 @@ EXTRA_SIM = TB_TOP=$(EXTRA_TB_TOP) TB_SOURCES="model/csi_agg_ref_pkg.sv $(EXTRA_
 .PHONY: sim-extra
 sim-extra:
 	$(MAKE) --no-print-directory sim-poppy $(EXTRA_SIM) TB_RUNS="$(EXTRA_RUNS)" SIM_DIR=$(SIM_DIR)/extra
+
+# Runs of the chip trial's testbench in Poppy
+# The trial's top goes with the block's RTL, and the testbench reads the block's runs and the trial's own cases.
+# The runs are those of the trial's design file.
+TRIAL_SIM = TB_TOP=chip_trial_tb TB_SOURCES="model/csi_agg_ref_pkg.sv trial/tb/chip_trial_tb.sv" \
+    TB_INCLUDE="tb trial/tb" SIM_RTL="$(SIM_RTL) trial/rtl/chip_trial.sv"
+TRIAL_RUNS ?= $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in \
+    json.load(open("designs/chip_trial.json"))["bench"]["plusargs"]))')
+
+.PHONY: sim-trial
+sim-trial:
+	$(MAKE) --no-print-directory sim-poppy $(TRIAL_SIM) TB_RUNS="$(TRIAL_RUNS)" SIM_DIR=$(SIM_DIR)/trial
 
 # Runs at 128 chunks in Poppy
 # POOL_CHUNKS is a package parameter, so the runs read an edited copy of the RTL, as pool-trial does, and each
