@@ -133,7 +133,7 @@ SIGNOFF_CONFIG := signoff/csi_agg.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 # The chip trial's checks, its design and bench checks and its early check among them, need the block's hand-off
 # views (the gate-level model is the block's netlist), which only a layout build gives. CI compares the trial's
-# generated testbench with its source, and make signoff runs the trial whole.
+# generated testbench with its source and runs it on the block's RTL, and make signoff runs the trial whole.
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early
@@ -141,6 +141,7 @@ ci: ci-function ci-layout ci-early
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) trial-bench
+	$(MAKE) sim-trial
 	$(MAKE) ci-resets
 	$(MAKE) extra-bench-check
 	$(MAKE) sim-extra

@@ -68,7 +68,8 @@
       "trial/tb/chip_trial_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb",
+      "trial/tb"
     ],
     "data": [],
     "seconds": 15,

@@ -184,13 +184,18 @@ The ports keep the block's names and edges, and add the chip bus.
 Testbench
 ---------
 
-The trial runs the block's own testbench through the top. The testbench
-``chip_trial_tb`` is generated from the block's, and differs from it only in
-its module name, in the module of ``dut`` and in a first line that marks it as
-generated. It includes the block's runs from ``tb/``. To check that the
+The trial runs the block's own testbench through the top, and adds cases of
+its own. The testbench ``chip_trial_tb`` is generated from the block's by
+``trial/tb/generate_chip_trial_tb.py``. It differs from it in its module name,
+in the module of ``dut``, in the chip bus ports, which it declares and
+connects, in a first line that marks it as generated, and in its run
+selection. It includes the block's runs from ``tb/`` and the trial's cases from
+``trial/tb/chip_trial_cases.svh``, and it runs the block's run of the name
+given by ``+test`` and then the trial's cases for that run. To check that the
 committed copy matches its generator, run ``make trial-bench``. After a change
 of the block's testbench, write the copy again with ``make
-trial-bench-update``.
+trial-bench-update``. To run the twelve runs in the simulator, run ``make
+sim-trial``.
 
 The testbench drives the top's ports as it drives the block's, with the same
 twelve runs. Each stand-in adds the latency below, and every check of the
@@ -217,6 +222,75 @@ block's testbench holds with it.
    * - Chip bus
      - Two ``clk_rx`` cycles
 
+Trial cases
+~~~~~~~~~~~
+
+The design file allows the block's twelve runs and no others, so each case of
+the trial follows a block run in the same simulation. The cases drive and
+check the top's ports only, so they run on the netlist as well. They are kept
+short, because sign-off repeats every run for each mutant and at gate level,
+and together they add about 2 s to the 23 s of the twelve runs in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Stimulus
+     - Check
+   * - Every run
+     - A random word on ``chip_bus_in`` after every rising edge of
+       ``clk_rx``, from the start to the end of the run
+     - The word is on ``chip_bus_out`` after the second edge that follows and
+       holds until the next edge, through every reset of the run. At least
+       100 words are checked.
+   * - ``errors``
+     - One line on each receiver in turn, while all eight streams name that
+       receiver, the line's VC and its DT but are disabled
+     - The line counts in ``RX_UNMATCHED`` and on no stream, and the link
+       stays idle
+   * - ``errors``
+     - A long packet of 4,096 to 4,108 bytes on every receiver, on a VC that
+       no stream takes
+     - Each packet counts in ``RX_PACKETS`` and ``RX_UNMATCHED`` and not in
+       ``RX_CRC``
+   * - ``backpressure``
+     - Lines on streams 0 and 4, the run's streams disabled, with quanta of
+       256 and 768 bytes and payloads of 1,032 bytes, and with ``usb_ready``
+       high half the time
+     - Stream 4 sends three times the bytes of stream 0 to within four
+       maximum payloads
+   * - ``resets``
+     - With ``scan_mode`` high, a read of ``ID`` raised as ``rst_core_n``
+       rises after a core reset
+     - The read is acknowledged after as many ``clk_reg`` edges as a read
+       raised outside reset at the same phase of the three clocks
+   * - ``resets``
+     - A receive reset and one short packet on every receiver, then, with
+       ``scan_mode`` high, a core reset while ``clk_core`` stands low
+     - When the clock runs again, every register but ``STC`` reads its reset
+       value, the pool is whole and every stream is idle, and lines on every
+       receiver arrive
+
+The block's runs leave these cases out. None of them sends a packet that only
+a disabled stream matches or a packet whose word count has bit 12 set, and
+they share the link only between streams one, three and five apart. The case
+in ``backpressure`` runs the block's own check of small quanta on a pair four
+apart. The word check of the chip bus repeats that of ``chip_bus_tb`` below,
+so it now counts at a release as well.
+
+The two cases in scan mode rest on *Skien-CSIAGG interface*, Test mode. With
+``scan_mode`` high the reset synchronizers pass the reset pins straight
+through, so a reset clears its domain and releases it without a clock edge.
+The register port therefore sees the end of a core reset at once and must not
+delay a request raised with it. A core reset taken while ``clk_core`` stands
+low must leave the core in its reset state, and no receive FIFO may hand on an
+entry from before the reset. Both cases hold ``scan_en`` low and leave the
+pool alone, since ``scan_mode`` deselects its macros. The comparison of
+acknowledge times needs clocks whose phases repeat, as the testbench's periods
+do every 200 ns. The case fails if no ``clk_reg`` edge at the reference phase
+comes within 64 edges.
+
 A second testbench, ``chip_bus_tb``, drives the same top with the clocks at
 their periods of 12.5, 20 and 40 ns and the resets as the block needs them.
 After every rising edge of ``clk_rx`` it drives a random word on
@@ -238,7 +312,10 @@ Two further checks cover the resets of the stand-ins:
 
 A run checks 496 words in 20 us of simulated time and ends with ``BENCH
 PASS``. Sign-off runs it as an extra bench, so it counts towards coverage and
-mutants but not at a release.
+mutants but not at a release. The same holds for ``chip_block_tb``. Its
+disabled stream and long packet are now covered on every receiver by the
+trial's own cases, and its register access in scan mode by the read after a
+core reset in scan mode.
 
 Layout
 ------

@@ -40,6 +40,8 @@ module chip_trial_tb;
   logic scan_mode = 0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
+  logic [15:0] chip_bus_in = '0;
+  logic [15:0] chip_bus_out;
 
   chip_trial dut (
     .clk_core   (clk_core),
@@ -66,7 +68,9 @@ module chip_trial_tb;
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .scan_in    (scan_in),
-    .scan_out   (scan_out)
+    .scan_out   (scan_out),
+    .chip_bus_in  (chip_bus_in),
+    .chip_bus_out (chip_bus_out)
   );
 
   csi_agg_ref model = new();
@@ -758,6 +762,7 @@ module chip_trial_tb;
   endtask
 
   `include "csi_agg_tests.svh"
+  `include "chip_trial_cases.svh"
 
   // Run selection
   initial begin
@@ -771,7 +776,7 @@ module chip_trial_tb;
     // Check the model's own codes once here, since Verilator copies every call with its loops unrolled
     if (self_test() != 0)
       model.fail("the model's CRC or ECC code disagrees with known values");
-    run_selected();
+    run_trial_selected();
     $display("[tb] %0d payloads, %0d link words", payloads_seen, words_sent);
     $display("[tb] worst header lag %0d cycles, STC zero %0d to %0d cycles after the last core reset release",
              model.max_grant, model.stc_zero_low - model.core_release, model.stc_zero_high - model.core_release);
