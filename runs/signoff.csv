@@ -20,19 +20,19 @@ csi_agg,bench_fill_cycles,21
 csi_agg,bench_header_lag_cycles,4
 csi_agg,bench_link_load_permille,723
 csi_agg,bench_link_permille,999
-csi_agg,cell_area_um2,731824
+csi_agg,cell_area_um2,731938
 csi_agg,core_area_um2,6.53096e+06
 csi_agg,die_area_um2,6.64091e+06
 csi_agg,excepted_endpoints,57376
 csi_agg,exceptions,17
-csi_agg,hold_slack_ns,0.12172
+csi_agg,hold_slack_ns,0.123546
 csi_agg,max_delays_ns,122.5
 csi_agg,period_ns,12.5
-csi_agg,power_mw,129.806
-csi_agg,setup_slack_ns,1.26233
+csi_agg,power_mw,129.9
+csi_agg,setup_slack_ns,1.27583
 csi_agg,synth_cells,52224
 csi_agg,timed_endpoints,73013
-csi_agg,wire_length_um,4.7086e+06
+csi_agg,wire_length_um,4.70412e+06
 csi_agg_eco,bench_fill_cycles,21
 csi_agg_eco,bench_header_lag_cycles,4
 csi_agg_eco,bench_link_load_permille,723
