@@ -3,19 +3,19 @@ chip_trial,bench_fill_cycles,22
 chip_trial,bench_header_lag_cycles,5
 chip_trial,bench_link_load_permille,723
 chip_trial,bench_link_permille,999
-chip_trial,cell_area_um2,9077.46
+chip_trial,cell_area_um2,8663.31
 chip_trial,core_area_um2,7.39633e+06
 chip_trial,die_area_um2,7.51307e+06
 chip_trial,excepted_endpoints,116
 chip_trial,exceptions,9
-chip_trial,hold_slack_ns,0.068891
+chip_trial,hold_slack_ns,0.104122
 chip_trial,max_delays_ns,122.5
 chip_trial,period_ns,12.5
-chip_trial,power_mw,131.138
-chip_trial,setup_slack_ns,1.78482
+chip_trial,power_mw,131.511
+chip_trial,setup_slack_ns,1.98852
 chip_trial,synth_cells,168
 chip_trial,timed_endpoints,947
-chip_trial,wire_length_um,98009.8
+chip_trial,wire_length_um,97212.9
 csi_agg,bench_fill_cycles,21
 csi_agg,bench_header_lag_cycles,4
 csi_agg,bench_link_load_permille,723
