@@ -335,5 +335,5 @@ Results
 -------
 
 The figures of each sign-off run of the trial are in the run records (runs
-31, 32 and 35), and what they mean for a chip is in *Skien-CSIAGG integration
+31, 32, 35 and 47), and what they mean for a chip is in *Skien-CSIAGG integration
 notes*, Chip trial.

@@ -8,12 +8,14 @@ end, the USB device controller and the register bus. The behaviour at its
 ports is defined in *Skien-CSIAGG interface*, and its construction in
 *Skien-CSIAGG specification*. These notes give what you need to place the
 block in the chip, connect it and close the chip's timing around it. The
-figures are from run 46, the build of release 1.7 from a clean checkout,
-unless another run is named. It passed the sign-off command (``SIGNOFF
-PASS``, run 46). Release 1.7 is a new
-layout. It keeps the outline, the grid, the edge of every pin and the places
-of the west and south pins, but the north and east pins have moved, so a
-chip floorplanned round release 1.5 or 1.6 must take the new abstract. The
+figures are from run 47, the build of release 1.8, unless another run is
+named. It passed the sign-off command (``SIGNOFF PASS``, run 47). Release 1.8
+keeps release 1.7's RTL, placement, pins and scan chains (run 46) and
+balances the routed core clock again, and its abstract is byte for byte
+release 1.7's. Release 1.7 was a new layout. It kept the outline, the grid,
+the edge of every pin and the places of the west and south pins, but the
+north and east pins moved, so a chip floorplanned round release 1.5 or 1.6
+must take the new abstract. The
 tools that build the block are listed in *Tools*, in the ``tools/`` folder.
 
 Pins
@@ -91,9 +93,9 @@ the 20 MHz test clock.
      - 12.5 ns
      - 50 ns
      - 7,493
-     - 3.793 ns
-     - 2.927 ns
-     - 0.866 ns
+     - 3.475 ns
+     - 3.008 ns
+     - 0.467 ns
    * - ``clk_rx``
      - 20 ns
      - 50 ns
@@ -110,14 +112,14 @@ the 20 MHz test clock.
      - 0.069 ns
 
 The project's clock check measured these figures on the final routed layout
-with its extracted parasitics (run 46), over all flip-flops and macro clock
+with its extracted parasitics (run 47), over all flip-flops and macro clock
 pins, the 476 spare flops aside, whose clock pins are tied. The
 specification limits the core clock to 3.5 ns of insertion and 0.6 ns of
-skew at ``ss_100C_1v60``. The routed tree of run 46 exceeds both limits,
-and the project's routed clock check fails on it. After the clock tree
-stage, on placement parasitics, the same check read 3.449, 3.114 and
-0.335 ns for ``clk_core``, within both limits. On the extracted routes the
-earliest sink comes 0.187 ns sooner and the latest 0.344 ns later.
+skew at ``ss_100C_1v60``, and the routed tree of run 47 meets both. After
+the clock tree stage, on placement parasitics, the same check read 3.449,
+3.114 and 0.335 ns for ``clk_core``. The ECO balances the tree again on the
+extracted routes, without which release 1.7 read 3.793, 2.927 and 0.866 ns
+(run 46).
 
 Core clock and the USB controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -159,53 +161,58 @@ The core clock's nets above the leaves (root, fan levels, lanes, hubs, taps
 and their pads) route with the rule ``CLOCK_TREE_RULE``, twice the met4
 spacing, and the leaves with the default rules. On the routed layout with
 its extracted parasitics the project's clock check sees ``clk_core`` at the
-registers and macro clock pins between 2.927 and 3.793 ns after its pin at
-``ss_100C_1v60`` (run 46). The sign-off's timer, on the same extracted
+registers and macro clock pins between 3.008 and 3.475 ns after its pin at
+``ss_100C_1v60`` (run 47). The sign-off's timer, on the same extracted
 routes, gives these mean register arrivals of ``clk_core``, the figures that
 the port budgets count from:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 16 16 16 16 16
 
    * - Corner
+     - Release 1.8 (run 47)
      - Release 1.7 (run 46)
      - Release 1.5 (run 39)
      - Release 1.4 (run 35)
      - Releases 1.3 and 1.2 (runs 29 and 26)
    * - ``ss_100C_1v60``
+     - 3.064 ns
      - 3.069 ns
      - 2.866 ns
      - 2.858 ns
      - 2.909 ns
    * - ``tt_025C_1v80``
+     - 1.758 ns
      - 1.761 ns
      - 1.645 ns
      - 1.646 ns
      - 1.677 ns
    * - ``ff_n40C_1v95``
+     - 1.207 ns
      - 1.209 ns
      - 1.135 ns
      - 1.136 ns
      - 1.151 ns
 
-Run 46's figures are the mean over its 7,477 ``clk_core`` registers in the
-sign-off's timing tables of mode ``func``. In run 39 the hand-off netlist
-with each corner's SPEF gave 5% more (3.009, 1.728 and 1.192 ns), the late
-arrival with the block's 5% derate on cells and nets. That read-back has not
-been repeated on the views of release 1.7.
+Runs 47 and 46 give the mean over their 7,477 ``clk_core`` registers in the
+sign-off's timing tables of mode ``func``. Read back from the hand-off
+netlist with each corner's SPEF, over all 7,493 sinks and with the block's
+5% derate on cells and nets, the late arrival is about 5% more: 3.217, 1.846
+and 1.268 ns in run 47 (3.223, 1.849 and 1.270 ns in run 46, and 3.009,
+1.728 and 1.192 ns in run 39).
 
 If the chip feeds both clock roots with equal latency and the controller's
-mean register arrival is 3.5 ns at ``ss_100C_1v60``, D is about +0.43 ns
-against release 1.7. The controller's inputs from the block then have
-5.43 ns for wire and setup, but the shortest path from the block's outputs
-must take at least 0.43 ns plus the controller's hold time. The controller's
-paths into ``usb_ready`` and ``usb_sof`` must arrive within 4.57 ns. Build
+mean register arrival is 3.5 ns at ``ss_100C_1v60``, D is about +0.44 ns
+against release 1.8. The controller's inputs from the block then have
+5.44 ns for wire and setup, but the shortest path from the block's outputs
+must take at least 0.44 ns plus the controller's hold time. The controller's
+paths into ``usb_ready`` and ``usb_sof`` must arrive within 4.56 ns. Build
 the controller's tree to the block's mean arrival at each corner as given
 above, or delay the block's clock root at the chip by the difference, and
-keep what remains of D within the controller's 5 ns. Note that release 1.7's
-mean arrival is about 0.2 ns later than release 1.5's at ``ss``, so a tree
-built to the earlier figures must be balanced again.
+keep what remains of D within the controller's 5 ns. Note that the mean
+arrival of releases 1.7 and 1.8 is about 0.2 ns later than release 1.5's at
+``ss``, so a tree built to release 1.5's figures must be balanced again.
 
 The lanes and the register port follow the same rule with their own
 budgets. The specification gives the port budgets, the input drive and the
@@ -405,18 +412,17 @@ top of each one. The chip trial did both (see Chip trial below).
 
 The 3% static drop of each rail is shared between the chip and the block
 (*Skien-CSIAGG specification*, Power grid). Both levels are solved with the
-power of the block's ``workload`` run at the typical corner, 129.8 mW in
-run 46, and the drop is given as a percentage of 1.8 V. The block's share
+power of the block's ``workload`` run at the typical corner, 129.9 mW in
+run 47, and the drop is given as a percentage of 1.8 V. The block's share
 is 0.5% at each rail, from its met5 pins to its cells, and your chip's share
 is 2.5% from its supply to the block's pins. The two drops must also add up
 to no more than 3% at each rail. The block measured 0.19% (3.40 mV) at
-``VDD`` and 0.11% (2.01 mV) at ``VSS`` in run 46 with every strap fed along
-its pin, as a strap of your grid on top of it feeds it. The chip trial of
-release 1.3 (run 32), whose die is fed only at its east and west edges and
-whose block drew 130.7 mW, reached 2.21% (39.8 mV) at ``VDD`` and 1.68%
-(30.3 mV) at ``VSS`` at the block's pins, which makes the sums 2.40% and
-1.79%. ``make ir-share`` checks both shares and the sums from the two
-sign-off runs, and has not been run against run 46.
+``VDD`` and 0.11% at ``VSS`` in run 47 with every strap fed along its pin,
+as a strap of your grid on top of it feeds it. The chip trial of run 47,
+whose die is fed only at its east and west edges and whose block drew
+131.5 mW, reached 2.20% (39.6 mV) at ``VDD`` and 1.67% at ``VSS`` at the
+block's pins, which makes the sums 2.39% and 1.78%. ``make ir-share`` checks
+both shares and the sums from the two sign-off runs, and passed on run 47.
 
 Hand-off views
 --------------
@@ -424,11 +430,13 @@ Hand-off views
 ``make views`` writes the hand-off views of the final layout into
 ``build/views/``. The target never rebuilds the layout, and it fails if an
 input is missing or if any view is empty. ``make views-check`` reads each
-view back. Run 46 wrote all 18 views of release 1.7 and read each back: every
-model arc lies within 6.4 ps of the block's own timing, and the slack is
-exact (+1.262330 ns of setup at ``ss_100C_1v60`` and +0.121720 ns of hold at
-``ff_n40C_1v95``). The abstract of release 1.7 differs from release 1.6's in
-the places of all 77 north pins and 41 of the 44 east pins, and the west and
+view back. Run 47 wrote all 18 views of release 1.8 and read each back:
+every model arc lies within 6.4 ps of the block's own timing, the setup
+slack is exact (+1.275834 ns at ``ss_100C_1v60``, against the sign-off's
++1.275830 ns) and the hold slack within 2.7 ps (+0.126207 ns at
+``ff_n40C_1v95``, against +0.123546 ns). The abstract of release 1.8 is byte
+for byte release 1.7's. That of release 1.7 differs from release 1.6's in the
+places of all 77 north pins and 41 of the 44 east pins, and the west and
 south pins are where they were.
 
 .. list-table::
@@ -513,19 +521,19 @@ resolved and the clocks propagated.
 
 The models' setup and hold arcs hold the block's 5% derates, but their
 clock-to-output arcs do not, so time them with the same 0.95 and 1.05 derate
-on cell delays. Read back on release 1.7's views (run 46), the netlist with
-the SPEF and the mode's SDC gave the sign-off's setup and hold slack
-exactly. The read-back compares every arc of all 295 signal pins (1,151 in
+on cell delays. Read back on release 1.8's views (run 47), the netlist with
+the SPEF and the mode's SDC gave the sign-off's setup slack exactly and its
+hold slack within 2.7 ps. The read-back compares every arc of all 295 signal pins (1,151 in
 ``func``, 1,171 in ``shift``) of each model and each merged model with the
 block's own timing at all three corners. The largest difference was 5.0 ps
-at ``ss``, 6.4 ps at ``tt`` and 2.0 ps at ``ff``, against the check's 20 ps
-(run 46). The three clocks,
+at ``ss``, 6.4 ps at ``tt`` and 2.1 ps at ``ff``, against the check's 20 ps
+(run 47). The three clocks,
 ``scan_en`` and ``scan_mode`` have no arc in ``func``, and the clocks and
 ``scan_mode`` none in ``shift``.
 
 The flow closes setup at ``ss_100C_1v60`` with max RC and hold at
-``ff_n40C_1v95`` with min RC. The power figure of run 46 (129.8 mW, 75.5 mW
-of it in the macros and 24.0 mW in the clock network) and the IR drop rest
+``ff_n40C_1v95`` with min RC. The power figure of run 47 (129.9 mW, 75.5 mW
+of it in the macros and 24.1 mW in the clock network) and the IR drop rest
 on the assumed 5 mW a macro, and are estimates too.
 
 Chip trial
@@ -534,10 +542,11 @@ Chip trial
 The chip trial (*Skien-CSIAGG chip trial*) is a top that takes the block by
 its hand-off views alone and puts the chip's stand-ins, grid and nets round
 it. It is a trial of the hand-off, not a product, and it showed the
-following (runs 31, 32, 35, 39 and 41). Run 46 built it on release 1.7's
-views, whose north and east pins have moved, and its sign-off passed 28
-checks and failed the mutant check (25 of 30 caught against 85%). The
-figures below are those of the earlier releases.
+following (runs 31, 32, 35, 39, 41 and 47). Run 47 built it on release
+1.8's views, and its sign-off passed (``SIGNOFF PASS``, 29 checks), with the
+trial's own testbench catching 28 of 30 drawn mutants. On release 1.7's views
+it had failed the mutant check (25 of 30, run 46). Figures below name their
+run.
 
 * The abstract places: the block sits FIXED on a grid of 0.92 um in x and
   13.6 um in y from the die's origin, every port faces its block pin, and
@@ -580,9 +589,9 @@ figures below are those of the earlier releases.
 Open targets
 ------------
 
-The sign-off command passed run 46 (``SIGNOFF PASS``, 29 checks), with
-+1.262 ns of setup slack at ss and +0.122 ns of hold slack at ff. These of the project's own
-items stay open:
+The sign-off command passed run 47 (``SIGNOFF PASS``, 29 checks), with
++1.276 ns of setup slack at ss and +0.124 ns of hold slack at ff. These of
+the project's own items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -591,15 +600,15 @@ items stay open:
    * - Item
      - State
    * - RC correlation
-     - 64.3% (nom), 66.0% (max) and 67.3% (min) of the signal nets over
-       100 um are within 10% of OpenRCX, against 90% (run 46). No per-layer
-       RC reaches the target (at most 70.7%, 69.0% and 75.5% with constants
-       chosen on the same layout, run 46), because a layer constant holds
+     - 64.3% (nom), 66.0% (max) and 67.2% (min) of the signal nets over
+       100 um are within 10% of OpenRCX, against 90% (run 47). No per-layer
+       RC reaches the target (at most 70.8%, 68.9% and 75.5% with constants
+       chosen on the same layout, run 47), because a layer constant holds
        10% only over a narrow band of neighbour occupancy. The flow's ECO
        and final timing use OpenRCX itself, and *Skien-CSIAGG layer RC
        correlation* gives the details.
    * - Routed core clock within 50 ps of the tree stage
-     - 3.793 ns of insertion and 0.866 ns of skew at ss against 3.449 and
-       0.335 ns at the tree stage (run 46). The routed tree misses the
-       3.5 and 0.6 ns limits of the specification, and the routed clock
-       check fails.
+     - 3.475 ns of insertion and 0.467 ns of skew at ss against 3.449 and
+       0.335 ns at the tree stage (run 47). The routed tree meets the 3.5
+       and 0.6 ns limits of the specification, and the routed clock check
+       passes, but the skew stands 132 ps above the tree stage's.

@@ -433,3 +433,21 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 0
      - 0 (2 ct.1_b in the first run, fixed)
      - 731,824 (cells, sign-off)
+   * - 47
+     - Release 1.8: ECO clock balance on run 46's routes, clean rebuild equal
+     - sign-off SIGNOFF PASS with --record; chip trial SIGNOFF PASS; routed clock check passes
+     - +1.276 (sign-off)
+     - 0
+     - +0.124 (sign-off)
+     - 0
+     - 0
+     - 731,938 (cells, sign-off)
+   * - 48
+     - Release 1.8: release bars on run 47's build
+     - sign-off SIGNOFF PASS with --release (30 checks)
+     - +1.276 (sign-off)
+     - 0
+     - +0.124 (sign-off)
+     - 
+     - 0
+     - 731,938 (cells, sign-off)
