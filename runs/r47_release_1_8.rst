@@ -203,8 +203,15 @@ after the chip trial's sign-off:
    SIGNOFF PASS csi_agg: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Its own folder kept the record run's report in place, since the chip
-trial's sign-off reads it. The trial's own sign-off was not run with the
-release bars.
+trial's sign-off reads it. The chip trial's sign-off ran with the release
+bars after it, into a folder of its own, on run 47's trial build:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1734 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS chip_trial: 30 passed; not applicable: frozen, rebuilt, goals, faults
 
 The chip trial
 --------------
