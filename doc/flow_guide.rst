@@ -5,9 +5,10 @@ The flow takes a block from RTL to GDS and hand-off views on sky130hd. Synthesis
 writes a flat netlist, and the router then runs one Tcl script per stage, from
 the floorplan to the final database. Each stage reopens the database that the
 stage before it saved, and each saves its own in ``build/pnr/``. Every value
-of the layout that belongs to one design sits in two files, the layout
-settings (``flow/settings.tcl``) and the floorplan script
-(``flow/floorplan.tcl``). The stage scripts, the technology set-up and the
+of the layout that belongs to one design sits in three files, the layout
+settings (``flow/settings.tcl``), the floorplan script
+(``flow/floorplan.tcl``) and the layout's own list of mirrored cells
+(``flow/layout_fixes.tcl``). The stage scripts, the technology set-up and the
 checks read their values from there, so you can start the next block by
 replacing the design's files and keeping the rest. The tools that run each
 step, and their versions, are given in *Tools* (``tools/README.rst``).
@@ -42,6 +43,10 @@ What a new block supplies
      - ``flow/floorplan.tcl``
      - The outline from the netlist's area, the macro places, halos and
        channel blockages, the fences, the taps and the pin places
+   * - Layout fixes
+     - ``flow/layout_fixes.tcl``
+     - The cells that the fix stage mirrors (``ECO_FIX_MIRRORED_CELLS``),
+       written once the layout is routed; a new block starts without it
    * - Fences
      - in ``flow/floorplan.tcl``
      - One exclusive region per macro for its read registers, with a group
@@ -388,7 +393,8 @@ Starting the next block
 
 #. Replace the RTL, the testbench, ``design.json``, the constraints, the
    sign-off configuration and the build names, and write the new block's
-   settings and floorplan script. Leave ``CORE_SIZE`` empty.
+   settings and floorplan script, and delete ``flow/layout_fixes.tcl``.
+   Leave ``CORE_SIZE`` empty.
 #. Run ``make tech synth cells`` and review the don't-use bars and the cell
    count against the specification's planned size.
 #. Run ``make place check-floorplan`` and ``make detail-place`` until the

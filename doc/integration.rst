@@ -249,8 +249,8 @@ the chip's reset controller.
      - 400 ns
      - A request in flight is abandoned.
 
-The longest clearing inside the block takes 160 ns (a core reset seen by the
-register port), and four periods of the 20 MHz test clock take 200 ns, so
+The longest clearing inside the block takes 80 ns (a core reset seen by the
+receivers), and four periods of the 20 MHz test clock take 200 ns, so
 400 ns covers both. After a core reset all streams are disabled and all
 quotas are 0, so software must program the streams again before any line is
 stored. A register write that is in flight when the core reset arrives is

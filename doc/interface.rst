@@ -191,8 +191,9 @@ and the packet is lost.
 The two lanes of a receiver may start their bursts up to 4 ``clk_rx`` cycles
 apart (maximum lane skew). ``lane_valid`` stays high on each lane from its sync
 word to its last word without gaps. Between two bursts, both lanes of the
-receiver are low for at least 4 cycles. A burst on one lane alone is lost, and
-so is a packet that starts less than five cycles after it.
+receiver are low for at least 4 cycles. A burst on one lane alone is lost. If
+it is one word long, a packet that starts less than five cycles after it is
+lost too.
 
 Packet format
 ~~~~~~~~~~~~~

@@ -238,9 +238,7 @@ line when ``rx_rst_core`` rises, when a HEADER arrives while a line is open,
 and when the stream is disabled.
 
 The pool manager answers a commit or drop at once and returns the chunks
-afterwards, one per cycle. The writer may start its next line, and be granted
-chunks for it, while the previous line is still being returned. Only its next
-commit or drop waits until the return is complete.
+afterwards, one per cycle, while the writer goes on with its next lines.
 
 Write crossbar
 ~~~~~~~~~~~~~~
@@ -1203,9 +1201,7 @@ The ECO splits a leaf driver, buffer or gate, whose registers see more than
 0.22 ns of clock slew on the extracted routes, with a copy on the same
 inputs, so no level is added. A leaf behind a pad of its own, a clock gate
 included, gets a copy of the pad too, placed beside the leaf's copy, so that
-both halves keep their tap's balance. Until run 46 the split looked for a
-gate's clock input on ``A`` and found none, so three gates and their copies
-shared one ``clkbuf_1`` pad and came out 0.5 to 0.6 ns late.
+both halves keep their tap's balance.
 
 The tree stage balances on estimated wires, and the routed trunks come out
 faster or slower than that by up to 0.25 ns a hub (run 46). The ECO's first

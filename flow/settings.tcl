@@ -368,7 +368,7 @@ set DRT_TIME_LIMIT 0
 # The router reaches some li1 pins with an mcon beside the cell's own, which the LEF does
 # not show, and the kit's deck reads the two as one contact over 0.17 um (ct.1_b). The fix
 # stage mirrors each cell listed here in x where it stands, which gives the router other
-# access points, and routes its nets again. One spare flop's SET_B needed this in run 38.
+# access points, and routes its nets again. A spare flop's SET_B can need this.
 set ECO_FIX_MIRRORED_CELLS {}
 
 # Finish
