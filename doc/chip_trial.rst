@@ -68,12 +68,13 @@ chip, so timing through the block's models and flat timing agree on them.
 Two paths have no register, because the block's testbench can't pass with
 one:
 
-- The lanes go straight to the block. The testbench allows 22 ``clk_core``
+- The lanes go straight to the block. The testbench allows 23 ``clk_core``
   cycles from the end of a line on the lanes to the first USB word of that
-  line, the block alone takes up to 21, and the USB stage takes the last one.
-  A front end register adds a ``clk_rx`` cycle, which is one or two
-  ``clk_core`` cycles, and the first word then comes up to 24 cycles after
-  the line.
+  line. The block alone takes up to 22, and 21 for every line except one of
+  one payload byte whose lane 2R+1 starts after lane 2R, and the USB stage
+  takes one more, so that line takes the whole bound (run 49). A front end
+  register adds a ``clk_rx`` cycle, which is one or two ``clk_core`` cycles,
+  and the first word then comes up to 25 cycles after the line.
 - ``reg_ack`` and ``reg_rdata`` come straight back from the block, whose
   own flops drive them. A register there raises ``reg_ack`` one ``clk_reg``
   cycle later and drops it two cycles later. In the resets run one register

@@ -50,7 +50,7 @@ named only where a row rests on them.
        is bounded separately.
      - ``workload`` (``link_permille`` 999), ``stagger`` (busy periods of
        cameras a quarter line apart, at least 995). The fill check in every
-       run allows 22 cycles from the line's end on the lanes (16 of receive
+       run allows 23 cycles from the line's end on the lanes (17 of receive
        latency and 6), and ``workload`` reports 21.
    * - R4
      - high

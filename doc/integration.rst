@@ -566,11 +566,13 @@ run.
   against the block's clock pins instead leaves the chip's registers about
   the block's insertion early, which the hold of every input pays.
 * The block's testbench runs unchanged through the top. It bounds the first
-  USB word at 22 ``clk_core`` cycles after a line, of which the block takes
-  21, so a chip must not add a register on the lanes, and it samples
-  ``reg_ack`` on the edge at which a register reset starts, so a chip must
-  not register ``reg_ack`` either. A one-word USB stage with ready passed
-  straight back fits.
+  USB word at 23 ``clk_core`` cycles after a line. The block takes up to 22,
+  and 21 for every line except one of one payload byte whose lane 2R+1
+  starts after lane 2R (run 49), so a chip must not add a register on the
+  lanes, and it samples ``reg_ack`` on the edge at which a register reset
+  starts, so a chip must not register ``reg_ack`` either. A one-word USB
+  stage with ready passed straight back fits, with no cycle to spare on that
+  one-byte line.
 * Sign-off times both modes at every corner through one merged model a
   corner, with ``scan_mode`` and ``scan_en`` held by case analysis at the
   ports. Give each clock at least one register of the chip's own: without

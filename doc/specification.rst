@@ -1901,7 +1901,7 @@ on the wrong edge moves the count by less than a cycle, which the ports can't
 tell apart (run 12, mutant 3), because the interface gives no cycle-exact
 latency to the counters.
 
-Several limits are checked loosely. The fill check allows 22 cycles (16 of
+Several limits are checked loosely. The fill check allows 23 cycles (17 of
 receive latency and 6), measured from the end of the line on the lanes, not
 from the cycle in which the line becomes
 visible. The testbench does not record the highest FIFO fill, and it fails

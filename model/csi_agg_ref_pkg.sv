@@ -7,9 +7,12 @@ package csi_agg_ref_pkg;
   localparam int STREAMS = 8;
   localparam int RECEIVERS = 4;
 
-  // Bound from the last lane word of a packet to its arrival in the core, in core cycles: three rx cycles of
-  // receive pipeline (5 core cycles), a two-stage pointer synchronizer with its edge (3) and the writer (8).
-  localparam int RX_LATENCY = 16;
+  // Bound from the last lane word of a packet to its arrival in the core, in core cycles: the receive pipeline,
+  // a two-stage pointer synchronizer with its edge and the writer. With FILL_LIMIT it makes the testbench's
+  // bound of 23 cycles on a line's first USB word. The block takes up to 22 of them, for a line of one payload
+  // byte whose second lane starts after its first, and 21 for every other line, which leaves one cycle for a
+  // one-word USB stage in front of the link.
+  localparam int RX_LATENCY = 17;
 
   // The interface lets the source time counter start anywhere from the first cycle after rst_core_n rises to
   // the first cycle out of the three-stage reset synchronizer, so its zero is known to within three cycles.

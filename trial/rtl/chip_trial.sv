@@ -57,8 +57,9 @@ module chip_trial
 
   // Front end
   // The lanes reach the block unregistered. A front end register adds a clk_rx cycle, one or two clk_core
-  // cycles, and the testbench allows 22 clk_core cycles from the end of a line on the lanes to its first USB
-  // word. The block takes up to 21 of them, and the USB stage below takes the last one.
+  // cycles, and the testbench allows 23 clk_core cycles from the end of a line on the lanes to its first USB
+  // word. The block takes up to 22 of them, and 21 for every line except one of one payload byte whose second
+  // lane starts after its first, and the USB stage below takes one more.
 
   // USB controller input stage
   // The stage holds one word and passes ready straight back, so the link keeps one
