@@ -451,3 +451,12 @@ with the eight macros, in um2, or the cell area alone where marked.
      - 
      - 0
      - 731,938 (cells, sign-off)
+   * - 49
+     - Fill latency of short lines, by the testbench's fill check (RTL)
+     - simulation; block at most 22 cycles, chip trial 23
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
