@@ -71,8 +71,8 @@ one:
 - The lanes go straight to the block. The testbench allows 23 ``clk_core``
   cycles from the end of a line on the lanes to the first USB word of that
   line. The block alone takes up to 22, and 21 for every line except one of
-  one payload byte whose lane 2R+1 starts after lane 2R, and the USB stage
-  takes one more, so that line takes the whole bound (run 49). A front end
+  one payload byte whose lane 2R+1 starts after lane 2R. The USB stage takes
+  one more, so that line takes the whole bound (run 49). A front end
   register adds a ``clk_rx`` cycle, which is one or two ``clk_core`` cycles,
   and the first word then comes up to 25 cycles after the line.
 - ``reg_ack`` and ``reg_rdata`` come straight back from the block, whose
